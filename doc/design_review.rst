@@ -236,8 +236,8 @@ only the requirements and those two documents.
      - A trigger held high through a reset is seen as an edge after release and counted as dropped.
      - low
      - The trigger sample registers have no reset.
-     - RTL fixed (the sample registers had a reset); no bench run drives a trigger through a
-       reset yet.
+     - bench run ``clk_reset``: both triggers held high through ``rst_n``; no drop and no start
+       until the next rising edge. Pass after a fix (the sample registers had a reset).
    * - R3-10
      - A ``COUNT_t`` write with partial strobes meets two rules; writes to read-only registers have
        no stated outcome.

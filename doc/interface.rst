@@ -55,29 +55,29 @@ ignored and end with ``OKAY``. Reserved bits read 0. An address that is not list
 ``PSLVERR``, and a write there changes nothing. Every transfer that ends with ``PSLVERR`` returns
 ``prdata`` 0.
 
-===========  ==================  ======  ========  =================================================
-Address      Name                Access  Reset     Contents
-===========  ==================  ======  ========  =================================================
-``0x000``    ``ID``              RO      see text  ``0x54534500 + TONES``
-``0x004``    ``CTRL``            RW      0         bit ``t``: tone ``t`` enabled
-``0x008``    ``BEAM``            RW      0x04      bits ``2t+1:2t``: beam of tone ``t``
-                                                   (reset: tone ``t`` on beam ``t``, so 0x24 at
-                                                   3 tones)
-``0x00C``    ``STATUS``          RO,     0         bit ``t``: tone ``t`` in ``RUN`` or ``HOLD`` (RO);
-                                 W1C               sticky flags, cleared by writing 1:
-                                                   bit ``8+t`` ``UNDERRUN``, bit ``12+t``
-                                                   ``TRIG_DROP``, bit ``16+t`` ``FRAMING``, bit
-                                                   ``20+t`` ``UNCORRECTABLE``, bit ``24+t``
-                                                   ``CORRECTED``, bit 28 ``BAD_DEST``
-``0x010``    ``IRQ_ENABLE``      RW      0         one enable for each sticky flag, at the same bit
-``0x020``    ``QUEUE_t``         RO      0         bits 8:0 committed words not yet read, bits
-``+ 0x10*t``                                       17:16 complete segments in the buffers
-``0x024``    ``COUNT_t``         RO,     0         bits 7:0 dropped triggers, 15:8 underruns, 23:16
-``+ 0x10*t``                     write                 corrected words, 31:24 uncorrectable segments;
-                                 clears            each saturates at 255; any write clears all four
-``0x400``    calibration         RW      kept      entry ``k`` of tone ``t`` at ``0x400*(t+1) +
-``+ 0x400*t``                                      4*k``: bits 15:0 ``BASE_k``, 31:16 ``SLOPE_k``
-===========  ==================  ======  ========  =================================================
+=======================  ==================  ======  ========  =================================================
+Address                  Name                Access  Reset     Contents
+=======================  ==================  ======  ========  =================================================
+``0x000``                ``ID``              RO      see text  ``0x54534500 + TONES``
+``0x004``                ``CTRL``            RW      0         bit ``t``: tone ``t`` enabled
+``0x008``                ``BEAM``            RW      0x04      bits ``2t+1:2t``: beam of tone ``t``
+                                                               (reset: tone ``t`` on beam ``t``, so 0x24 at
+                                                               3 tones)
+``0x00C``                ``STATUS``          RO,     0         bit ``t``: tone ``t`` in ``RUN`` or ``HOLD`` (RO);
+                                             W1C               sticky flags, cleared by writing 1:
+                                                               bit ``8+t`` ``UNDERRUN``, bit ``12+t``
+                                                               ``TRIG_DROP``, bit ``16+t`` ``FRAMING``, bit
+                                                               ``20+t`` ``UNCORRECTABLE``, bit ``24+t``
+                                                               ``CORRECTED``, bit 28 ``BAD_DEST``
+``0x010``                ``IRQ_ENABLE``      RW      0         one enable for each sticky flag, at the same bit
+``0x020`` ``+ 0x10*t``   ``QUEUE_t``         RO      0         bits 8:0 committed words not yet read, bits
+                                                               17:16 complete segments in the buffers
+``0x024`` ``+ 0x10*t``   ``COUNT_t``         RO,     0         bits 7:0 dropped triggers, 15:8 underruns, 23:16
+                                             write             corrected words, 31:24 uncorrectable segments;
+                                             clears            each saturates at 255; any write clears all four
+``0x400`` ``+ 0x400*t``  calibration         RW      kept      entry ``k`` of tone ``t`` at ``0x400*(t+1) +
+                                                               4*k``: bits 15:0 ``BASE_k``, 31:16 ``SLOPE_k``
+=======================  ==================  ======  ========  =================================================
 
 ``irq`` is high while any sticky flag and its enable are both set. It is registered in the ``clk``
 domain, synchronized into ``pclk`` and driven by a ``pclk`` register, so it follows a change after
@@ -118,10 +118,10 @@ Beam remap against a start                 The rotation sums use ``BEAM`` as it 
 Trigger against a running segment          With a complete waiting segment and 8 or more clocks since the last
                                            load, the trigger starts it and cuts the running one short.
                                            Otherwise it is dropped and counted.
-Trigger sampled less than 6 edges after   Dropped and counted: a trigger sampled at edge ``T`` loads at
+Trigger sampled less than 6 edges after    Dropped and counted: a trigger sampled at edge ``T`` loads at
 a load                                     ``T`` + 2, which must be at least 8 edges after the last load.
-Clearing a ``STATUS`` flag against a      A flag that is set by an event in the same clock as a write of 1
-new event of that flag                      that clears it stays set.
+Clearing a ``STATUS`` flag against a       A flag that is set by an event in the same clock as a write of 1
+new event of that flag                     that clears it stays set.
 ``COUNT_t`` write against an event         The count is cleared; the event of that clock is not counted.
 ``rst_n`` during a stream transfer         Words accepted before ``s_axis_tready`` falls are lost with the
                                            queue; none is accepted while the stream logic is in reset.

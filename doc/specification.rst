@@ -53,19 +53,19 @@ Segment format
 A segment is 456 bits, ``seg[455:0]``, carried in eight 57-bit data words. Word ``w`` (0 to 7)
 carries ``seg[57*w+56 : 57*w]`` as its data bits ``d[56:0]``.
 
-===============  ==============  ====================================================
-Field            Bits            Meaning
-===============  ==============  ====================================================
-``f0`` .. ``f3``  47:0, 95:48,    frequency cascade: value and first, second and third
-                 143:96, 191:144  differences, 48 bits each
-``a0`` .. ``a3``  219:192 ..      amplitude cascade, 28 bits each, ``a0`` at 219:192,
-                 303:276         ``a1`` at 247:220, ``a2`` at 275:248, ``a3`` at 303:276
-``p0`` .. ``p3``  335:304 ..      phase offset cascade, 32 bits each, ``p0`` at 335:304,
-                 431:400         ``p1`` at 367:336, ``p2`` at 399:368, ``p3`` at 431:400
-``duration``     447:432         length in clocks; 0 to 7 are played as 8
-``flags``        455:448         bit 0 wait for trigger, bit 1 frame rotation, bit 2
-                                 phase-accumulator clear, bits 7:3 reserved (ignored)
-===============  ==============  ====================================================
+================  ===============  ====================================================
+Field             Bits             Meaning
+================  ===============  ====================================================
+``f0`` .. ``f3``  47:0, 95:48,     frequency cascade: value and first, second and third
+                  143:96, 191:144  differences, 48 bits each
+``a0`` .. ``a3``  219:192 ..       amplitude cascade, 28 bits each, ``a0`` at 219:192,
+                  303:276          ``a1`` at 247:220, ``a2`` at 275:248, ``a3`` at 303:276
+``p0`` .. ``p3``  335:304 ..       phase offset cascade, 32 bits each, ``p0`` at 335:304,
+                  431:400          ``p1`` at 367:336, ``p2`` at 399:368, ``p3`` at 431:400
+``duration``      447:432          length in clocks; 0 to 7 are played as 8
+``flags``         455:448          bit 0 wait for trigger, bit 1 frame rotation, bit 2
+                                   phase-accumulator clear, bits 7:3 reserved (ignored)
+================  ===============  ====================================================
 
 Error-correcting code
 ~~~~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,8 @@ registers          reset values, strobes, read-only and unlisted addresses, W1C,
 apb_reset          ``presetn`` in each cycle of a write and a read, ``rst_n`` at its minimum length
                    in 24 steps, ``irq`` during ``presetn``
 clk_reset          ``rst_n`` at 7 phases of stream and calibration traffic, reset values of the
-                   cascades, the ``test_mode`` bypass
+                   cascades, both triggers held high through ``rst_n`` (no drop, no start until
+                   the next rising edge), the ``test_mode`` bypass
 states             ``STOPPED``, ``SILENT``, ``RUN`` and ``HOLD`` on both tones, stops at non-zero
                    amplitude, durations 0 to 9, a trigger against a rule-2 start
 rounding           exact ties of both signs in the scale rounding
@@ -87,25 +88,25 @@ Own checks
 These cover what the sign-off command does not measure. Each was seen to fail on the bad input
 named here.
 
-==========================  ========================================  ==========================
-Script                      Checks                                    Bad input
-==========================  ========================================  ==========================
-scripts/reset_xcheck.sh     four-state RTL simulation in Icarus: no   ``pslverr`` reset removed
-                            output unknown after each reset at its    (tests/reset_x)
-                            minimum length, alone and together
-scripts/scan_shift.sh       traces the 8 chains of the placed         a cut scan input, a
-                            netlist and shifts a pattern through      dropped scan enable
-                            each                                      (tests/scan_shift)
-scripts/check_floorplan.py  outline, utilization over the L, empty    ``clk`` moved to the north
-                            notch, macros, keep-outs, pin sides,      edge
-                            chains, routing layers, supplies          (tests/cases)
-scripts/loop_report.py      slack, depth and flop spread of every     6 ns of added setup
-                            accumulator loop on the routed database   uncertainty (tests/cases)
-scripts/clock_report.py     skew and insertion delay by clock and     a late SRAM clock
-                            corner, the SRAM clock lead               (tests/cases)
-scripts/check_gds_layers.py no TopMetal2, no signal above Metal5,     generated GDS cases
-                            TopMetal2 spacing                         (tests/cases/gds_layers)
-==========================  ========================================  ==========================
+===========================  ========================================  ==========================
+Script                       Checks                                    Bad input
+===========================  ========================================  ==========================
+scripts/reset_xcheck.sh      four-state RTL simulation in Icarus: no   ``pslverr`` reset removed
+                             output unknown after each reset at its    (tests/reset_x)
+                             minimum length, alone and together
+scripts/scan_shift.sh        traces the 8 chains of the placed         a cut scan input, a
+                             netlist and shifts a pattern through      dropped scan enable
+                             each                                      (tests/scan_shift)
+scripts/check_floorplan.py   outline, utilization over the L, empty    ``clk`` moved to the north
+                             notch, macros, keep-outs, pin sides,      edge
+                             chains, routing layers, supplies          (tests/cases)
+scripts/loop_report.py       slack, depth and flop spread of every     6 ns of added setup
+                             accumulator loop on the routed database   uncertainty (tests/cases)
+scripts/clock_report.py      skew and insertion delay by clock and     a late SRAM clock
+                             corner, the SRAM clock lead               (tests/cases)
+scripts/check_gds_layers.py  no TopMetal2, no signal above Metal5,     generated GDS cases
+                             TopMetal2 spacing                         (tests/cases/gds_layers)
+===========================  ========================================  ==========================
 
 The four-state simulation covers the RTL only, at one phase between the clocks. The scan shift
 simulation is functional, with no capture cycle and no delays. Results on the layout are in

@@ -115,11 +115,13 @@ class Case:
         self.flushes.add(at)
         self.event(at, FLUSH)
 
+    def trigger(self, tone, at, level):
+        self.trig_levels[at][tone] = level
+        self.event(at, TRIG, tone, level)
+
     def pulse(self, tone, at, width=2):
-        self.trig_levels[at][tone] = 1
-        self.trig_levels[at + width][tone] = 0
-        self.event(at, TRIG, tone, 1)
-        self.event(at + width, TRIG, tone, 0)
+        self.trigger(tone, at, 1)
+        self.trigger(tone, at + width, 0)
 
     def reset(self, at, length, phase):
         """rst_n falls phase/256 of a period after edge at-1 and rises likewise before edge at+length."""
@@ -250,6 +252,9 @@ class Case:
             if len(set(datas)) > 1 and not op.alternatives:
                 raise ValueError("%s: read of %03x at %d depends on timing: %s"
                                  % (self.name, op.address, op.at, [hex(d) for d in datas]))
+            if op.check == DATA_EQ and op.expect is not None and datas[0] != op.expect:
+                raise ValueError("%s: read of %03x at %d: the model gives %x, the case states %x"
+                                 % (self.name, op.address, op.at, datas[0], op.expect))
             if op.err is None:
                 op.err = (ERR_SLVERR if errs.pop() else ERR_OKAY) if len(errs) == 1 else ERR_ANY
             if op.check is None:
@@ -1066,14 +1071,29 @@ def clk_reset():
     case.reset(low, 17, 77)
     time = low + 17 + 60
     case.read(time, CTRL)
+
+    # both triggers rise before rst_n falls and stay high until the tones wait again. The held level
+    # must cause no drop while the tones are stopped and no start once they are enabled.
+    for t in range(TONES):
+        case.trigger(t, low - 10 + t, 1)
+    case.read(case.apb_free, STATUS, check=DATA_EQ, expect=0)
+    for t in range(TONES):
+        case.read(case.apb_free, count_address(t), check=DATA_EQ, expect=0)
     case.write(case.apb_free, CTRL, ALL)
     time = case.apb_free + 20
     for t in range(TONES):
         case.segment(t, chirp(rng, 40, wait=True, frame=True, clear=True), time)
-    play = time + 60
+    case.read(time + 60, STATUS, check=DATA_EQ, expect=0)
+    play = time + 100
+
+    # the next rising edge starts each segment, and only the underrun at its end is counted
     for t in range(TONES):
+        case.trigger(t, play - 10 + 3 * t, 0)
         case.pulse(t, play + 3 * t)
-        case.latency(t, play + 3 * t, optional=True)
+        case.latency(t, play + 3 * t, optional=t > 0)
+    case.read(play + 70, STATUS, check=DATA_EQ, expect=ALL << tm.UNDERRUN)
+    for t in range(TONES):
+        case.read(case.apb_free, count_address(t), check=DATA_EQ, expect=1 << 8)
 
     # test_mode with both resets high changes nothing, while a tone plays and a register is read
     time = play + 80
