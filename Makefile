@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/$(BLOCK)/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TSE_RTL=$(SOURCES)/rtl TSE_SDC=$(SOURCES)/$(notdir $(TSE_SDC)) TSE_FLOW=$(SOURCES)/flow
 
-.PHONY: sources synth outline floorplan place cts grt route final reports
+.PHONY: sources synth outline floorplan place cts grt route final reports views signoff own-checks
 .DEFAULT_GOAL := grt
 
 define sync
@@ -60,6 +60,67 @@ route: grt
 
 final: route
 	$(ORFS) finish
+
+# hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist,
+# parasitics, constraints and GDS, in $(VIEWS)
+VIEWS ?= $(WORK)/views
+VIEW_CORNERS = slow fast typ
+views: final
+	@for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner TSE_VIEW_CORNER=$$corner \
+	    TSE_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@ls -l $(VIEWS)
+
+# the whole sign-off on the routed block, then the project's own checks; each runs, and
+# the last line counts them
+SIGNOFF_OUT ?= $(WORK)/signoff
+OWN_OUT ?= $(WORK)/own
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan
+.PHONY: $(OWN_CHECKS)
+
+signoff: final
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-loops:
+	@mkdir -p $(OWN_OUT)
+	$(PYTHON) scripts/loop_report.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  --log $(OWN_OUT)/loop_report.log > $(OWN_OUT)/loop_report.txt; status=$$?; \
+	  cat $(OWN_OUT)/loop_report.txt; exit $$status
+
+own-clocks:
+	@mkdir -p $(OWN_OUT)
+	$(PYTHON) scripts/clock_report.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  --log $(OWN_OUT)/clock_report.log > $(OWN_OUT)/clock_report.txt; status=$$?; \
+	  cat $(OWN_OUT)/clock_report.txt; exit $$status
+
+own-gds:
+	@mkdir -p $(OWN_OUT)
+	$(PYTHON) scripts/check_gds_layers.py $(RESULTS)/6_final.gds > $(OWN_OUT)/gds_layers.txt; status=$$?; \
+	  cat $(OWN_OUT)/gds_layers.txt; exit $$status
+
+own-scan:
+	scripts/scan_shift.sh --odb $(FINAL_ODB)
+
+own-reset:
+	scripts/reset_xcheck.sh
+
+own-floorplan:
+	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_ODB) $(CI_SETTINGS)
 
 STAGE ?= 5_1_grt
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

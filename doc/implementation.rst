@@ -35,6 +35,32 @@ Metal4 at 0.48 um, of which the router keeps about 60% after pin access and the 
 Above each calibration SRAM, 368 um of its column is free for cells, and the channel widens to
 203 um there.
 
+Placement
+---------
+
+Left alone, global placement splits the bar by tone, tone 0 west of about x = 550 um and tone 1
+east of it. Tone 1's channel then fills with tone 0's bay logic, whose nets cross tone 1's queue
+column, where only Metal5 is free: that floorplan overflowed by 733 at global route. So the arm is
+closed to global placement by a hard blockage (``flow/place_pre.tcl``), and each tone's bay logic
+is laid into its own bay afterwards (``flow/bays.tcl``).
+
+The bay logic is the SRAM side of each tone: the queue's write register, SRAM controls, capture
+registers, decoder and read register, and the calibration path up to the calibrated amplitude,
+whose output register stays in the bar beside the lanes. Registers are sorted by name, and each
+combinational cell takes the label held by most cells on its nets. Every bay cell gets a target
+point, the mean of its SRAM pins, of the channel mouth for each net leaving the bay, and of its
+bay neighbours' targets, which count three times (``TSE_BAY_LINK_WEIGHT``) to keep the
+multiplier and the decoder compact. The rows beside the calibration SRAM take the calibration
+cells first, up to 35% of their width (``TSE_BAY_NARROW_FILL``), and the wide part above takes the
+rest at about 40%, each row filled in order of target height and then of target x. Detailed
+placement then legalizes the rows.
+
+The placer's own regions were tried first. With a region it placed cells over the SRAMs and in
+the notch, and its timing-driven mode stopped on the region (RSZ-2008). Seeding the bay cells into
+their bays and placing again from there did not hold, because the placer drew them back, and a
+placement of the bay cells alone, with every other cell held, stopped at once (GPL-0301, the held
+cells counted as 258% of the core).
+
 Pins
 ----
 

@@ -1,3 +1,7 @@
-# after global placement: scan chains by location, then SRAM ties beside their pins
+# after global placement: bay assignment, scan chains by location, then SRAM ties beside their pins
+source $::env(TSE_FLOW)/bays.tcl
+tse_arm_unblock
+tse_bay_fill
+estimate_parasitics -placement
 source $::env(TSE_FLOW)/scan_stitch.tcl
 source $::env(TSE_FLOW)/ties.tcl

@@ -63,6 +63,33 @@ table give cause and fix.
      - not run
      - 703,768 um2, 60.4% over the L
      - global_route.rst
+   * - grt-3
+     - global route
+     - -0.491 after the tree, -0.553 at global route
+     - -5.88
+     - +0.050 at the fast corner
+     - 2, none in the channels
+     - not run
+     - 710,791 um2, 60.8% over the L
+     - bay_placement.rst
+   * - grt-4
+     - global route, antenna repair
+     - -0.165 after the tree, -0.651 at global route
+     - -1.93
+     - +0.050 at the fast corner
+     - 0
+     - not run
+     - 710,187 um2, 60.8% over the L
+     - bay_placement.rst
+   * - grt-5
+     - global route
+     - -0.100 after the tree
+     - 
+     - +0.050 at the fast corner
+     - 5
+     - not run
+     - not read
+     - bay_placement.rst
    * - ci-1
      - placement, from a clean copy
      - 

@@ -92,6 +92,13 @@ export POST_DETAIL_PLACE_TCL = $(TSE_FLOW)/place_post_dp.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# The arm is closed to global placement, and each tone's queue and calibration logic is
+# then laid into its own bay (flow/bays.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(TSE_FLOW)/place_pre.tcl
+export TSE_REGION_FANOUT = 16
+# calibration logic fills the rows beside its SRAM to at most this share of their width
+export TSE_BAY_NARROW_FILL = 0.35
+export TSE_BAY_LINK_WEIGHT = 3
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 # Repair buffers can land in the notch, on a straight route, beyond the legalizer's
@@ -119,3 +126,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TSE_FLOW)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
+# Filler cells only, placed ahead of detailed routing; the stage after routing finds no gap.
+export TSE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export FILL_CELLS = $(TSE_FILL_CELLS)
+export PRE_DETAIL_ROUTE_TCL = $(TSE_FLOW)/route_dr_pre.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,276 @@
+# Left alone, global placement splits the bar by tone and fills tone 1's channel with tone 0's
+# bay logic, whose nets then cross tone 1's queue column. The placer's own regions put cells
+# over the SRAMs and in the notch. So the arm is closed to global placement, and each tone's bay
+# cells are laid into rows of its own bay afterwards.
+
+# labels: q<t> and c<t> for tone t's queue and calibration side, e for the rest; a
+# combinational cell takes the majority label of the cells on its nets of low fanout
+proc tse_region_label {name} {
+  set name [string map {\\ {}} $name]
+  set bay {write_q|men_q|wen_q|ren_q|address_q|capture_q|read_data|read_bad|read_index|read_valid|index_[a-d]_q|valid_[a-d]_q|corrected_event|u_queue_ram|u_decode}
+  if {[regexp "^u_tone\\\[(\\d+)\\\]\\.u_tone\\.u_queue\\.($bay)\[.\\\[\$\]" $name -> tone]} {
+    return q$tone
+  }
+  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal\.(amp|play_q)[.\[$]} $name]} {
+    return e
+  }
+  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal[.]} $name -> tone]} {
+    return c$tone
+  }
+  if {[regexp {^u_[a-z_0-9]+(\[\d+\])?[.]} $name]} {
+    return e
+  }
+  return ""
+}
+
+proc tse_neighbours {inst} {
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > $::env(TSE_REGION_FANOUT)} continue
+    foreach other $pins {
+      if {[$other getInst] ne $inst} { lappend list $other }
+    }
+  }
+  return $list
+}
+
+proc tse_region_labels {} {
+  set block [ord::get_db_block]
+  array set label {}
+  set comb {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      if {![regexp -- $::env(TSE_TONE_REGEXP) [$inst getName] -> tone]} continue
+      set label($inst) [expr {[[$inst getMaster] getName] eq $::env(TSE_QUEUE_MASTER) ? "q$tone" : "c$tone"}]
+      continue
+    }
+    if {[$inst isFixed]} continue
+    set l [tse_region_label [$inst getName]]
+    if {$l ne ""} { set label($inst) $l } else { lappend comb $inst }
+  }
+  array set neighbours {}
+  foreach inst $comb {
+    set list {}
+    foreach iterm [tse_neighbours $inst] { lappend list [$iterm getInst] }
+    set neighbours($inst) $list
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set changed 0
+    foreach inst $comb {
+      array unset votes
+      array set votes {}
+      foreach o $neighbours($inst) {
+        if {[info exists label($o)]} { incr votes($label($o)) }
+      }
+      set best ""
+      set most 0
+      set tie 0
+      foreach {l n} [array get votes] {
+        if {$n > $most} { set best $l; set most $n; set tie 0 } elseif {$n == $most} { set tie 1 }
+      }
+      if {$best eq "" || $tie} continue
+      if {![info exists label($inst)] || $label($inst) ne $best} {
+        set label($inst) $best
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+  }
+  return [array get label]
+}
+
+# the arm is closed to global placement
+proc tse_arm_block {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set ::tse_arm_blockage [odb::dbBlockage_create $block 0 0 [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]
+}
+
+proc tse_arm_unblock {} {
+  if {[info exists ::tse_arm_blockage]} {
+    odb::dbBlockage_destroy $::tse_arm_blockage
+    unset ::tse_arm_blockage
+  }
+}
+
+# rows filled from the south at the given utilization, each row in order of target x
+proc tse_fill_rows {rows cells fill xname} {
+  upvar $xname kx
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set by_x {apply {{a b} {expr {$::tse_key($a) < $::tse_key($b) ? -1 : ($::tse_key($a) > $::tse_key($b) ? 1 : 0)}}}}
+  set index 0
+  set count [llength $cells]
+  set placed 0
+  foreach row $rows {
+    lassign $row y x0 x1 orient
+    set room [expr {$fill * ($x1 - $x0)}]
+    set take {}
+    set used 0
+    while {$index < $count && ($used < $room || $row eq [lindex $rows end])} {
+      set inst [lindex $cells $index]
+      lappend take $inst
+      incr used [[$inst getMaster] getWidth]
+      incr index
+    }
+    if {![llength $take]} continue
+    foreach inst $take { set ::tse_key($inst) $kx($inst) }
+    set take [lsort -command $by_x $take]
+    set gap [expr {double($x1 - $x0 - $used) / ([llength $take] + 1)}]
+    set x [expr {$x0 + $gap}]
+    foreach inst $take {
+      $inst setOrient $orient
+      $inst setLocation [expr {$x0 + int(($x - $x0) / $site_width) * $site_width}] $y
+      set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+      incr placed
+    }
+  }
+  return $placed
+}
+
+# Each bay cell gets a target point: the mean of its SRAM pins, of the mouth of its
+# channel for each net that leaves the bay, and of its bay neighbours' targets. Rows of the
+# bay are then filled from the south in order of target height, at even utilization, and
+# each row is filled in order of target x.
+proc tse_bay_fill {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set mid_y [expr {[$die yMax] / 2}]
+  set halo [expr {int($::env(TSE_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+
+  array set queue {}
+  array set cal {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp -- $::env(TSE_TONE_REGEXP) [$inst getName] -> tone]} continue
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$inst getMaster] getName] eq $::env(TSE_QUEUE_MASTER)} { set queue($tone) $entry } else { set cal($tone) $entry }
+  }
+
+  array set label [tse_region_labels]
+  set ::tse_bay_cells {}
+  set report {}
+  foreach tone [lsort [array names queue]] {
+    lassign $queue($tone) qx0 qy0 qx1 qy1
+    lassign $cal($tone) cx0 cy0 cx1 cy1
+    set left [expr {$qx1 + $halo}]
+    set mouth_x [expr {($left + $cx1) / 2.0}]
+    set mouth_y [expr {$mid_y + 50000.0}]
+
+    # cells and their fixed pulls
+    set cells {}
+    array unset kx
+    array unset ky
+    array unset fixed
+    array unset links
+    foreach inst [$block getInsts] {
+      if {![info exists label($inst)] || [string range $label($inst) 1 end] ne $tone} continue
+      if {[string index $label($inst) 0] ni {q c}} continue
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      lappend cells $inst
+      lappend ::tse_bay_cells $inst
+      set fx {}
+      set fy {}
+      set links($inst) {}
+      foreach iterm [tse_neighbours $inst] {
+        set other [$iterm getInst]
+        if {[[$other getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          lappend fx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+          lappend fy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        } elseif {[info exists label($other)] && $label($other) in [list q$tone c$tone]} {
+          lappend links($inst) $other
+        } else {
+          lappend fx $mouth_x
+          lappend fy $mouth_y
+        }
+      }
+      set fixed($inst) [list $fx $fy]
+      set kx($inst) $mouth_x
+      set ky($inst) [expr {$mid_y / 2.0}]
+    }
+
+    # targets by averaging, links inside the bay weighted to keep its clusters compact
+    set weight $::env(TSE_BAY_LINK_WEIGHT)
+    for {set round 0} {$round < 30} {incr round} {
+      foreach inst $cells {
+        lassign $fixed($inst) fx fy
+        set sx 0.0
+        set sy 0.0
+        set n 0
+        foreach x $fx y $fy { set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n }
+        foreach other $links($inst) {
+          set sx [expr {$sx + $weight * $kx($other)}]
+          set sy [expr {$sy + $weight * $ky($other)}]
+          incr n $weight
+        }
+        if {$n} {
+          set kx($inst) [expr {$sx / $n}]
+          set ky($inst) [expr {$sy / $n}]
+        }
+      }
+    }
+
+    # rows of the bay: narrow beside the calibration SRAM, wide above it
+    set narrow {}
+    set wide {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [$box yMin]
+      if {$y < [$core yMin] || $y + $row_height > $mid_y} continue
+      if {[$box xMax] <= $left || [$box xMin] >= $cx1} continue
+      set x0 [expr {max([$box xMin], $left)}]
+      if {$y < $cy1 + $halo} {
+        set x1 [expr {min([$box xMax], $cx0 - $halo)}]
+        if {$x1 - $x0 >= 10 * $site_width} { lappend narrow [list $y $x0 $x1 [$row getOrient]] }
+      } else {
+        set x1 [expr {min([$box xMax], $cx1)}]
+        if {$x1 - $x0 >= 10 * $site_width} { lappend wide [list $y $x0 $x1 [$row getOrient]] }
+      }
+    }
+    set narrow [lsort -integer -index 0 $narrow]
+    set wide [lsort -integer -index 0 $wide]
+
+    # calibration cells fill the narrow rows up to TSE_BAY_NARROW_FILL; the queue's cells and
+    # the rest fill the wide rows
+    foreach inst $cells { set ::tse_key($inst) $ky($inst) }
+    set by_height {apply {{a b} {expr {$::tse_key($a) < $::tse_key($b) ? -1 : ($::tse_key($a) > $::tse_key($b) ? 1 : 0)}}}}
+    set order [lsort -command $by_height $cells]
+    set calibration {}
+    set rest {}
+    foreach inst $order {
+      if {[string index $label($inst) 0] eq "c"} { lappend calibration $inst } else { lappend rest $inst }
+    }
+    set narrow_room 0
+    foreach row $narrow { incr narrow_room [expr {[lindex $row 2] - [lindex $row 1]}] }
+    set room [expr {$::env(TSE_BAY_NARROW_FILL) * $narrow_room}]
+    set used 0
+    set low {}
+    foreach inst $calibration {
+      set w [[$inst getMaster] getWidth]
+      if {$used + $w <= $room} { lappend low $inst; incr used $w } else { lappend rest $inst }
+    }
+    set rest [lsort -command $by_height $rest]
+    set narrow_fill [expr {double($used) / $narrow_room}]
+    set placed [tse_fill_rows $narrow $low $narrow_fill kx]
+    set wide_room 0
+    foreach row $wide { incr wide_room [expr {[lindex $row 2] - [lindex $row 1]}] }
+    set width 0
+    foreach inst $rest { incr width [[$inst getMaster] getWidth] }
+    set wide_fill [expr {double($width) / $wide_room}]
+    if {$wide_fill > 0.85} { error "tse bays: tone $tone needs [format %.0f [expr {100 * $wide_fill}]]% of the wide part of its bay" }
+    incr placed [tse_fill_rows $wide $rest $wide_fill kx]
+    lappend report [format "tone %s %d cells, %d beside the calibration SRAM at %.0f%%, the rest at %.0f%%" \
+      $tone $placed [llength $low] [expr {100 * $narrow_fill}] [expr {100 * $wide_fill}]]
+  }
+  array unset ::tse_key
+  puts "tse bays: [join $report {, }]"
+}
