@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/$(BLOCK)/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TSE_RTL=$(SOURCES)/rtl TSE_SDC=$(SOURCES)/$(notdir $(TSE_SDC)) TSE_FLOW=$(SOURCES)/flow
 
-.PHONY: sources synth outline floorplan place cts grt route final reports views signoff own-checks
+.PHONY: sources synth outline floorplan place cts grt grt-stage route eco final reports views signoff own-checks
 .DEFAULT_GOAL := grt
 
 define sync
@@ -39,8 +39,6 @@ synth: sources
 
 outline: synth
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/outline.py) RUN_LOG_NAME_STEM=outline TSE_OUTLINE_FILE=$(WORK)/outline.mk
-	@if [ -e $(RESULTS)/2_1_floorplan.odb ] && [ $(WORK)/outline.mk -nt $(RESULTS)/2_1_floorplan.odb ]; then \
-	  rm -f $(RESULTS)/2_1_floorplan.odb; fi
 
 floorplan: outline
 	$(ORFS) floorplan
@@ -51,21 +49,33 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-grt: cts
-	$(ORFS) grt
+grt: grt-stage
 	$(MAKE) --no-print-directory reports STAGE=5_1_grt
 
-route: grt
+grt-stage: cts
+	$(ORFS) grt
+
+route: grt-stage
 	$(ORFS) route
 
-final: route
+# timing ECO on the routed database; the routed database before it is kept, and the stage
+# always starts from that one
+eco: route
+	@cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb || { \
+	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; \
+	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; }
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TSE_ECO_INPUT=5_route_pre_eco
+	cp $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route_eco.sdc $(RESULTS)/5_route.sdc
+
+final: eco
 	$(ORFS) finish
 
 # hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist,
 # parasitics, constraints and GDS, in $(VIEWS)
 VIEWS ?= $(WORK)/views
 VIEW_CORNERS = slow fast typ
-views: final
+views:
 	@for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner TSE_VIEW_CORNER=$$corner \
 	    TSE_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
@@ -81,7 +91,7 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan
 .PHONY: $(OWN_CHECKS)
 
-signoff: final
+signoff:
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

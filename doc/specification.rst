@@ -388,6 +388,17 @@ mapping); the second from a plain Yosys ``synth`` with ABC on the slow library. 
 nearer 32,000, so ``TONES`` is 2, with two bays and four SRAMs in the west arm. Per-tone
 throughput and every rule above are the same at both sizes, and the RTL still builds at 3.
 
+Freeze
+------
+
+The RTL is frozen at commit ``4166b32``, the last commit that changed ``rtl/``. Any later RTL
+change needs a reason from a report, a review row or a failing test, given in its commit message.
+
+The outline is frozen with it. The L's bounding box is 1337.28 x 1632.96 um (2,183,725 um2), and
+the L covers 1,637,794 um2. The width comes from the 54% starting utilization over the L, with
+598,596 um2 of cells (flops counted as their scan twins, synthesis buffers left out) and
+285,338 um2 of SRAM; the height holds the queue SRAM column.
+
 Test
 ----
 

@@ -11,10 +11,7 @@ proc tse_region_label {name} {
   if {[regexp "^u_tone\\\[(\\d+)\\\]\\.u_tone\\.u_queue\\.($bay)\[.\\\[\$\]" $name -> tone]} {
     return q$tone
   }
-  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal\.(amp|play_q)[.\[$]} $name]} {
-    return e
-  }
-  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal[.]} $name -> tone]} {
+  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal\.(men_q|wen_q|ren_q|din_q|u_write_gate|u_cal_ram)[.\[$]} $name -> tone]} {
     return c$tone
   }
   if {[regexp {^u_[a-z_0-9]+(\[\d+\])?[.]} $name]} {

@@ -5,7 +5,11 @@ set stage $::env(TSE_STAGE)
 load_design $stage.odb $stage.sdc
 # a global route that ended with overflow leaves no guides, so placement parasitics stand in
 set guides $::env(RESULTS_DIR)/route.guide
-if {[string match 5_* $stage] && [file exists $guides] && [file mtime $guides] >= [file mtime $::env(RESULTS_DIR)/$stage.odb]} {
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "parasitics from extraction"
+} elseif {[string match 5_* $stage] && [file exists $guides] && [file mtime $guides] >= [file mtime $::env(RESULTS_DIR)/$stage.odb]} {
   read_guides $guides
   estimate_parasitics -global_routing
   puts "parasitics from global route guides"

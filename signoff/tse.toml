@@ -64,6 +64,17 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in assertion and release by its tse_reset_sync chain"
 
+# unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "every register is open to every access type, so the protection attributes are not decoded"
+
 # scan flops replace the plain ones at the floorplan and are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -83,68 +94,70 @@ sources.VDD = [
   ["TopMetal1", 41.34, 1237.5], ["TopMetal1", 41.34, 1387.5], ["TopMetal1", 41.34, 1537.5], ["TopMetal1", 104.05, 37.5],
   ["TopMetal1", 104.05, 187.5], ["TopMetal1", 104.05, 337.5], ["TopMetal1", 104.05, 487.5], ["TopMetal1", 104.05, 637.5],
   ["TopMetal1", 104.05, 787.5], ["TopMetal1", 104.05, 937.5], ["TopMetal1", 104.05, 1087.5], ["TopMetal1", 104.05, 1237.5],
-  ["TopMetal1", 104.05, 1387.5], ["TopMetal1", 104.05, 1537.5], ["TopMetal1", 149.62, 37.5], ["TopMetal1", 149.62, 187.5],
-  ["TopMetal1", 149.62, 337.5], ["TopMetal1", 149.62, 487.5], ["TopMetal1", 149.62, 637.5], ["TopMetal1", 149.62, 787.5],
-  ["TopMetal1", 149.62, 937.5], ["TopMetal1", 149.62, 1087.5], ["TopMetal1", 149.62, 1237.5], ["TopMetal1", 149.62, 1387.5],
-  ["TopMetal1", 149.62, 1537.5], ["TopMetal1", 207.19, 37.5], ["TopMetal1", 207.19, 187.5], ["TopMetal1", 207.19, 337.5],
-  ["TopMetal1", 207.19, 487.5], ["TopMetal1", 207.19, 637.5], ["TopMetal1", 207.19, 787.5], ["TopMetal1", 207.19, 937.5],
-  ["TopMetal1", 207.19, 1087.5], ["TopMetal1", 207.19, 1237.5], ["TopMetal1", 207.19, 1387.5], ["TopMetal1", 207.19, 1537.5],
-  ["TopMetal1", 269.90, 37.5], ["TopMetal1", 269.90, 187.5], ["TopMetal1", 269.90, 337.5], ["TopMetal1", 269.90, 487.5],
-  ["TopMetal1", 269.90, 637.5], ["TopMetal1", 269.90, 787.5], ["TopMetal1", 269.90, 937.5], ["TopMetal1", 269.90, 1087.5],
-  ["TopMetal1", 269.90, 1237.5], ["TopMetal1", 269.90, 1387.5], ["TopMetal1", 269.90, 1537.5], ["TopMetal1", 353.22, 37.5],
-  ["TopMetal1", 353.22, 187.5], ["TopMetal1", 353.22, 337.5], ["TopMetal1", 353.22, 487.5], ["TopMetal1", 353.22, 637.5],
-  ["TopMetal1", 353.22, 787.5], ["TopMetal1", 353.22, 937.5], ["TopMetal1", 353.22, 1087.5], ["TopMetal1", 353.22, 1237.5],
-  ["TopMetal1", 353.22, 1387.5], ["TopMetal1", 353.22, 1537.5], ["TopMetal1", 415.93, 37.5], ["TopMetal1", 415.93, 187.5],
-  ["TopMetal1", 415.93, 337.5], ["TopMetal1", 415.93, 487.5], ["TopMetal1", 415.93, 637.5], ["TopMetal1", 415.93, 787.5],
-  ["TopMetal1", 415.93, 937.5], ["TopMetal1", 415.93, 1087.5], ["TopMetal1", 415.93, 1237.5], ["TopMetal1", 415.93, 1387.5],
-  ["TopMetal1", 415.93, 1537.5], ["TopMetal1", 461.50, 37.5], ["TopMetal1", 461.50, 187.5], ["TopMetal1", 461.50, 337.5],
-  ["TopMetal1", 461.50, 487.5], ["TopMetal1", 461.50, 637.5], ["TopMetal1", 461.50, 787.5], ["TopMetal1", 461.50, 937.5],
-  ["TopMetal1", 461.50, 1087.5], ["TopMetal1", 461.50, 1237.5], ["TopMetal1", 461.50, 1387.5], ["TopMetal1", 461.50, 1537.5],
-  ["TopMetal1", 519.07, 37.5], ["TopMetal1", 519.07, 187.5], ["TopMetal1", 519.07, 337.5], ["TopMetal1", 519.07, 487.5],
-  ["TopMetal1", 519.07, 637.5], ["TopMetal1", 519.07, 787.5], ["TopMetal1", 519.07, 937.5], ["TopMetal1", 519.07, 1087.5],
-  ["TopMetal1", 519.07, 1237.5], ["TopMetal1", 519.07, 1387.5], ["TopMetal1", 519.07, 1537.5], ["TopMetal1", 581.78, 37.5],
-  ["TopMetal1", 581.78, 187.5], ["TopMetal1", 581.78, 337.5], ["TopMetal1", 581.78, 487.5], ["TopMetal1", 581.78, 637.5],
-  ["TopMetal1", 581.78, 787.5], ["TopMetal1", 581.78, 937.5], ["TopMetal1", 581.78, 1087.5], ["TopMetal1", 581.78, 1237.5],
-  ["TopMetal1", 581.78, 1387.5], ["TopMetal1", 581.78, 1537.5], ["TopMetal1", 705.18, 937.5], ["TopMetal1", 705.18, 1087.5],
-  ["TopMetal1", 705.18, 1237.5], ["TopMetal1", 705.18, 1387.5], ["TopMetal1", 705.18, 1537.5], ["TopMetal1", 780.78, 937.5],
-  ["TopMetal1", 780.78, 1087.5], ["TopMetal1", 780.78, 1237.5], ["TopMetal1", 780.78, 1387.5], ["TopMetal1", 780.78, 1537.5],
-  ["TopMetal1", 856.38, 937.5], ["TopMetal1", 856.38, 1087.5], ["TopMetal1", 856.38, 1237.5], ["TopMetal1", 856.38, 1387.5],
-  ["TopMetal1", 856.38, 1537.5], ["TopMetal1", 931.98, 937.5], ["TopMetal1", 931.98, 1087.5], ["TopMetal1", 931.98, 1237.5],
-  ["TopMetal1", 931.98, 1387.5], ["TopMetal1", 931.98, 1537.5], ["TopMetal1", 1007.58, 937.5], ["TopMetal1", 1007.58, 1087.5],
-  ["TopMetal1", 1007.58, 1237.5], ["TopMetal1", 1007.58, 1387.5], ["TopMetal1", 1007.58, 1537.5], ["TopMetal1", 1083.18, 937.5],
-  ["TopMetal1", 1083.18, 1087.5], ["TopMetal1", 1083.18, 1237.5], ["TopMetal1", 1083.18, 1387.5], ["TopMetal1", 1083.18, 1537.5],
-  ["TopMetal1", 1158.78, 937.5], ["TopMetal1", 1158.78, 1087.5], ["TopMetal1", 1158.78, 1237.5], ["TopMetal1", 1158.78, 1387.5],
-  ["TopMetal1", 1158.78, 1537.5], ["TopMetal1", 1234.38, 937.5], ["TopMetal1", 1234.38, 1087.5], ["TopMetal1", 1234.38, 1237.5],
-  ["TopMetal1", 1234.38, 1387.5], ["TopMetal1", 1234.38, 1537.5],
+  ["TopMetal1", 104.05, 1387.5], ["TopMetal1", 104.05, 1537.5], ["TopMetal1", 159.46, 37.5], ["TopMetal1", 159.46, 187.5],
+  ["TopMetal1", 159.46, 337.5], ["TopMetal1", 159.46, 487.5], ["TopMetal1", 159.46, 637.5], ["TopMetal1", 159.46, 787.5],
+  ["TopMetal1", 159.46, 937.5], ["TopMetal1", 159.46, 1087.5], ["TopMetal1", 159.46, 1237.5], ["TopMetal1", 159.46, 1387.5],
+  ["TopMetal1", 159.46, 1537.5], ["TopMetal1", 226.87, 37.5], ["TopMetal1", 226.87, 187.5], ["TopMetal1", 226.87, 337.5],
+  ["TopMetal1", 226.87, 487.5], ["TopMetal1", 226.87, 637.5], ["TopMetal1", 226.87, 787.5], ["TopMetal1", 226.87, 937.5],
+  ["TopMetal1", 226.87, 1087.5], ["TopMetal1", 226.87, 1237.5], ["TopMetal1", 226.87, 1387.5], ["TopMetal1", 226.87, 1537.5],
+  ["TopMetal1", 289.58, 37.5], ["TopMetal1", 289.58, 187.5], ["TopMetal1", 289.58, 337.5], ["TopMetal1", 289.58, 487.5],
+  ["TopMetal1", 289.58, 637.5], ["TopMetal1", 289.58, 787.5], ["TopMetal1", 289.58, 937.5], ["TopMetal1", 289.58, 1087.5],
+  ["TopMetal1", 289.58, 1237.5], ["TopMetal1", 289.58, 1387.5], ["TopMetal1", 289.58, 1537.5], ["TopMetal1", 372.90, 37.5],
+  ["TopMetal1", 372.90, 187.5], ["TopMetal1", 372.90, 337.5], ["TopMetal1", 372.90, 487.5], ["TopMetal1", 372.90, 637.5],
+  ["TopMetal1", 372.90, 787.5], ["TopMetal1", 372.90, 937.5], ["TopMetal1", 372.90, 1087.5], ["TopMetal1", 372.90, 1237.5],
+  ["TopMetal1", 372.90, 1387.5], ["TopMetal1", 372.90, 1537.5], ["TopMetal1", 435.61, 37.5], ["TopMetal1", 435.61, 187.5],
+  ["TopMetal1", 435.61, 337.5], ["TopMetal1", 435.61, 487.5], ["TopMetal1", 435.61, 637.5], ["TopMetal1", 435.61, 787.5],
+  ["TopMetal1", 435.61, 937.5], ["TopMetal1", 435.61, 1087.5], ["TopMetal1", 435.61, 1237.5], ["TopMetal1", 435.61, 1387.5],
+  ["TopMetal1", 435.61, 1537.5], ["TopMetal1", 491.02, 37.5], ["TopMetal1", 491.02, 187.5], ["TopMetal1", 491.02, 337.5],
+  ["TopMetal1", 491.02, 487.5], ["TopMetal1", 491.02, 637.5], ["TopMetal1", 491.02, 787.5], ["TopMetal1", 491.02, 937.5],
+  ["TopMetal1", 491.02, 1087.5], ["TopMetal1", 491.02, 1237.5], ["TopMetal1", 491.02, 1387.5], ["TopMetal1", 491.02, 1537.5],
+  ["TopMetal1", 558.43, 37.5], ["TopMetal1", 558.43, 187.5], ["TopMetal1", 558.43, 337.5], ["TopMetal1", 558.43, 487.5],
+  ["TopMetal1", 558.43, 637.5], ["TopMetal1", 558.43, 787.5], ["TopMetal1", 558.43, 937.5], ["TopMetal1", 558.43, 1087.5],
+  ["TopMetal1", 558.43, 1237.5], ["TopMetal1", 558.43, 1387.5], ["TopMetal1", 558.43, 1537.5], ["TopMetal1", 621.14, 37.5],
+  ["TopMetal1", 621.14, 187.5], ["TopMetal1", 621.14, 337.5], ["TopMetal1", 621.14, 487.5], ["TopMetal1", 621.14, 637.5],
+  ["TopMetal1", 621.14, 787.5], ["TopMetal1", 621.14, 937.5], ["TopMetal1", 621.14, 1087.5], ["TopMetal1", 621.14, 1237.5],
+  ["TopMetal1", 621.14, 1387.5], ["TopMetal1", 621.14, 1537.5], ["TopMetal1", 674.80, 937.5], ["TopMetal1", 674.80, 1087.5],
+  ["TopMetal1", 674.80, 1237.5], ["TopMetal1", 674.80, 1387.5], ["TopMetal1", 674.80, 1537.5], ["TopMetal1", 750.40, 937.5],
+  ["TopMetal1", 750.40, 1087.5], ["TopMetal1", 750.40, 1237.5], ["TopMetal1", 750.40, 1387.5], ["TopMetal1", 750.40, 1537.5],
+  ["TopMetal1", 826.00, 937.5], ["TopMetal1", 826.00, 1087.5], ["TopMetal1", 826.00, 1237.5], ["TopMetal1", 826.00, 1387.5],
+  ["TopMetal1", 826.00, 1537.5], ["TopMetal1", 901.60, 937.5], ["TopMetal1", 901.60, 1087.5], ["TopMetal1", 901.60, 1237.5],
+  ["TopMetal1", 901.60, 1387.5], ["TopMetal1", 901.60, 1537.5], ["TopMetal1", 977.20, 937.5], ["TopMetal1", 977.20, 1087.5],
+  ["TopMetal1", 977.20, 1237.5], ["TopMetal1", 977.20, 1387.5], ["TopMetal1", 977.20, 1537.5], ["TopMetal1", 1052.80, 937.5],
+  ["TopMetal1", 1052.80, 1087.5], ["TopMetal1", 1052.80, 1237.5], ["TopMetal1", 1052.80, 1387.5], ["TopMetal1", 1052.80, 1537.5],
+  ["TopMetal1", 1128.40, 937.5], ["TopMetal1", 1128.40, 1087.5], ["TopMetal1", 1128.40, 1237.5], ["TopMetal1", 1128.40, 1387.5],
+  ["TopMetal1", 1128.40, 1537.5], ["TopMetal1", 1204.00, 937.5], ["TopMetal1", 1204.00, 1087.5], ["TopMetal1", 1204.00, 1237.5],
+  ["TopMetal1", 1204.00, 1387.5], ["TopMetal1", 1204.00, 1537.5], ["TopMetal1", 1279.60, 937.5], ["TopMetal1", 1279.60, 1087.5],
+  ["TopMetal1", 1279.60, 1237.5], ["TopMetal1", 1279.60, 1387.5], ["TopMetal1", 1279.60, 1537.5],
 ]
 sources.VSS = [
   ["TopMetal1", 72.69, 112.5], ["TopMetal1", 72.69, 262.5], ["TopMetal1", 72.69, 412.5], ["TopMetal1", 72.69, 562.5],
   ["TopMetal1", 72.69, 712.5], ["TopMetal1", 72.69, 862.5], ["TopMetal1", 72.69, 1012.5], ["TopMetal1", 72.69, 1162.5],
-  ["TopMetal1", 72.69, 1312.5], ["TopMetal1", 72.69, 1462.5], ["TopMetal1", 72.69, 1612.5], ["TopMetal1", 161.62, 112.5],
-  ["TopMetal1", 161.62, 262.5], ["TopMetal1", 161.62, 412.5], ["TopMetal1", 161.62, 562.5], ["TopMetal1", 161.62, 712.5],
-  ["TopMetal1", 161.62, 862.5], ["TopMetal1", 161.62, 1012.5], ["TopMetal1", 161.62, 1162.5], ["TopMetal1", 161.62, 1312.5],
-  ["TopMetal1", 161.62, 1462.5], ["TopMetal1", 161.62, 1612.5], ["TopMetal1", 238.55, 112.5], ["TopMetal1", 238.55, 262.5],
-  ["TopMetal1", 238.55, 412.5], ["TopMetal1", 238.55, 562.5], ["TopMetal1", 238.55, 712.5], ["TopMetal1", 238.55, 862.5],
-  ["TopMetal1", 238.55, 1012.5], ["TopMetal1", 238.55, 1162.5], ["TopMetal1", 238.55, 1312.5], ["TopMetal1", 238.55, 1462.5],
-  ["TopMetal1", 238.55, 1612.5], ["TopMetal1", 384.57, 112.5], ["TopMetal1", 384.57, 262.5], ["TopMetal1", 384.57, 412.5],
-  ["TopMetal1", 384.57, 562.5], ["TopMetal1", 384.57, 712.5], ["TopMetal1", 384.57, 862.5], ["TopMetal1", 384.57, 1012.5],
-  ["TopMetal1", 384.57, 1162.5], ["TopMetal1", 384.57, 1312.5], ["TopMetal1", 384.57, 1462.5], ["TopMetal1", 384.57, 1612.5],
-  ["TopMetal1", 473.50, 112.5], ["TopMetal1", 473.50, 262.5], ["TopMetal1", 473.50, 412.5], ["TopMetal1", 473.50, 562.5],
-  ["TopMetal1", 473.50, 712.5], ["TopMetal1", 473.50, 862.5], ["TopMetal1", 473.50, 1012.5], ["TopMetal1", 473.50, 1162.5],
-  ["TopMetal1", 473.50, 1312.5], ["TopMetal1", 473.50, 1462.5], ["TopMetal1", 473.50, 1612.5], ["TopMetal1", 550.43, 112.5],
-  ["TopMetal1", 550.43, 262.5], ["TopMetal1", 550.43, 412.5], ["TopMetal1", 550.43, 562.5], ["TopMetal1", 550.43, 712.5],
-  ["TopMetal1", 550.43, 862.5], ["TopMetal1", 550.43, 1012.5], ["TopMetal1", 550.43, 1162.5], ["TopMetal1", 550.43, 1312.5],
-  ["TopMetal1", 550.43, 1462.5], ["TopMetal1", 550.43, 1612.5], ["TopMetal1", 667.38, 862.5], ["TopMetal1", 667.38, 1012.5],
-  ["TopMetal1", 667.38, 1162.5], ["TopMetal1", 667.38, 1312.5], ["TopMetal1", 667.38, 1462.5], ["TopMetal1", 667.38, 1612.5],
-  ["TopMetal1", 742.98, 862.5], ["TopMetal1", 742.98, 1012.5], ["TopMetal1", 742.98, 1162.5], ["TopMetal1", 742.98, 1312.5],
-  ["TopMetal1", 742.98, 1462.5], ["TopMetal1", 742.98, 1612.5], ["TopMetal1", 818.58, 862.5], ["TopMetal1", 818.58, 1012.5],
-  ["TopMetal1", 818.58, 1162.5], ["TopMetal1", 818.58, 1312.5], ["TopMetal1", 818.58, 1462.5], ["TopMetal1", 818.58, 1612.5],
-  ["TopMetal1", 894.18, 862.5], ["TopMetal1", 894.18, 1012.5], ["TopMetal1", 894.18, 1162.5], ["TopMetal1", 894.18, 1312.5],
-  ["TopMetal1", 894.18, 1462.5], ["TopMetal1", 894.18, 1612.5], ["TopMetal1", 969.78, 862.5], ["TopMetal1", 969.78, 1012.5],
-  ["TopMetal1", 969.78, 1162.5], ["TopMetal1", 969.78, 1312.5], ["TopMetal1", 969.78, 1462.5], ["TopMetal1", 969.78, 1612.5],
-  ["TopMetal1", 1045.38, 862.5], ["TopMetal1", 1045.38, 1012.5], ["TopMetal1", 1045.38, 1162.5], ["TopMetal1", 1045.38, 1312.5],
-  ["TopMetal1", 1045.38, 1462.5], ["TopMetal1", 1045.38, 1612.5], ["TopMetal1", 1120.98, 862.5], ["TopMetal1", 1120.98, 1012.5],
-  ["TopMetal1", 1120.98, 1162.5], ["TopMetal1", 1120.98, 1312.5], ["TopMetal1", 1120.98, 1462.5], ["TopMetal1", 1120.98, 1612.5],
-  ["TopMetal1", 1196.58, 862.5], ["TopMetal1", 1196.58, 1012.5], ["TopMetal1", 1196.58, 1162.5], ["TopMetal1", 1196.58, 1312.5],
-  ["TopMetal1", 1196.58, 1462.5], ["TopMetal1", 1196.58, 1612.5],
+  ["TopMetal1", 72.69, 1312.5], ["TopMetal1", 72.69, 1462.5], ["TopMetal1", 72.69, 1612.5], ["TopMetal1", 171.46, 112.5],
+  ["TopMetal1", 171.46, 262.5], ["TopMetal1", 171.46, 412.5], ["TopMetal1", 171.46, 562.5], ["TopMetal1", 171.46, 712.5],
+  ["TopMetal1", 171.46, 862.5], ["TopMetal1", 171.46, 1012.5], ["TopMetal1", 171.46, 1162.5], ["TopMetal1", 171.46, 1312.5],
+  ["TopMetal1", 171.46, 1462.5], ["TopMetal1", 171.46, 1612.5], ["TopMetal1", 258.23, 112.5], ["TopMetal1", 258.23, 262.5],
+  ["TopMetal1", 258.23, 412.5], ["TopMetal1", 258.23, 562.5], ["TopMetal1", 258.23, 712.5], ["TopMetal1", 258.23, 862.5],
+  ["TopMetal1", 258.23, 1012.5], ["TopMetal1", 258.23, 1162.5], ["TopMetal1", 258.23, 1312.5], ["TopMetal1", 258.23, 1462.5],
+  ["TopMetal1", 258.23, 1612.5], ["TopMetal1", 404.25, 112.5], ["TopMetal1", 404.25, 262.5], ["TopMetal1", 404.25, 412.5],
+  ["TopMetal1", 404.25, 562.5], ["TopMetal1", 404.25, 712.5], ["TopMetal1", 404.25, 862.5], ["TopMetal1", 404.25, 1012.5],
+  ["TopMetal1", 404.25, 1162.5], ["TopMetal1", 404.25, 1312.5], ["TopMetal1", 404.25, 1462.5], ["TopMetal1", 404.25, 1612.5],
+  ["TopMetal1", 503.02, 112.5], ["TopMetal1", 503.02, 262.5], ["TopMetal1", 503.02, 412.5], ["TopMetal1", 503.02, 562.5],
+  ["TopMetal1", 503.02, 712.5], ["TopMetal1", 503.02, 862.5], ["TopMetal1", 503.02, 1012.5], ["TopMetal1", 503.02, 1162.5],
+  ["TopMetal1", 503.02, 1312.5], ["TopMetal1", 503.02, 1462.5], ["TopMetal1", 503.02, 1612.5], ["TopMetal1", 589.79, 112.5],
+  ["TopMetal1", 589.79, 262.5], ["TopMetal1", 589.79, 412.5], ["TopMetal1", 589.79, 562.5], ["TopMetal1", 589.79, 712.5],
+  ["TopMetal1", 589.79, 862.5], ["TopMetal1", 589.79, 1012.5], ["TopMetal1", 589.79, 1162.5], ["TopMetal1", 589.79, 1312.5],
+  ["TopMetal1", 589.79, 1462.5], ["TopMetal1", 589.79, 1612.5], ["TopMetal1", 664.80, 862.5], ["TopMetal1", 664.80, 1012.5],
+  ["TopMetal1", 664.80, 1162.5], ["TopMetal1", 664.80, 1312.5], ["TopMetal1", 664.80, 1462.5], ["TopMetal1", 664.80, 1612.5],
+  ["TopMetal1", 740.40, 862.5], ["TopMetal1", 740.40, 1012.5], ["TopMetal1", 740.40, 1162.5], ["TopMetal1", 740.40, 1312.5],
+  ["TopMetal1", 740.40, 1462.5], ["TopMetal1", 740.40, 1612.5], ["TopMetal1", 816.00, 862.5], ["TopMetal1", 816.00, 1012.5],
+  ["TopMetal1", 816.00, 1162.5], ["TopMetal1", 816.00, 1312.5], ["TopMetal1", 816.00, 1462.5], ["TopMetal1", 816.00, 1612.5],
+  ["TopMetal1", 891.60, 862.5], ["TopMetal1", 891.60, 1012.5], ["TopMetal1", 891.60, 1162.5], ["TopMetal1", 891.60, 1312.5],
+  ["TopMetal1", 891.60, 1462.5], ["TopMetal1", 891.60, 1612.5], ["TopMetal1", 967.20, 862.5], ["TopMetal1", 967.20, 1012.5],
+  ["TopMetal1", 967.20, 1162.5], ["TopMetal1", 967.20, 1312.5], ["TopMetal1", 967.20, 1462.5], ["TopMetal1", 967.20, 1612.5],
+  ["TopMetal1", 1042.80, 862.5], ["TopMetal1", 1042.80, 1012.5], ["TopMetal1", 1042.80, 1162.5], ["TopMetal1", 1042.80, 1312.5],
+  ["TopMetal1", 1042.80, 1462.5], ["TopMetal1", 1042.80, 1612.5], ["TopMetal1", 1118.40, 862.5], ["TopMetal1", 1118.40, 1012.5],
+  ["TopMetal1", 1118.40, 1162.5], ["TopMetal1", 1118.40, 1312.5], ["TopMetal1", 1118.40, 1462.5], ["TopMetal1", 1118.40, 1612.5],
+  ["TopMetal1", 1194.00, 862.5], ["TopMetal1", 1194.00, 1012.5], ["TopMetal1", 1194.00, 1162.5], ["TopMetal1", 1194.00, 1312.5],
+  ["TopMetal1", 1194.00, 1462.5], ["TopMetal1", 1194.00, 1612.5], ["TopMetal1", 1269.60, 862.5], ["TopMetal1", 1269.60, 1012.5],
+  ["TopMetal1", 1269.60, 1162.5], ["TopMetal1", 1269.60, 1312.5], ["TopMetal1", 1269.60, 1462.5], ["TopMetal1", 1269.60, 1612.5],
 ]

@@ -45,12 +45,11 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 
-# outline, from flow/outline.py until frozen
+# outline, frozen with the RTL; flow/outline.py derives it from the netlist
 export TSE_MARGIN_X = 7.68
 export TSE_MARGIN_Y = 7.56
-ifeq ($(TSE_WIDTH),)
--include $(WORK_HOME)/outline.mk
-endif
+TSE_WIDTH = 1337.28
+TSE_HEIGHT = 1632.96
 export TSE_WIDTH
 export TSE_HEIGHT
 export DIE_AREA = 0 0 $(TSE_WIDTH) $(TSE_HEIGHT)
@@ -76,7 +75,11 @@ export PDN_TCL = $(TSE_FLOW)/pdn.tcl
 export TSE_CHANNEL_TRACKS = 160
 export TSE_CHANNEL_DERATE = 0.4
 export TSE_BAY_GAP = 10
-export TSE_MACRO_HALO = 2
+# Cells at the row ends beside an SRAM break the kit's well rule NW.b1 (1.8 um of PWell between
+# NWells of different nets) with a 2 um keep-out; 3 um clears it. The arm's headroom gives up
+# the 2 um that the halos take, so the outline stays frozen.
+export TSE_MACRO_HALO = 3
+export TSE_ARM_HEADROOM = 18
 
 # grid
 export TSE_TM1_WIDTH = 6.0
@@ -92,6 +95,10 @@ export POST_DETAIL_PLACE_TCL = $(TSE_FLOW)/place_post_dp.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# Sign-off's maximum RC is 1.12 times the flow's, and routing detours add more: repair
+# keeps a fifth below the slew and capacitance limits (SRAM outputs, clock-gate enables).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # The arm is closed to global placement, and each tone's queue and calibration logic is
 # then laid into its own bay (flow/bays.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TSE_FLOW)/place_pre.tcl
@@ -116,6 +123,9 @@ export TSE_SRAM_LEAD = 1.0
 export TSE_SRAM_LEAD_MARGIN = 0.1
 export TSE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off's maximum RC is 1.12 times the extracted nominal one: the ECO on the routed block
+# repairs setup to this margin.
+export TSE_ECO_SETUP_MARGIN = 0.3
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
@@ -126,8 +136,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TSE_FLOW)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-# Filler cells only, placed ahead of detailed routing; the stage after routing finds no gap.
-export TSE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export FILL_CELLS = $(TSE_FILL_CELLS)
-export PRE_DETAIL_ROUTE_TCL = $(TSE_FLOW)/route_dr_pre.tcl
+# Filler cells only, after routing: decap cells break the kit's Metal1 spacing, and fillers
+# placed ahead of routing leave the antenna repair after it no room for diodes.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_REPORT_METRICS = 1
