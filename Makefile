@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/$(BLOCK)/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TSE_RTL=$(SOURCES)/rtl TSE_SDC=$(SOURCES)/$(notdir $(TSE_SDC)) TSE_FLOW=$(SOURCES)/flow
 
-.PHONY: sources synth outline floorplan place cts grt grt-stage route eco final reports views signoff own-checks
+.PHONY: sources synth outline floorplan place cts grt grt-stage route eco final reports views handoff signoff own-checks
 .DEFAULT_GOAL := grt
 
 define sync
@@ -58,17 +58,20 @@ grt-stage: cts
 route: grt-stage
 	$(ORFS) route
 
-# timing ECO on the routed database; the routed database before it is kept, and the stage
-# always starts from that one
+# Timing ECO: repair with parasitics extracted from the routed database, then the stock
+# routing stages again from the repaired, unrouted database. The routed database before it is
+# kept, and the ECO always starts from that one. Run by hand ahead of make final.
 eco: route
-	@cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb || { \
+	@cmp -s $(RESULTS)/4_cts.odb $(RESULTS)/4_cts_eco.odb || { \
 	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; \
 	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; }
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TSE_ECO_INPUT=5_route_pre_eco
-	cp $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/4_cts_eco.odb $(RESULTS)/4_cts.odb
+	cp $(RESULTS)/4_cts_eco.sdc $(RESULTS)/4_cts.sdc
+	rm -f $(RESULTS)/5_*.odb
+	$(ORFS) route
 
-final: eco
+final: route
 	$(ORFS) finish
 
 # hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist,
@@ -81,6 +84,15 @@ views:
 	    TSE_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@ls -l $(VIEWS)
+
+# the committed hand-off: abstract, timing views, constraints, netlist and loop report of the
+# routed block (GDS and parasitics stay in $(VIEWS), being too large to commit)
+handoff:
+	@mkdir -p handoff
+	cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_typ.lib $(VIEWS)/$(BLOCK)_fast.lib handoff/
+	cp $(VIEWS)/$(BLOCK)_func.sdc handoff/
+	gzip -n -c $(VIEWS)/$(BLOCK).v > handoff/$(BLOCK).v.gz
+	cp $(OWN_OUT)/loop_report.txt handoff/$(BLOCK)_loops.txt
 
 # the whole sign-off on the routed block, then the project's own checks; each runs, and
 # the last line counts them

@@ -93,21 +93,23 @@ First round
      - high
      - Calibration captured and multiplied beside its pins; one write register per bay; queue
        capture and decoder in the wide part.
-     - global route of the first floorplans: 13,068 overflow in ``grt-1``, 733 in ``grt-2``,
-       almost all in the west arm. Open: not yet zero.
+     - global route: 13,068 overflow in ``grt-1`` and 733 in ``grt-2``, where the placer put
+       tone 0's bay logic in tone 1's channel; 0 in ``grt-4`` and ``route-2`` once each tone's
+       SRAM-side logic is laid into its own bay (channels at 77% mean use). Pass.
    * - DR11
      - With a 0.8 ns SRAM clock lead, queue data-in hold misses by 0.03 to 0.09 ns at the slow
        corner.
      - medium
      - Lead of at least 1.0 ns; delay cells only where pins still miss.
-     - clock report and hold at the SRAM pins after the clock tree. Not yet run on a routed
-       database.
+     - clock report on the routed database of ``route-2``: SRAM clocks lead the register tree
+       by 1.232 ns at the slow corner; sign-off finds no hold miss at an SRAM pin. Pass.
    * - DR12
      - The northwest quarter starts at about 62%, 70 to 75% after the tree and repairs.
      - medium
      - Regions from computed areas, no quarter above about 60% at the start.
-     - placement run: density by region. Not measured yet; utilization over the whole L is
-       54.0% at the start (``ci-1``).
+     - placement of ``route-2``, cells and SRAMs over each quarter: northwest 54.3%, northeast
+       55.9%, arm 62.9% when placed; 58.9%, 59.9% and 63.7% after the tree. The bar's quarters
+       stay near 60%; the arm holds the bay logic and the SRAMs. Pass for the bar.
    * - DR13
      - 38,900 cells at 3 tones against 26,600 at 2; the rule may drop to 2 tones.
      - medium

@@ -13,8 +13,8 @@ The bounding box is W x H with its origin at the southwest corner. The DAC inter
 the southeast quarter, so the block is an L: a north bar W x H/2 and a west arm W/2 x H/2. The
 quarter has a hard placement blockage, no rows and routing obstructions on Metal1 to TopMetal1.
 
-H/2 holds the queue SRAM column: 7.56 um of core margin, 784.48 um of SRAM, 4 um of halos and
-20 um of headroom, rounded to rows, so H = 1632.96 um. W follows from the starting utilization of
+H/2 holds the queue SRAM column: 7.56 um of core margin, 784.48 um of SRAM, 6 um of halos and
+18 um of headroom, rounded to rows, so H = 1632.96 um. W follows from the starting utilization of
 54% over the L, ``W = 4/3 x (cell area with scan + macro area) / 0.54 / H``. ``flow/outline.py``
 computes it from the synthesized netlist, counting each flop at the area of its scan twin and
 leaving out ABC's buffers, which the flow removes. For the RTL at ``TONES`` = 2 this gives
@@ -31,9 +31,9 @@ the tone index in their instance names, places them and checks the pin faces.
 
 The channel beside the calibration SRAM carries about 100 nets north. 160 tracks on Metal2 and
 Metal4 at 0.48 um, of which the router keeps about 60% after pin access and the grid, need
-160 x 0.48 / (2 x 0.6) = 64 um. The arm leaves 168 um for two channels, so each channel is 84 um.
-Above each calibration SRAM, 368 um of its column is free for cells, and the channel widens to
-203 um there.
+160 x 0.48 / (2 x 0.6) = 64 um. The arm leaves 168 um for two channels, so each channel is
+84 um, of which 78 um holds rows between the keep-outs. Above each calibration SRAM, 368 um of
+its column is free for cells, and the channel widens to 203 um there.
 
 Placement
 ---------
@@ -42,11 +42,15 @@ Left alone, global placement splits the bar by tone, tone 0 west of about x = 55
 east of it. Tone 1's channel then fills with tone 0's bay logic, whose nets cross tone 1's queue
 column, where only Metal5 is free: that floorplan overflowed by 733 at global route. So the arm is
 closed to global placement by a hard blockage (``flow/place_pre.tcl``), and each tone's bay logic
-is laid into its own bay afterwards (``flow/bays.tcl``).
+is laid into its own bay afterwards (``flow/bays.tcl``). SRAM keep-outs are 3 um wide: at 2 um the
+cells at the row ends left less than the kit's 1.8 um of PWell between their NWell and the SRAM's
+(rule NW.b1).
 
 The bay logic is the SRAM side of each tone: the queue's write register, SRAM controls, capture
-registers, decoder and read register, and the calibration path up to the calibrated amplitude,
-whose output register stays in the bar beside the lanes. Registers are sorted by name, and each
+registers, decoder and read register, and the calibration SRAM's controls and write register.
+The calibration read is captured, multiplied and registered in the bar beside the lanes, where
+the placer keeps the multiplier compact; the 32-bit read goes north in either case, because the
+APB reads it back. Registers are sorted by name, and each
 combinational cell takes the label held by most cells on its nets. Every bay cell gets a target
 point, the mean of its SRAM pins, of the channel mouth for each net leaving the bay, and of its
 bay neighbours' targets, which count three times (``TSE_BAY_LINK_WEIGHT``) to keep the
@@ -93,6 +97,25 @@ the library's fanout limit. The SRAM clock pins are taken from the root, and the
 is delayed behind them by delay cells at its root, so that the SRAM clocks lead the register tree
 by at least 1.0 ns at the slow corner (``TSE_SRAM_LEAD``). After the tree the SDC is read again
 with ``::clock_tree_built`` set, so port budgets follow the tree, and timing is repaired.
+
+Routing and ECO
+---------------
+
+Signals use Metal2 to Metal5 on tracks at the cells' own pitches (0.48 um across, 0.42 um along
+the rows). The global router derates Metal2 by 30%, Metal3 by 25% and Metal4 and Metal5 by 10%,
+and repairs antennas with jumpers and diodes before detailed routing. Filler cells (no decap, whose
+Metal1 breaks the kit's spacing rule) go in after routing, so that the antenna repair after it
+finds room for its diodes.
+
+``make eco`` repairs the routed database with parasitics extracted by OpenRCX: slew, capacitance
+and fanout with 40% margin and setup to 0.5 ns, because sign-off's maximum RC is 1.12 times the
+nominal extraction, then hold to 0.05 ns, and it buffers any port that meets logic directly.
+An incremental reroute stopped on the router's own jogs at SRAM and port pins (DRT-1010), so the
+ECO rips up every wire and routes the block again, with up to three rounds of antenna repair. The
+routed database before the ECO is kept, and the stage always starts from it. Its first run
+(``route-3``, with 20% and 0.3 ns) met hold and all but 0.058 ns of setup at sign-off, but the
+database it wrote broke the Min_Area rule on Metal2 to Metal4, which the stock routing stage's
+database does not, for a cause not yet found. The block as handed off (``route-2``) has no ECO.
 
 Constraints
 -----------

@@ -4,4 +4,6 @@ tse_arm_unblock
 tse_bay_fill
 estimate_parasitics -placement
 source $::env(TSE_FLOW)/scan_stitch.tcl
+source $::env(TSE_FLOW)/ports.tcl
+tse_buffer_ports $::env(TSE_PORT_BUFFER)
 source $::env(TSE_FLOW)/ties.tcl

@@ -90,6 +90,33 @@ table give cause and fix.
      - not run
      - not read
      - bay_placement.rst
+   * - route-1
+     - sign-off, from ``grt-4``
+     - -1.396 (sign-off)
+     - -32.5 func
+     - +0.013 (sign-off)
+     - 0
+     - NW.b1, 343 markers
+     - 710,497 um2
+     - route-1.rst
+   * - route-2
+     - sign-off
+     - -0.396 (sign-off); +0.004 after the tree
+     - 
+     - -0.012 (sign-off)
+     - 0
+     - clean
+     - 711,355 um2, 60.9% over the L
+     - route-2.rst
+   * - route-3
+     - ``route-2`` after the timing ECO, sign-off
+     - -0.058 (sign-off), +0.263 by the flow's extraction
+     - -0.058
+     - met (sign-off)
+     - 0
+     - see README
+     - 713,183 um2, 61.0% over the L
+     - route-2.rst
    * - ci-1
      - placement, from a clean copy
      - 
@@ -103,5 +130,4 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-No run has reached detailed routing, so no DRC count, hold after routing, extracted timing or
-sign-off figure exists yet.
+The loop report on the routed database of ``route-2`` is in ``handoff/tse_loops.txt``.

@@ -11,9 +11,14 @@ proc check_annotation {} {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
         set driver [get_pins -quiet $name]
-        if {$driver eq ""} { set driver [get_ports -quiet $name] }
-        if {$driver eq ""} { fail "cannot find unannotated driver $name" }
-        set net [get_nets -quiet -of_objects $driver]
+        if {$driver ne ""} {
+            set net [get_nets -quiet -of_objects $driver]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            # an input port's net carries the port's name
+            set net [get_nets -quiet $name]
+        } else {
+            fail "cannot find unannotated driver $name"
+        }
         if {$net eq ""} continue
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {

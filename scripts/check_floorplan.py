@@ -89,6 +89,16 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def wire_boxes(wire):
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
 def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
@@ -113,6 +123,9 @@ def area(inst):
 
 
 extra = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_tie")
+# filler cells and antenna diodes come after placement and fill the rows
+physical = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
+cells = [inst for inst in cells if not inst.getMaster().getName().startswith(physical)]
 cell_area = sum(area(inst) for inst in cells if not inst.getMaster().getName().startswith(extra))
 extra_area = sum(area(inst) for inst in cells if inst.getMaster().getName().startswith(extra))
 macro_area = sum(area(inst) for inst in macros)
@@ -143,14 +156,13 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
+    inside = None
+    for box in wire_boxes(wire):
         wire_shapes += 1
-        if overlaps(um(shape.getBox()), notch):
-            failures.append("%s wire at %s" % (net.getName(), um(shape.getBox())))
-            break
+        if inside is None and overlaps(um(box.getBox()), notch):
+            inside = um(box.getBox())
+    if inside is not None:
+        failures.append("%s wire at %s" % (net.getName(), inside))
 for bterm in block.getBTerms():
     for pin in bterm.getBPins():
         for box in pin.getBoxes():
@@ -370,13 +382,12 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if not shape.isVia() and shape.getTechLayer().getName() not in allowed:
-            failures.append("%s routed on %s" % (net.getName(), shape.getTechLayer().getName()))
-            break
+    layers = set()
+    for box in wire_boxes(wire):
+        if not box.isVia():
+            layers.add(box.getTechLayer().getName())
+    for layer in sorted(layers - set(allowed)):
+        failures.append("%s routed on %s" % (net.getName(), layer))
 report("layers", failures, "signals on %s to %s, supplies on %s" % (allowed[0], allowed[-1], " ".join(sorted(SUPPLY_LAYERS))))
 
 # supplies

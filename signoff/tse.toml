@@ -116,18 +116,18 @@ sources.VDD = [
   ["TopMetal1", 558.43, 1237.5], ["TopMetal1", 558.43, 1387.5], ["TopMetal1", 558.43, 1537.5], ["TopMetal1", 621.14, 37.5],
   ["TopMetal1", 621.14, 187.5], ["TopMetal1", 621.14, 337.5], ["TopMetal1", 621.14, 487.5], ["TopMetal1", 621.14, 637.5],
   ["TopMetal1", 621.14, 787.5], ["TopMetal1", 621.14, 937.5], ["TopMetal1", 621.14, 1087.5], ["TopMetal1", 621.14, 1237.5],
-  ["TopMetal1", 621.14, 1387.5], ["TopMetal1", 621.14, 1537.5], ["TopMetal1", 674.80, 937.5], ["TopMetal1", 674.80, 1087.5],
-  ["TopMetal1", 674.80, 1237.5], ["TopMetal1", 674.80, 1387.5], ["TopMetal1", 674.80, 1537.5], ["TopMetal1", 750.40, 937.5],
-  ["TopMetal1", 750.40, 1087.5], ["TopMetal1", 750.40, 1237.5], ["TopMetal1", 750.40, 1387.5], ["TopMetal1", 750.40, 1537.5],
-  ["TopMetal1", 826.00, 937.5], ["TopMetal1", 826.00, 1087.5], ["TopMetal1", 826.00, 1237.5], ["TopMetal1", 826.00, 1387.5],
-  ["TopMetal1", 826.00, 1537.5], ["TopMetal1", 901.60, 937.5], ["TopMetal1", 901.60, 1087.5], ["TopMetal1", 901.60, 1237.5],
-  ["TopMetal1", 901.60, 1387.5], ["TopMetal1", 901.60, 1537.5], ["TopMetal1", 977.20, 937.5], ["TopMetal1", 977.20, 1087.5],
-  ["TopMetal1", 977.20, 1237.5], ["TopMetal1", 977.20, 1387.5], ["TopMetal1", 977.20, 1537.5], ["TopMetal1", 1052.80, 937.5],
-  ["TopMetal1", 1052.80, 1087.5], ["TopMetal1", 1052.80, 1237.5], ["TopMetal1", 1052.80, 1387.5], ["TopMetal1", 1052.80, 1537.5],
-  ["TopMetal1", 1128.40, 937.5], ["TopMetal1", 1128.40, 1087.5], ["TopMetal1", 1128.40, 1237.5], ["TopMetal1", 1128.40, 1387.5],
-  ["TopMetal1", 1128.40, 1537.5], ["TopMetal1", 1204.00, 937.5], ["TopMetal1", 1204.00, 1087.5], ["TopMetal1", 1204.00, 1237.5],
-  ["TopMetal1", 1204.00, 1387.5], ["TopMetal1", 1204.00, 1537.5], ["TopMetal1", 1279.60, 937.5], ["TopMetal1", 1279.60, 1087.5],
-  ["TopMetal1", 1279.60, 1237.5], ["TopMetal1", 1279.60, 1387.5], ["TopMetal1", 1279.60, 1537.5],
+  ["TopMetal1", 621.14, 1387.5], ["TopMetal1", 621.14, 1537.5], ["TopMetal1", 675.80, 937.5], ["TopMetal1", 675.80, 1087.5],
+  ["TopMetal1", 675.80, 1237.5], ["TopMetal1", 675.80, 1387.5], ["TopMetal1", 675.80, 1537.5], ["TopMetal1", 751.40, 937.5],
+  ["TopMetal1", 751.40, 1087.5], ["TopMetal1", 751.40, 1237.5], ["TopMetal1", 751.40, 1387.5], ["TopMetal1", 751.40, 1537.5],
+  ["TopMetal1", 827.00, 937.5], ["TopMetal1", 827.00, 1087.5], ["TopMetal1", 827.00, 1237.5], ["TopMetal1", 827.00, 1387.5],
+  ["TopMetal1", 827.00, 1537.5], ["TopMetal1", 902.60, 937.5], ["TopMetal1", 902.60, 1087.5], ["TopMetal1", 902.60, 1237.5],
+  ["TopMetal1", 902.60, 1387.5], ["TopMetal1", 902.60, 1537.5], ["TopMetal1", 978.20, 937.5], ["TopMetal1", 978.20, 1087.5],
+  ["TopMetal1", 978.20, 1237.5], ["TopMetal1", 978.20, 1387.5], ["TopMetal1", 978.20, 1537.5], ["TopMetal1", 1053.80, 937.5],
+  ["TopMetal1", 1053.80, 1087.5], ["TopMetal1", 1053.80, 1237.5], ["TopMetal1", 1053.80, 1387.5], ["TopMetal1", 1053.80, 1537.5],
+  ["TopMetal1", 1129.40, 937.5], ["TopMetal1", 1129.40, 1087.5], ["TopMetal1", 1129.40, 1237.5], ["TopMetal1", 1129.40, 1387.5],
+  ["TopMetal1", 1129.40, 1537.5], ["TopMetal1", 1205.00, 937.5], ["TopMetal1", 1205.00, 1087.5], ["TopMetal1", 1205.00, 1237.5],
+  ["TopMetal1", 1205.00, 1387.5], ["TopMetal1", 1205.00, 1537.5], ["TopMetal1", 1280.60, 937.5], ["TopMetal1", 1280.60, 1087.5],
+  ["TopMetal1", 1280.60, 1237.5], ["TopMetal1", 1280.60, 1387.5], ["TopMetal1", 1280.60, 1537.5],
 ]
 sources.VSS = [
   ["TopMetal1", 72.69, 112.5], ["TopMetal1", 72.69, 262.5], ["TopMetal1", 72.69, 412.5], ["TopMetal1", 72.69, 562.5],
@@ -146,18 +146,18 @@ sources.VSS = [
   ["TopMetal1", 503.02, 1312.5], ["TopMetal1", 503.02, 1462.5], ["TopMetal1", 503.02, 1612.5], ["TopMetal1", 589.79, 112.5],
   ["TopMetal1", 589.79, 262.5], ["TopMetal1", 589.79, 412.5], ["TopMetal1", 589.79, 562.5], ["TopMetal1", 589.79, 712.5],
   ["TopMetal1", 589.79, 862.5], ["TopMetal1", 589.79, 1012.5], ["TopMetal1", 589.79, 1162.5], ["TopMetal1", 589.79, 1312.5],
-  ["TopMetal1", 589.79, 1462.5], ["TopMetal1", 589.79, 1612.5], ["TopMetal1", 664.80, 862.5], ["TopMetal1", 664.80, 1012.5],
-  ["TopMetal1", 664.80, 1162.5], ["TopMetal1", 664.80, 1312.5], ["TopMetal1", 664.80, 1462.5], ["TopMetal1", 664.80, 1612.5],
-  ["TopMetal1", 740.40, 862.5], ["TopMetal1", 740.40, 1012.5], ["TopMetal1", 740.40, 1162.5], ["TopMetal1", 740.40, 1312.5],
-  ["TopMetal1", 740.40, 1462.5], ["TopMetal1", 740.40, 1612.5], ["TopMetal1", 816.00, 862.5], ["TopMetal1", 816.00, 1012.5],
-  ["TopMetal1", 816.00, 1162.5], ["TopMetal1", 816.00, 1312.5], ["TopMetal1", 816.00, 1462.5], ["TopMetal1", 816.00, 1612.5],
-  ["TopMetal1", 891.60, 862.5], ["TopMetal1", 891.60, 1012.5], ["TopMetal1", 891.60, 1162.5], ["TopMetal1", 891.60, 1312.5],
-  ["TopMetal1", 891.60, 1462.5], ["TopMetal1", 891.60, 1612.5], ["TopMetal1", 967.20, 862.5], ["TopMetal1", 967.20, 1012.5],
-  ["TopMetal1", 967.20, 1162.5], ["TopMetal1", 967.20, 1312.5], ["TopMetal1", 967.20, 1462.5], ["TopMetal1", 967.20, 1612.5],
-  ["TopMetal1", 1042.80, 862.5], ["TopMetal1", 1042.80, 1012.5], ["TopMetal1", 1042.80, 1162.5], ["TopMetal1", 1042.80, 1312.5],
-  ["TopMetal1", 1042.80, 1462.5], ["TopMetal1", 1042.80, 1612.5], ["TopMetal1", 1118.40, 862.5], ["TopMetal1", 1118.40, 1012.5],
-  ["TopMetal1", 1118.40, 1162.5], ["TopMetal1", 1118.40, 1312.5], ["TopMetal1", 1118.40, 1462.5], ["TopMetal1", 1118.40, 1612.5],
-  ["TopMetal1", 1194.00, 862.5], ["TopMetal1", 1194.00, 1012.5], ["TopMetal1", 1194.00, 1162.5], ["TopMetal1", 1194.00, 1312.5],
-  ["TopMetal1", 1194.00, 1462.5], ["TopMetal1", 1194.00, 1612.5], ["TopMetal1", 1269.60, 862.5], ["TopMetal1", 1269.60, 1012.5],
-  ["TopMetal1", 1269.60, 1162.5], ["TopMetal1", 1269.60, 1312.5], ["TopMetal1", 1269.60, 1462.5], ["TopMetal1", 1269.60, 1612.5],
+  ["TopMetal1", 589.79, 1462.5], ["TopMetal1", 589.79, 1612.5], ["TopMetal1", 665.80, 862.5], ["TopMetal1", 665.80, 1012.5],
+  ["TopMetal1", 665.80, 1162.5], ["TopMetal1", 665.80, 1312.5], ["TopMetal1", 665.80, 1462.5], ["TopMetal1", 665.80, 1612.5],
+  ["TopMetal1", 741.40, 862.5], ["TopMetal1", 741.40, 1012.5], ["TopMetal1", 741.40, 1162.5], ["TopMetal1", 741.40, 1312.5],
+  ["TopMetal1", 741.40, 1462.5], ["TopMetal1", 741.40, 1612.5], ["TopMetal1", 817.00, 862.5], ["TopMetal1", 817.00, 1012.5],
+  ["TopMetal1", 817.00, 1162.5], ["TopMetal1", 817.00, 1312.5], ["TopMetal1", 817.00, 1462.5], ["TopMetal1", 817.00, 1612.5],
+  ["TopMetal1", 892.60, 862.5], ["TopMetal1", 892.60, 1012.5], ["TopMetal1", 892.60, 1162.5], ["TopMetal1", 892.60, 1312.5],
+  ["TopMetal1", 892.60, 1462.5], ["TopMetal1", 892.60, 1612.5], ["TopMetal1", 968.20, 862.5], ["TopMetal1", 968.20, 1012.5],
+  ["TopMetal1", 968.20, 1162.5], ["TopMetal1", 968.20, 1312.5], ["TopMetal1", 968.20, 1462.5], ["TopMetal1", 968.20, 1612.5],
+  ["TopMetal1", 1043.80, 862.5], ["TopMetal1", 1043.80, 1012.5], ["TopMetal1", 1043.80, 1162.5], ["TopMetal1", 1043.80, 1312.5],
+  ["TopMetal1", 1043.80, 1462.5], ["TopMetal1", 1043.80, 1612.5], ["TopMetal1", 1119.40, 862.5], ["TopMetal1", 1119.40, 1012.5],
+  ["TopMetal1", 1119.40, 1162.5], ["TopMetal1", 1119.40, 1312.5], ["TopMetal1", 1119.40, 1462.5], ["TopMetal1", 1119.40, 1612.5],
+  ["TopMetal1", 1195.00, 862.5], ["TopMetal1", 1195.00, 1012.5], ["TopMetal1", 1195.00, 1162.5], ["TopMetal1", 1195.00, 1312.5],
+  ["TopMetal1", 1195.00, 1462.5], ["TopMetal1", 1195.00, 1612.5], ["TopMetal1", 1270.60, 862.5], ["TopMetal1", 1270.60, 1012.5],
+  ["TopMetal1", 1270.60, 1162.5], ["TopMetal1", 1270.60, 1312.5], ["TopMetal1", 1270.60, 1462.5], ["TopMetal1", 1270.60, 1612.5],
 ]

@@ -91,6 +91,7 @@ export TSE_M5_PITCH = 52.92
 export TSE_CLK_CHAINS = 7
 export TSE_PCLK_CHAINS = 1
 export POST_GLOBAL_PLACE_TCL = $(TSE_FLOW)/place_post.tcl
+export TSE_PORT_BUFFER = sg13g2_buf_2
 export POST_DETAIL_PLACE_TCL = $(TSE_FLOW)/place_post_dp.tcl
 
 # placement
@@ -123,9 +124,12 @@ export TSE_SRAM_LEAD = 1.0
 export TSE_SRAM_LEAD_MARGIN = 0.1
 export TSE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.05
-# Sign-off's maximum RC is 1.12 times the extracted nominal one: the ECO on the routed block
-# repairs setup to this margin.
-export TSE_ECO_SETUP_MARGIN = 0.3
+# Sign-off's maximum RC is 1.12 times the extracted nominal one, and the first ECO at 0.3 ns
+# and 20% left 0.06 ns of setup and up to 14% of capacitance open there: the ECO on the
+# routed block keeps these margins.
+export TSE_ECO_SETUP_MARGIN = 0.5
+export TSE_ECO_SLEW_MARGIN = 40
+export TSE_ECO_CAP_MARGIN = 40
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -12,42 +12,51 @@ SRAMs: a 256x64 queue and a 256x32 calibration table for each tone.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`), all made on the RTL of commit `4166b32`,
-which is the RTL of this commit too; the flow settings of `grt-2` are those committed. The block
-has not been routed or signed off: no whole `signoff run` has been made.
+Figures come from the whole sign-off run on `route-2` (records in `runs/`, sign-off figures in
+`runs/signoff.csv`), unless a row names another run. `route-2` was made with the flow of commit
+`c020f36` on the RTL of commit `4166b32`; later commits add port buffers at placement and change
+the ECO stage, neither of which `route-2` used. The block is routed and has its GDS, but it is
+not signed off: the whole `signoff run` on `route-2` ends SIGNOFF OPEN, with every miss listed
+in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner with 5% OCV | 7.142 ns, WNS >= 0 | +0.009 ns at global route (flow's estimate, not extracted) | grt-2 |
-| placed timing, first-pass goal | WNS no worse than -0.36 ns | -0.093 ns | grt-2 |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.050 ns at global route (flow's estimate) | grt-2 |
-| accumulator loops in one cycle | positive slack on the routed database | not measured on a routed database; after the clock tree, with estimated parasitics, all 20 loops positive, worst +0.167 ns (phase accumulator of tone 0) | grt-1, runs/loop_report_cts.rst |
-| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | bench, `build/lead/so` |
-| segment interval, preloaded queue | at most 8 clocks | 8 clocks | bench workload |
-| starting utilization over the L | 54% | 54.0% | ci-1 |
-| global route in the SRAM channels | no overflow | 733 overflow in all, almost all in the west arm | grt-2 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.596 ns | grt-2 |
-| static IR drop per rail | 3% | not measured | |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | -0.396 ns on 28 of 10,165 endpoints (pending); the flow's own extraction reads +0.01 ns | route-2 |
+| hold, fast corner | >= 0 with 50 ps uncertainty | -0.012 ns on 6 scan inputs (pending) | route-2 |
+| slew and capacitance limits | none over | slew over on 8 pins (3.59 ns against 2.51 ns), capacitance over on 10 SRAM outputs (79.4 fF against 64 fF), 11 scan ports without a buffer (pending) | route-2 |
+| antenna ratio | at most 200 | none over | route-2 |
+| accumulator loops in one cycle | positive slack on the routed database | all 20 positive, worst +0.405 ns (phase accumulator of tone 1) | route-2, `handoff/tse_loops.txt` |
+| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | sign-off bench |
+| segment interval, preloaded queue | at most 8 clocks | 8 clocks | sign-off bench |
+| starting utilization over the L | 54% | 54.0% placed, 54.2% routed (fillers and diodes aside) | route-2 |
+| global route in the SRAM channels | no overflow | 0 | grt-4, route-2 |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.232 ns | route-2 |
+| static IR drop per rail | 3% | 0.25% on VSS, 0.15% on VDD, at the chip straps' crossings | route-2 |
+| DRC and LVS | clean | clean (the kit's decks; the SRAMs' insides are the kit's and not checked) | route-2 |
+| power on the workload run | (figure only) | 39.2 mW at the typical corner | route-2 |
 | planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3) | synth-count |
-| line and branch coverage | 90% | 100%, 100% | `build/lead/mut2` |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | `build/lead/mut2` |
+| line and branch coverage | 90% | 100%, 100% | sign-off coverage |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants |
 
 ## Status
 
-Closed: the specification and its two review rounds, the bit-exact model, the full RTL at 2 tones,
-the self-checking bench (12 runs, all passing), coverage and mutants, the constraints of both
-modes, and the flow through placement on the designed L floorplan, held by `make ci` (source
-sign-off, placement, the early sign-off run and the floorplan check all pass on a clean copy).
+Closed: the specification and its review rounds, the bit-exact model, the full RTL at 2 tones
+(frozen at `4166b32`), the self-checking bench (12 runs), coverage and mutants, the constraints of
+both modes, the L floorplan with its outline frozen at 1337.28 x 1632.96 um (2,183,725 um2 of
+bounding box, 1,637,794 um2 over the L), placement with each tone's SRAM logic in its own bay,
+global routing without overflow, detailed routing, GDS, the project's own checks on the routed
+database, the hand-off views, and `make ci` (source sign-off, placement, the early sign-off run
+and the floorplan check).
 
 Open:
-- Global route still overflows in the west arm (733 in `grt-2`), so detailed routing, GDS, the
-  hand-off views (LEF, Liberty at slow and fast, netlist, SPEF, SDC) and the whole sign-off run
-  have not been made. The loop report, the clock report, the GDS layer check and the power
-  sources in `signoff/tse.toml` wait for the routed database.
-- Timing meets setup and hold at global route by the flow's estimate (+0.009 ns, +0.050 ns);
-  no extracted or signed-off timing exists yet.
-- RTL freeze and the frozen outline (1337.28 x 1632.96 um, 1.638 mm2 over the L) are not yet
-  declared.
+- Setup (-0.396 ns on 28 clock-gate enables), hold (-0.012 ns on 6 scan inputs), slew and
+  capacitance (an enable net and the calibration SRAM outputs) and 11 unbuffered scan ports, each
+  in `signoff/pending` with its figure.
+- The timing ECO (`make eco`) met hold and all but 0.058 ns of setup in `route-3`, but the
+  database that its reroute wrote breaks the Min_Area rule 8,504 times on Metal2, for a cause not
+  found, so `route-3` is not used. The wider ECO settings now committed have not completed a run.
+- Port buffers after scan stitching (`flow/ports.tcl`) are committed for the placement stage;
+  no routed run has them yet.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
@@ -55,8 +64,11 @@ Open:
 | command | what it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage, in `build/tse/` |
+| `make eco`, then `make final` | timing ECO on the routed database with extracted parasitics, then GDS and reports |
+| `make signoff` | the whole `signoff run signoff/tse.toml` on the routed database, then the project's own checks |
+| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check |
+| `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF, SDC and GDS in `build/tse/views/`; the committed part in `handoff/` |
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `signoff run signoff/tse.toml` | the whole sign-off, on the routed database and GDS |
 
 The project needs these tools, as installed on the build machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts in
@@ -65,11 +77,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages th
 runs `make ci`. `build/` may be a link to a cache folder; every result is rebuilt from committed
 files.
 
+## Hand-off
+
+`handoff/` holds the abstract LEF, the Liberty views at the slow, typical and fast corners, the
+functional SDC, the gate netlist (gzip) and the accumulator loop report of the routed block, as
+written by `make views own-checks handoff`. The GDS and the SPEF are written by `make views` into
+`build/tse/views/` and are not committed, for their size.
+
 ## Documents
 
-- `doc/specification.rst`: formats, arithmetic, segment rules, pipeline, clocks, resets, size
+- `doc/specification.rst`: formats, arithmetic, segment rules, pipeline, clocks, resets, size, freeze
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review table and what covers each row
 - `doc/verification.rst`: model, bench runs, coverage, mutants and the project's own checks
-- `doc/implementation.rst`: floorplan, power grid, clock tree, scan and closure
+- `doc/implementation.rst`: floorplan, bays, power grid, clock tree, scan, routing, ECO and closure
 - `runs/`: the run table, run records, layout picture and report excerpts
