@@ -101,8 +101,9 @@ First round
        corner.
      - medium
      - Lead of at least 1.0 ns; delay cells only where pins still miss.
-     - clock report on the routed database of ``route-2``: SRAM clocks lead the register tree
-       by 1.232 ns at the slow corner; sign-off finds no hold miss at an SRAM pin. Pass.
+     - clock report on the routed databases of ``route-2`` and ``route-4``: SRAM clocks lead
+       the register tree by 1.232 and 1.234 ns at the slow corner; sign-off finds no hold miss
+       at an SRAM pin. Pass.
    * - DR12
      - The northwest quarter starts at about 62%, 70 to 75% after the tree and repairs.
      - medium

@@ -109,13 +109,13 @@ finds room for its diodes.
 
 ``make eco`` repairs the routed database with parasitics extracted by OpenRCX: slew, capacitance
 and fanout with 40% margin and setup to 0.5 ns, because sign-off's maximum RC is 1.12 times the
-nominal extraction, then hold to 0.05 ns, and it buffers any port that meets logic directly.
-An incremental reroute stopped on the router's own jogs at SRAM and port pins (DRT-1010), so the
-ECO rips up every wire and routes the block again, with up to three rounds of antenna repair. The
-routed database before the ECO is kept, and the stage always starts from it. Its first run
-(``route-3``, with 20% and 0.3 ns) met hold and all but 0.058 ns of setup at sign-off, but the
-database it wrote broke the Min_Area rule on Metal2 to Metal4, which the stock routing stage's
-database does not, for a cause not yet found. The block as handed off (``route-2``) has no ECO.
+nominal extraction, then hold to 0.05 ns, and it buffers any port that meets logic directly. It
+then removes every wire, writes the result back as the tree stage's database, and the stock
+global and detailed routing stages route the block again. Rerouting inside the ECO's own session
+was tried first: an incremental reroute stopped on the router's own jogs at SRAM and port pins
+(DRT-1010), and a full reroute there left Min_Area misses that the stock stage does not leave.
+The routed database before the ECO is kept, and the ECO always starts from it, so a second
+``make eco`` repeats the first rather than adding to it.
 
 Constraints
 -----------

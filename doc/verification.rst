@@ -110,7 +110,7 @@ scripts/check_gds_layers.py  no TopMetal2, no signal above Metal5,     generated
 
 The four-state simulation covers the RTL only, at one phase between the clocks. The scan shift
 simulation is functional, with no capture cycle and no delays. ``make own-checks`` runs all six
-on the routed database; on ``route-2`` all six pass (``runs/own_checks.txt``).
+on the routed database; on ``route-4`` all six pass (``runs/own_checks.txt``).
 
 Three of the scripts first met a routed database in ``route-2`` and stopped there on their own
 faults, which were mended: the loop and clock reports could not look up the net of an unread

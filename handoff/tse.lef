@@ -1771,17 +1771,17 @@ MACRO tse
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
     LAYER Metal2 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
     LAYER Metal3 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
     LAYER Metal4 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
     LAYER Metal5 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
     LAYER TopMetal1 ;
-     RECT  7.055 0 1337.28 1632.96 ;
+     RECT  7.535 0 1337.28 1632.96 ;
   END
 END tse
 END LIBRARY

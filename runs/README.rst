@@ -117,6 +117,15 @@ table give cause and fix.
      - see README
      - 713,183 um2, 61.0% over the L
      - route-2.rst
+   * - route-4
+     - ``route-2`` after the ECO as committed, sign-off
+     - -0.227 (sign-off), +0.195 by the flow's extraction
+     - -0.335
+     - +0.042 (sign-off)
+     - 0
+     - clean (DRC, LVS, routing rules)
+     - 713,957 um2, 61.0% over the L
+     - route-2.rst
    * - ci-1
      - placement, from a clean copy
      - 
@@ -130,4 +139,5 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-The loop report on the routed database of ``route-2`` is in ``handoff/tse_loops.txt``.
+The loop report on the routed database of ``route-4`` is in ``handoff/tse_loops.txt``, and the
+project's own checks on it in ``own_checks.txt``.

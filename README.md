@@ -12,28 +12,27 @@ SRAMs: a 256x64 queue and a 256x32 calibration table for each tone.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on `route-2` (records in `runs/`, sign-off figures in
-`runs/signoff.csv`), unless a row names another run. `route-2` was made with the flow of commit
-`c020f36` on the RTL of commit `4166b32`; later commits add port buffers at placement and change
-the ECO stage, neither of which `route-2` used. The block is routed and has its GDS, but it is
-not signed off: the whole `signoff run` on `route-2` ends SIGNOFF OPEN, with every miss listed
-in `signoff/pending`.
+Figures come from the whole sign-off run on `route-4` (records in `runs/`, sign-off figures in
+`runs/signoff.csv`), unless a row names another run. `route-4` is `route-2`, made with the flow
+of commit `c020f36` on the RTL of commit `4166b32`, after the timing ECO (`make eco`) of this
+commit. The block is routed and has its GDS, but it is not signed off: the whole `signoff run`
+on `route-4` ends SIGNOFF OPEN, with every miss listed in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | -0.396 ns on 28 of 10,165 endpoints (pending); the flow's own extraction reads +0.01 ns | route-2 |
-| hold, fast corner | >= 0 with 50 ps uncertainty | -0.012 ns on 6 scan inputs (pending) | route-2 |
-| slew and capacitance limits | none over | slew over on 8 pins (3.59 ns against 2.51 ns), capacitance over on 10 SRAM outputs (79.4 fF against 64 fF), 11 scan ports without a buffer (pending) | route-2 |
-| antenna ratio | at most 200 | none over | route-2 |
-| accumulator loops in one cycle | positive slack on the routed database | all 20 positive, worst +0.405 ns (phase accumulator of tone 1) | route-2, `handoff/tse_loops.txt` |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | -0.227 ns on 3 of 10,165 endpoints in func, -0.059 ns on 1 crossing endpoint in shift (pending); the flow's own extraction reads +0.195 ns | route-4 |
+| hold, fast corner | >= 0 with 50 ps uncertainty | met, +0.042 ns | route-4 |
+| slew and capacitance limits | none over | slew none over; capacitance over on 1 calibration SRAM output (68.5 fF against 64 fF, pending); every port buffered | route-4 |
+| antenna ratio | at most 200 | none over | route-4 |
+| accumulator loops in one cycle | positive slack on the routed database | all 20 positive, worst +0.549 ns (phase accumulator of tone 1) | route-4, `handoff/tse_loops.txt` |
 | trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | sign-off bench |
 | segment interval, preloaded queue | at most 8 clocks | 8 clocks | sign-off bench |
 | starting utilization over the L | 54% | 54.0% placed, 54.2% routed (fillers and diodes aside) | route-2 |
 | global route in the SRAM channels | no overflow | 0 | grt-4, route-2 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.232 ns | route-2 |
-| static IR drop per rail | 3% | 0.25% on VSS, 0.15% on VDD, at the chip straps' crossings | route-2 |
-| DRC and LVS | clean | clean (the kit's decks; the SRAMs' insides are the kit's and not checked) | route-2 |
-| power on the workload run | (figure only) | 39.2 mW at the typical corner | route-2 |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.234 ns | route-4 |
+| static IR drop per rail | 3% | 0.23% on VSS, 0.15% on VDD, at the chip straps' crossings | route-4 |
+| DRC and LVS | clean | clean: 862 KLayout rules of the kit, LVS and the router's rules (the SRAMs' insides are the kit's and not checked) | route-4 |
+| power on the workload run | (figure only) | 39.2 mW at the typical corner | route-4 |
 | planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3) | synth-count |
 | line and branch coverage | 90% | 100%, 100% | sign-off coverage |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants |
@@ -49,14 +48,14 @@ database, the hand-off views, and `make ci` (source sign-off, placement, the ear
 and the floorplan check).
 
 Open:
-- Setup (-0.396 ns on 28 clock-gate enables), hold (-0.012 ns on 6 scan inputs), slew and
-  capacitance (an enable net and the calibration SRAM outputs) and 11 unbuffered scan ports, each
-  in `signoff/pending` with its figure.
-- The timing ECO (`make eco`) met hold and all but 0.058 ns of setup in `route-3`, but the
-  database that its reroute wrote breaks the Min_Area rule 8,504 times on Metal2, for a cause not
-  found, so `route-3` is not used. The wider ECO settings now committed have not completed a run.
-- Port buffers after scan stitching (`flow/ports.tcl`) are committed for the placement stage;
-  no routed run has them yet.
+- Setup misses by 0.227 ns on 3 endpoints in func and by 0.059 ns on 1 in shift, all at the write
+  register of tone 0's queue, and one calibration SRAM output carries 68.5 fF against 64 fF;
+  each stands in `signoff/pending` with its figure and cause.
+- The ECO's margins (0.5 ns, 40%) rest on the flow's nominal extraction, which sign-off's
+  maximum RC exceeds by 12%; the paths left are from the bar into the bay.
+- A fresh `make` from these files places port buffers after scan stitching (`flow/ports.tcl`)
+  already at placement; `route-4` got them from the ECO instead, and no routed run has been
+  made from scratch with them (CI's placement, early run and floorplan check pass).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
