@@ -4,15 +4,12 @@ load_design $::env(TSE_ECO_INPUT).odb $::env(TSE_ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc tse_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_route_eco.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-}
-
-tse_extract
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
