@@ -19,6 +19,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: sources synth outline floorplan place cts grt grt-stage route eco final reports views handoff signoff own-checks
 .DEFAULT_GOAL := grt
 
+# every target of the list runs, whatever the others do, and the last line counts them
+define run_each
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(2): $$step failed"; fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 define sync
 	@mkdir -p $(2)
 	@for file in $(1); do \
@@ -110,13 +121,7 @@ signoff:
 	exit $$status
 
 own-checks:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
-	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_each,$(OWN_CHECKS),own checks)
 
 own-loops:
 	@mkdir -p $(OWN_OUT)

@@ -1,5 +1,5 @@
 # ci: sign-off of the sources, the flow through placement, the early sign-off run and the
-# floorplan check; every step runs, and the last line counts them
+# floorplan check
 CI_OUT ?= build/ci
 CI_PLACED = $(RESULTS)/3_place.odb
 CI_SETTINGS = --settings flow/$(BLOCK)/config.mk --settings $(WORK)/outline.mk
@@ -8,13 +8,7 @@ CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_each,$(CI_STEPS),ci)
 
 ci-signoff:
 	signoff run signoff/tse.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
