@@ -69,40 +69,51 @@ grt-stage: cts
 route: grt-stage
 	$(ORFS) route
 
-# Timing ECO: repair with parasitics extracted from the routed database, then the stock
-# routing stages again from the repaired, unrouted database. The routed database before it is
-# kept, and the ECO always starts from that one. Run by hand ahead of make final.
+# Timing ECO: repair with sign-off's parasitics extracted from the routed database, then the
+# stock routing stages again from the repaired, unrouted database. The routed database that
+# the stock stages gave is kept as 5_route_pre_eco, and a checksum marks the one that the ECO
+# gave, so the ECO runs once for each new route.
+ECO_MARK = $(RESULTS)/5_route_eco.md5
 eco: route
-	@cmp -s $(RESULTS)/4_cts.odb $(RESULTS)/4_cts_eco.odb || { \
-	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; \
-	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; }
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TSE_ECO_INPUT=5_route_pre_eco
-	cp $(RESULTS)/4_cts_eco.odb $(RESULTS)/4_cts.odb
-	cp $(RESULTS)/4_cts_eco.sdc $(RESULTS)/4_cts.sdc
-	rm -f $(RESULTS)/5_*.odb
-	$(ORFS) route
+	@if [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
+	  echo "eco: 5_route.odb is the ECO's own"; \
+	else \
+	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb && \
+	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TSE_ECO_INPUT=5_route_pre_eco && \
+	  cp $(RESULTS)/4_cts_eco.odb $(RESULTS)/4_cts.odb && \
+	  cp $(RESULTS)/4_cts_eco.sdc $(RESULTS)/4_cts.sdc && \
+	  rm -f $(RESULTS)/5_1_grt.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS) route && \
+	  (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
+	fi
 
-final: route
+final: eco
 	$(ORFS) finish
 
+# the final parasitics on sign-off's scale for each corner
+$(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef: $(RESULTS)/6_final.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $< > $(RESULTS)/6_final_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $< > $(RESULTS)/6_final_fast.spef
+
 # hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist,
-# parasitics, constraints and GDS, in $(VIEWS)
+# parasitics of the slow and fast corners, constraints of each mode and GDS, in $(VIEWS)
 VIEWS ?= $(WORK)/views
 VIEW_CORNERS = slow fast typ
-views:
+views: final $(FINAL_SPEF)
 	@for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner TSE_VIEW_CORNER=$$corner \
-	    TSE_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    TSE_VIEWS_DIR=$(VIEWS) TSE_CONSTRAINTS=$(abspath constraints) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@ls -l $(VIEWS)
 
-# the committed hand-off: abstract, timing views, constraints, netlist and loop report of the
-# routed block (GDS and parasitics stay in $(VIEWS), being too large to commit)
-handoff:
+# the committed hand-off: abstract, timing views, constraints and loop report of the routed
+# block; GDS, netlist and parasitics stay in $(VIEWS)
+handoff: views own-loops
 	@mkdir -p handoff
 	cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_typ.lib $(VIEWS)/$(BLOCK)_fast.lib handoff/
-	cp $(VIEWS)/$(BLOCK)_func.sdc handoff/
-	gzip -n -c $(VIEWS)/$(BLOCK).v > handoff/$(BLOCK).v.gz
+	cp $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS)/$(BLOCK)_shift.sdc handoff/
 	cp $(OWN_OUT)/loop_report.txt handoff/$(BLOCK)_loops.txt
 
 # the whole sign-off on the routed block, then the project's own checks; each runs, and
@@ -110,28 +121,29 @@ handoff:
 SIGNOFF_OUT ?= $(WORK)/signoff
 OWN_OUT ?= $(WORK)/own
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(RESULTS)/6_final.spef
-OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan
+FINAL_SPEF = $(RESULTS)/6_final_slow.spef
+OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check
 .PHONY: $(OWN_CHECKS)
 
-signoff:
+signoff: final $(FINAL_SPEF) views
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks:
 	$(call run_each,$(OWN_CHECKS),own checks)
 
-own-loops:
+own-loops: $(FINAL_SPEF)
 	@mkdir -p $(OWN_OUT)
 	$(PYTHON) scripts/loop_report.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
 	  --log $(OWN_OUT)/loop_report.log > $(OWN_OUT)/loop_report.txt; status=$$?; \
 	  cat $(OWN_OUT)/loop_report.txt; exit $$status
 
-own-clocks:
+own-clocks: $(FINAL_SPEF)
 	@mkdir -p $(OWN_OUT)
-	$(PYTHON) scripts/clock_report.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	$(PYTHON) scripts/clock_report.py --odb $(FINAL_ODB) \
+	  --spef-slow $(RESULTS)/6_final_slow.spef --spef-fast $(RESULTS)/6_final_fast.spef \
 	  --log $(OWN_OUT)/clock_report.log > $(OWN_OUT)/clock_report.txt; status=$$?; \
 	  cat $(OWN_OUT)/clock_report.txt; exit $$status
 
@@ -168,3 +180,28 @@ endif
 	    $(wildcard $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef),--lef $(lef))
 
 include flow/ci.mk
+
+# checks of the hand-off views against the routed block and the floorplan; each is first
+# seen to fail on an edited copy
+VIEW_CHECK_OUT ?= $(WORK)/view_checks
+.PHONY: liberty-check lef-check
+
+liberty-check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	sed -f tests/cases/liberty_check/trig_setup.sed $(VIEWS)/$(BLOCK)_typ.lib > $(VIEW_CHECK_OUT)/edited_typ.lib
+	@if $(PYTHON) scripts/liberty_check.py --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
+	  --corners typ --lib typ=$(VIEW_CHECK_OUT)/edited_typ.lib --work $(VIEW_CHECK_OUT)/edited \
+	  > $(VIEW_CHECK_OUT)/edited.txt; then echo "liberty check passed an edited view"; exit 1; fi
+	grep -q '^fail: typ: trig\[0\] setup (rise)' $(VIEW_CHECK_OUT)/edited.txt
+	$(PYTHON) scripts/liberty_check.py --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
+	  --work $(VIEW_CHECK_OUT)/liberty > $(VIEW_CHECK_OUT)/liberty_check.txt; status=$$?; \
+	  cat $(VIEW_CHECK_OUT)/liberty_check.txt; exit $$status
+
+lef-check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	@for edit in tests/cases/lef_check/*.sed; do \
+	  sed -f $$edit $(VIEWS)/$(BLOCK).lef > $(VIEW_CHECK_OUT)/edited.lef; \
+	  if $(PYTHON) scripts/check_lef.py --lef $(VIEW_CHECK_OUT)/edited.lef --netlist $(VIEWS)/$(BLOCK).v > /dev/null; then \
+	    echo "check_lef passed $$edit"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/$(BLOCK).lef --netlist $(VIEWS)/$(BLOCK).v

@@ -9,6 +9,11 @@ foreach name $::tse_sram_clock_pins {
 }
 estimate_parasitics -placement
 set port [lindex [$root getBTerms] 0]
+if {$port eq ""} {
+  # the clock port's own buffer drives the net
+  set driver [[$root getFirstOutput] getInst]
+  set port [lindex [[[$driver findITerm A] getNet] getBTerms] 0]
+}
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set x [expr {[$port_box xMin] / $unit - 10.0}]
 set y [expr {[$port_box yMax] / $unit + 10.0}]

@@ -4,12 +4,16 @@ load_design $::env(TSE_ECO_INPUT).odb $::env(TSE_ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics as sign-off extracts them; the constraints go in again with the parasitics read,
+# so that the port budgets take the clock arrivals that sign-off takes, and the parasitics
+# once more after the constraints' loads
+source $::env(TSE_FLOW)/parasitics.tcl
 set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+tse_extract $spef
+set ::clock_tree_built 1
+source $::env(TSE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 report_worst_slack -max
 report_worst_slack -min
 report_tns

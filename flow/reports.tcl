@@ -7,8 +7,10 @@ load_design $stage.odb $stage.sdc
 set guides $::env(RESULTS_DIR)/route.guide
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
-  puts "parasitics from extraction"
+  source $::env(TSE_FLOW)/parasitics.tcl
+  tse_corner_spefs $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner [file rootname $spef]_$corner.spef }
+  puts "parasitics from extraction, on sign-off's scale for each corner"
 } elseif {[string match 5_* $stage] && [file exists $guides] && [file mtime $guides] >= [file mtime $::env(RESULTS_DIR)/$stage.odb]} {
   read_guides $guides
   estimate_parasitics -global_routing

@@ -45,9 +45,28 @@ def main():
                         help="register names of each role, alternatives separated by |")
     parser.add_argument("--tone-pattern", default=r"tone\D{0,3}(\d+)",
                         help="regular expression giving the tone index from a register's scope")
+    parser.add_argument("--scale", default="1.12",
+                        help="capacitance unit in PF that the SPEF must carry (default 1.12, sign-off's slow corner)")
     parser.add_argument("--log", help="keep the openroad log here")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+
+    # sign-off times the slow corner with the extracted capacitance scaled by 1.12, written
+    # into the SPEF's capacitance unit
+    scale = None
+    if args.spef:
+        try:
+            with open(args.spef) as handle:
+                for line in handle:
+                    if line.startswith("*C_UNIT"):
+                        scale = line.split()[1]
+                        break
+        except OSError as error:
+            print(f"error: {error}")
+            return 2
+        if scale != args.scale:
+            print(f"error: {args.spef} has capacitance unit {scale} PF, sign-off's slow corner takes {args.scale}")
+            return 2
 
     names = dict(item.split("=", 1) for item in args.names.split(","))
     if sorted(names) != sorted(["x", "d1", "d2", "d3", "acc"]):
@@ -117,9 +136,12 @@ def main():
     if len(loops) != expected:
         problems.append(f"{len(loops)} loops found, {expected} expected")
 
-    print(f"database {args.odb}")
-    print(f"parasitics {'estimated from placement, not a sign-off figure' if args.estimate else args.spef}")
-    print(f"constraints {environment['LOOP_SDC']}")
+    print(f"database {os.path.relpath(args.odb)}")
+    if args.estimate:
+        print("parasitics estimated from placement, not a sign-off figure")
+    else:
+        print(f"parasitics {os.path.relpath(args.spef)}, extracted, capacitance unit {scale} PF as at sign-off's slow corner")
+    print(f"constraints {' '.join(os.path.relpath(path) for path in environment['LOOP_SDC'].split())}")
     print("setup at the slow corner; depth counts the cells between the registers (buffers and"
           " inverters in brackets); spread is the bounding box of the loop's register centres and"
           " the longest straight line between two of them")

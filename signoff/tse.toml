@@ -161,3 +161,20 @@ sources.VSS = [
   ["TopMetal1", 1195.00, 1462.5], ["TopMetal1", 1195.00, 1612.5], ["TopMetal1", 1270.60, 862.5], ["TopMetal1", 1270.60, 1012.5],
   ["TopMetal1", 1270.60, 1162.5], ["TopMetal1", 1270.60, 1312.5], ["TopMetal1", 1270.60, 1462.5], ["TopMetal1", 1270.60, 1612.5],
 ]
+
+# the committed hand-off views, each rebuilt by make views and make own-loops
+[[rebuilt]]
+committed = "handoff/tse.lef"
+built = "build/tse/views/tse.lef"
+
+[[rebuilt]]
+committed = "handoff/tse_*.lib"
+built = "build/tse/views/tse_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tse_*.sdc"
+built = "build/tse/views/tse_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tse_loops.txt"
+built = "build/tse/own/loop_report.txt"

@@ -33,8 +33,11 @@ export TSE_SYNC_PATTERNS ?= *u_sync* *u_reset_sync*
 export TSE_LOOP_PATTERNS ?= *u_phase.acc_q* *u_spline_*.x[* *u_spline_*.d?_q*
 
 # corners
+# Every stage estimates and extracts on sign-off's scale for each corner (flow/rc.tcl,
+# flow/parasitics.tcl), so repair works to the slack that sign-off reads.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TSE_FLOW)/rc.tcl
 
 # synthesis
 # Without yosys's own ABC pass ahead of mapping, the Kogge-Stone carry trees reach the
@@ -96,8 +99,8 @@ export POST_DETAIL_PLACE_TCL = $(TSE_FLOW)/place_post_dp.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-# Sign-off's maximum RC is 1.12 times the flow's, and routing detours add more: repair
-# keeps a fifth below the slew and capacitance limits (SRAM outputs, clock-gate enables).
+# Placement estimates miss routing detours: repair keeps a fifth below the slew and
+# capacitance limits (SRAM outputs, clock-gate enables).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # The arm is closed to global placement, and each tone's queue and calibration logic is
@@ -124,23 +127,22 @@ export TSE_SRAM_LEAD = 1.0
 export TSE_SRAM_LEAD_MARGIN = 0.1
 export TSE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.05
-# Sign-off's maximum RC is 1.12 times the extracted nominal one, and the first ECO at 0.3 ns
-# and 20% left 0.06 ns of setup and up to 14% of capacitance open there: the ECO on the
-# routed block keeps these margins.
-export TSE_ECO_SETUP_MARGIN = 0.5
-export TSE_ECO_SLEW_MARGIN = 40
-export TSE_ECO_CAP_MARGIN = 40
+# The ECO on the routed block times with sign-off's own parasitics, so its margins cover
+# only the wires that the reroute changes.
+export TSE_ECO_SETUP_MARGIN = 0.1
+export TSE_ECO_SLEW_MARGIN = 10
+export TSE_ECO_CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TSE_FLOW)/route_pre.tcl
 # With overflow the stage still writes its database; make reports shows where.
-# Timing closes at the tree, so the slow repair at global route is left out of this pass.
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 # Filler cells only, after routing: decap cells break the kit's Metal1 spacing, and fillers
 # placed ahead of routing leave the antenna repair after it no room for diodes.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(TSE_FLOW)/final_pre.tcl

@@ -1,0 +1,276 @@
+Integration
+===========
+
+The engine is handed to the chip as the hard block ``tse``: an L-shaped outline that wraps the DAC
+interface macro, its supply on TopMetal1 straps, and every signal pin on Metal4 along the north
+edge and along the inner edge of the notch. Its views are in ``handoff/`` (abstract LEF, Liberty at
+the slow, typical and fast corners, constraints of both modes), and ``make views`` writes the GDS,
+the netlist and the parasitics beside them. The views and their checks are described in
+doc/views.rst.
+
+The figures below come from the routed database ``route-4``, a development database, and from the
+script named with each. They will be regenerated on the final database for the release. Figures
+marked *views* come from the views that ``flow/views.tcl`` writes from ``route-4``. The views
+committed in ``handoff/`` were written by an earlier ``flow/views.tcl`` and fail both view checks
+(doc/views.rst).
+
+Outline
+-------
+
+The outline is the bounding box W x H, with its origin at the southwest corner, less its
+southeast quarter, which is left for the DAC interface macro. The block keeps out of the
+notch: it has no rows there, and its placement blockage and routing obstructions cover the quarter
+on Metal1 to TopMetal1.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+Bounding box (W x H)                1337.28 x 1632.96 um
+Notch (DAC interface macro)         x 668.64 to 1337.28 um, y 0 to 816.48 um
+North bar                           x 0 to 1337.28 um, y 816.48 to 1632.96 um
+West arm                            x 0 to 668.64 um, y 0 to 816.48 um
+Area of the L                       1,637,794 um2
+LEF                                 ``CLASS BLOCK``, ``FOREIGN tse 0 0``, ``SIZE`` of the bounding box
+==================================  ==============================================
+
+The abstract gives the L as two rectangles on the OVERLAP layer, and its obstructions on Metal1 to
+TopMetal1 cover the same two rectangles, so the DAC interface macro may stand in the notch and abut
+both inner edges. A placer or checker that reads only ``SIZE`` sees the bounding box and must be
+told that the notch is free.
+
+Pins
+----
+
+Every signal pin is a 0.3 x 1.0 um rectangle on Metal4, at the edge of the outline and on a Metal4
+track. North pins span y 1631.96 to 1632.96 um. Notch pins span y 816.48 to 817.48 um, on the bar's
+lower edge facing the DAC interface macro. Within each group the pins stand from west to east in
+the order of their names, bus bits in rising order. The table is printed by
+``scripts/check_lef.py`` (*views*, ``route-4``).
+
+========================  ======  ====  ===========  ======================================================
+Group                     Edge    Pins  x (um)       Order from west to east
+========================  ======  ====  ===========  ======================================================
+Coefficient stream        north   69    14.25 to     ``s_axis_tdata[0]`` .. ``[63]``, ``s_axis_tdest[0]``,
+                                        624.15       ``[1]``, ``s_axis_tlast``, ``s_axis_tready``,
+                                                     ``s_axis_tvalid``
+Triggers                  north   2     643.53 to    ``trig[0]``, ``trig[1]``
+                                        673.59
+APB4 and interrupt        north   89    691.05 to    ``irq``, ``paddr[0]`` .. ``[11]``, ``penable``,
+                                        1174.71      ``pprot[0]`` .. ``[2]``, ``prdata[0]`` .. ``[31]``,
+                                                     ``pready``, ``psel``, ``pslverr``, ``pstrb[0]`` ..
+                                                     ``[3]``, ``pwdata[0]`` .. ``[31]``, ``pwrite``
+Resets, ``pclk``, test    north   21    1180.65 to   ``pclk``, ``presetn``, ``rst_n``, ``scan_en``,
+                                        1323.99      ``scan_in[0]`` .. ``[7]``, ``scan_out[0]`` .. ``[7]``,
+                                                     ``test_mode``
+Sample clock              notch   1     670.41 to    ``clk``, at the inner corner
+                                        670.71
+Sample output             notch   32    679.05 to    ``dac_data[0]`` .. ``[31]``
+                                        828.15
+========================  ======  ====  ===========  ======================================================
+
+No pin stands on the west, south or east edges or on the notch's vertical edge.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 6 um wide and running north-south. The straps in
+the west arm run the whole height of the block. Over each SRAM column they are the three straps
+that feed the macro's VDD!, VDDARRAY! and VSS! bars, and each channel has a VDD and a VSS strap.
+The straps in the bar start at its lower edge (y 818.12 um) and stand in VDD and VSS pairs at a
+75.6 um pitch. The block contains no TopMetal2 and no TopVia2 (``scripts/check_gds_layers.py``,
+``route-4``).
+
+===  ======  =======  ======  ====================================================================
+Net  Straps  In arm   In bar  Centres (x, um)
+===  ======  =======  ======  ====================================================================
+VDD  19      10       9       41.34, 104.05, 159.46, 226.87, 289.58, 372.90, 435.61, 491.02,
+                              558.43, 621.14, 675.80, 751.40, 827.00, 902.60, 978.20, 1053.80,
+                              1129.40, 1205.00, 1280.60
+VSS  15      6        9       72.69, 171.46, 258.23, 404.25, 503.02, 589.79, 665.80, 741.40,
+                              817.00, 892.60, 968.20, 1043.80, 1119.40, 1195.00, 1270.60
+===  ======  =======  ======  ====================================================================
+
+The chip's TopMetal2 straps run east-west over the block in pairs every 150 um, VDD at
+y = 37.5 + 150k um and VSS at y = 112.5 + 150k um, and connect to the straps of their own net by
+TopVia2 where they cross them. That gives 155 VDD and 120 VSS crossings, and every strap is crossed
+at least once by its own net (``scripts/check_lef.py``, *views*, ``route-4``). These crossings are
+the sources of the block's IR analysis (``[power]`` in ``signoff/tse.toml``), so the chip's pairs
+must stand at exactly these heights, or the analysis must be run again with the new positions.
+The spacing of TopMetal2 lines (the kit's rule TM2.bR) is the chip's to meet.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit of 3% on each rail covers the drop from the chip's supply to every cell, and the drops of
+the chip's grid and of the block's grid add. The block keeps 1% for itself, measured from the
+TopMetal2 crossings above, and the chip's grid may drop the remaining 2% between its supply and
+those crossings. The block's own sign-off still holds the whole 3% (``signoff/tse.limits.toml``),
+so the 1% share is a figure of this document that the final database must meet.
+
+======  ====================  ======================================================
+Rail    Drop on ``route-4``   Source
+======  ====================  ======================================================
+VSS     2.73 mV, 0.23%        ``signoff run``, ir check, ``route-4``: 1.2 V, 39.2 mW
+VDD     1.80 mV, 0.15%        on the workload run at the typical corner
+======  ====================  ======================================================
+
+Clocks
+------
+
+``clk`` enters at the notch's inner corner and ``pclk`` on the north edge. Both trees are built
+inside the block, so the chip's tree ends at the two pins. The ``clk`` tree takes the SRAM clock
+pins early, from its root, and delays the register tree behind them, so the earliest sinks are the
+four SRAM clock pins and the latest are registers. The insertion delays below are the Liberty
+views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge), which
+``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``route-4``):
+from the pin, with sign-off's parasitics for the corner, without OCV.
+
+=======  ======  ===========  ===========
+Clock    Corner  Min (ns)     Max (ns)
+=======  ======  ===========  ===========
+clk      slow    0.451        1.809
+clk      typ     0.289        1.124
+clk      fast    0.203        0.757
+pclk     slow    0.608        0.679
+pclk     typ     0.390        0.433
+pclk     fast    0.270        0.298
+=======  ======  ===========  ===========
+
+The chip's tree should treat each pin as a sink with the maximum figure as its insertion delay,
+because that is where the registers are clocked. The SRAMs lead the registers on purpose, by at
+least 1.0 ns at the slow corner (1.234 ns on ``route-4``, ``scripts/clock_report.py``), and the
+minimum figure belongs to them. Note that OpenSTA, with ideal clocks at the chip, takes the views'
+clock-to-output less the maximum insertion delay (0.532 ns instead of 2.342 ns for
+``dac_data[0]`` at the slow corner, *views*), so port timing at the chip means something only once
+its clocks are propagated.
+
+Port budgets
+------------
+
+The constraints of each mode are in ``constraints/`` and are copied into the hand-off. Every input
+is driven by ``sg13g2_buf_4`` in sign-off. Budgets are counted from the mean arrival of the port's
+clock at the block's registers, not from the clock pin: an input budget of 3.6 ns lets data reach
+the pin 3.6 ns after the clock edge reaches the registers. The Liberty views are referred to the
+clock pin and include the insertion delay, so the chip's analysis with the views needs no such
+shift. Setup uncertainty is 3% of the period, hold uncertainty 50 ps.
+
+==========================================  =====  =============  =============  =========
+Ports                                       Clock  func (ns)      shift (ns)     Load (fF)
+==========================================  =====  =============  =============  =========
+``dac_data`` (output)                       clk    2.5            20.0           10 (func),
+                                                                                 20 (shift)
+``s_axis_tvalid``, ``s_axis_tdata``,        clk    3.6            20.0
+``s_axis_tlast``, ``s_axis_tdest``,
+``trig`` (input)
+``s_axis_tready`` (output)                  clk    3.6            20.0           20
+``paddr``, ``psel``, ``penable``,           pclk   8.0            20.0
+``pwrite``, ``pwdata``, ``pstrb``,
+``pprot`` (input)
+``pready``, ``prdata``, ``pslverr``,        pclk   8.0            20.0           20
+``irq`` (output)
+``scan_in[6:0]``, ``scan_out[6:0]``         clk    3.571          20.0           20
+``scan_in[7]``, ``scan_out[7]``             pclk   10.0           20.0           20
+``scan_en``, ``test_mode``                  both   held at 0      20.0
+``rst_n``                                   clk    7.0 (max)      held at 1
+``presetn``                                 pclk   7.0 (max)      held at 1
+==========================================  =====  =============  =============  =========
+
+Each budget is the largest external delay on its side. The smallest is 0, and hold is checked
+against it. In ``func``, ``rst_n`` and ``presetn`` are bounded by ``set_max_delay 7.0
+-ignore_clock_latency`` to their synchronizers and have no hold check. In ``shift``, both clocks
+run at 25 MHz (40 ns) and every port takes half the period.
+
+The views carry no OCV, because ``write_timing_model`` sets the derates aside. The chip must apply
+its own derates to the block's arcs, and the block's own figures with its 5% OCV are given beside
+the views' in doc/views.rst. At the slow corner, OCV makes the setup at the inputs 0.05 to 0.20 ns
+larger and the clock-to-output 0.06 to 0.12 ns later.
+
+Resets and test
+---------------
+
+Both resets are active low and may be asserted and released at any time. Each is synchronized, in
+assertion and in release, by a chain of three flops, so its clocks must run while it is held. Each
+domain's reset may be used alone, and the two may come in either order.
+
+=============  =====================================================================
+Reset          Least length
+=============  =====================================================================
+``rst_n``      16 ``clk`` periods and 6 ``pclk`` periods (120 ns at 50 MHz)
+``presetn``    4 ``pclk`` periods
+=============  =====================================================================
+
+While ``clk`` is in reset, ``s_axis_tready`` is low and every APB access ends with ``PSLVERR``.
+``scan_en`` and ``test_mode`` must be held at 0 in operation, and ``scan_out`` is then 0. In
+``test_mode`` the reset synchronizers pass ``rst_n`` and ``presetn`` straight to the flops.
+
+For scan shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n`` and ``presetn`` are held at 1, and
+both clocks run at 25 MHz. The chains are mux-scan, stitched by location, and no chain mixes the
+two clock domains. The longest chain needs 694 shift cycles, 27.8 us at 25 MHz. Lengths are from
+``scripts/scan_shift.sh`` on ``route-4``, which shifts a pattern through every chain.
+
+=========  =====  =======  ===========================
+Chain      Clock  Flops    Ports
+=========  =====  =======  ===========================
+0 to 5     clk    693      ``scan_in[n]``, ``scan_out[n]``
+6          clk    694      ``scan_in[6]``, ``scan_out[6]``
+7          pclk   94       ``scan_in[7]``, ``scan_out[7]``
+=========  =====  =======  ===========================
+
+The shift mode misses setup by 0.059 ns on one endpoint on ``route-4`` (``signoff/pending``).
+
+SRAM pins
+---------
+
+The four SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist`` for the queues and
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` for the calibration tables) are tied in their wrappers
+(``rtl/tse_queue_ram.sv``, ``rtl/tse_cal_ram.sv``):
+
+================================  ==========================================================
+Pin                               Tied to
+================================  ==========================================================
+``A_DLY``                         1
+``A_BM``                          all ones, every bit written
+``A_BIST_EN``, ``A_BIST_CLK``,    0, so the BIST port is never selected
+``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM``
+``A_MEN``                         the wrapper's enable, forced low while ``scan_en`` is 1
+================================  ==========================================================
+
+The SRAMs therefore have no test access of their own. Scan does not reach their arrays, and a
+memory test must go through the functional paths (APB for the calibration tables, the coefficient
+stream and ``dac_data`` for the queues).
+
+What was checked
+----------------
+
+The block was checked on ``route-4`` by the whole ``signoff run`` (verdict SIGNOFF OPEN) and by the
+project's own checks (``make own-checks``). The views were checked by ``scripts/liberty_check.py``
+and ``scripts/check_lef.py`` (doc/views.rst).
+
+=========================================  ==========================================================
+Check                                      Result on ``route-4``
+=========================================  ==========================================================
+DRC and LVS, the kit's rules               clean; the SRAMs' insides are the kit's and not checked
+Antennas inside the block                  none over the ratio of 200
+Static IR drop                             0.23% on VSS, 0.15% on VDD, from the chip's crossings
+Setup at the slow corner, 5% OCV           open: -0.227 ns on 3 endpoints in func, -0.059 ns on 1 in
+                                           shift (``signoff/pending``)
+Hold at the fast corner                    met, +0.042 ns
+Capacitance                                open: one calibration SRAM output, 68.5 fF against 64 fF
+TopMetal2 in the layout                    none
+Liberty views against the block            views of ``flow/views.tcl``: within 1 ps;
+                                           committed views: up to 328 ps apart (doc/views.rst)
+Abstract LEF                               with the L written by ``flow/views.tcl``: passes;
+                                           committed abstract: fails, no L and the notch obstructed
+=========================================  ==========================================================
+
+These were not checked:
+
+- The SRAMs' insides, whose DRC and LVS belong to the kit.
+- Antennas across the block's edge. The abstract carries no antenna area on its pins, so the
+  chip's antenna check cannot judge a net that enters the block.
+- The chip's TopVia2 connections to the TopMetal1 pins. The abstract obstructs TopMetal1 over the
+  whole L, supply straps included, as ``write_abstract_lef`` writes it, and no chip-level grid has
+  been built on it.
+- OCV in the views, which the chip applies itself.

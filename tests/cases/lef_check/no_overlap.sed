@@ -1,0 +1,2 @@
+# the L outline dropped, so the abstract is its bounding box
+/^ *LAYER OVERLAP ;/,/^ *END$/{/^ *END$/!d}
