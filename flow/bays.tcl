@@ -11,7 +11,7 @@ proc tse_region_label {name} {
   if {[regexp "^u_tone\\\[(\\d+)\\\]\\.u_tone\\.u_queue\\.($bay)\[.\\\[\$\]" $name -> tone]} {
     return q$tone
   }
-  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal\.(men_q|wen_q|ren_q|din_q|entry_q|u_write_gate|u_cal_ram)[.\[$]} $name -> tone]} {
+  if {[regexp {^u_tone\[(\d+)\]\.u_tone\.u_amp_cal\.(men_q|wen_q|ren_q|din_q|reg_rdata|u_write_gate|u_cal_ram)[.\[$]} $name -> tone]} {
     return c$tone
   }
   if {[regexp {^u_[a-z_0-9]+(\[\d+\])?[.]} $name]} {
