@@ -38,6 +38,7 @@ proc tse_neighbours {inst} {
 proc tse_region_labels {} {
   set block [ord::get_db_block]
   array set label {}
+  array set silent {}
   set comb {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -48,6 +49,11 @@ proc tse_region_labels {} {
     if {[$inst isFixed]} continue
     set l [tse_region_label [$inst getName]]
     if {$l ne ""} { set label($inst) $l } else { lappend comb $inst }
+
+    # The calibration read's capture register casts no vote: its fan-out is the amplitude
+    # multiplier, which would follow it into the bay and leave its product a long way
+    # from the register that takes it.
+    if {[string match *.u_amp_cal.reg_rdata* [string map {\\ {}} [$inst getName]]]} { set silent($inst) 1 }
   }
   array set neighbours {}
   foreach inst $comb {
@@ -61,7 +67,7 @@ proc tse_region_labels {} {
       array unset votes
       array set votes {}
       foreach o $neighbours($inst) {
-        if {[info exists label($o)]} { incr votes($label($o)) }
+        if {[info exists label($o)] && ![info exists silent($o)]} { incr votes($label($o)) }
       }
       set best ""
       set most 0
