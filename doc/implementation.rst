@@ -46,11 +46,13 @@ is laid into its own bay afterwards (``flow/bays.tcl``). SRAM keep-outs are 3 um
 cells at the row ends left less than the kit's 1.8 um of PWell between their NWell and the SRAM's
 (rule NW.b1).
 
-The bay logic is the SRAM side of each tone: the queue's write register, SRAM controls, capture
-registers, decoder and read register, and the calibration SRAM's controls and write register.
-The calibration read is captured, multiplied and registered in the bar beside the lanes, where
-the placer keeps the multiplier compact; the 32-bit read goes north in either case, because the
-APB reads it back. Registers are sorted by name, and each
+The bay logic is the SRAM side of each tone: the queue's write register with the flags and
+addresses that enable it (``held_q``, ``used_q``, the entry, segment and write addresses), SRAM
+controls, capture registers, decoder and read register, and the calibration SRAM's controls,
+write register and read capture register. Synthesis names that capture register after its
+output port (``reg_rdata``). The calibration read is captured beside its SRAM pins and then goes
+north to the multiplier in the bar and to the APB read-back, so every SRAM output drives a short
+local net. Registers are sorted by name, and each
 combinational cell takes the label held by most cells on its nets. Every bay cell gets a target
 point, the mean of its SRAM pins, of the channel mouth for each net leaving the bay, and of its
 bay neighbours' targets, which count three times (``TSE_BAY_LINK_WEIGHT``) to keep the
@@ -98,24 +100,36 @@ is delayed behind them by delay cells at its root, so that the SRAM clocks lead 
 by at least 1.0 ns at the slow corner (``TSE_SRAM_LEAD``). After the tree the SDC is read again
 with ``::clock_tree_built`` set, so port budgets follow the tree, and timing is repaired.
 
+Parasitics
+----------
+
+Sign-off extracts the routed block with the kit's OpenRCX rules and 20 ohm a via cut (22 ohm a
+contact), and times the slow corner with the extracted capacitance scaled by 1.12 and the fast
+corner by 0.88. The flow takes the same scales at every stage. Before routing, ``flow/rc.tcl``
+gives each loaded corner the platform's nominal layer and wire values with the capacitance
+scaled, and sign-off's via resistances. After routing, ``flow/parasitics.tcl`` extracts as
+sign-off does and writes a copy of the SPEF for each corner with its capacitance unit scaled
+(``*C_UNIT 1.12 PF``), which the ECO, the final report, the loop and clock reports and the
+views read. Without the scale the flow read +0.195 ns on a path that sign-off read at -0.227 ns.
+
 Routing and ECO
 ---------------
 
 Signals use Metal2 to Metal5 on tracks at the cells' own pitches (0.48 um across, 0.42 um along
 the rows). The global router derates Metal2 by 30%, Metal3 by 25% and Metal4 and Metal5 by 10%,
-and repairs antennas with jumpers and diodes before detailed routing. Filler cells (no decap, whose
-Metal1 breaks the kit's spacing rule) go in after routing, so that the antenna repair after it
-finds room for its diodes.
+repairs slew, capacitance and setup on the global-route parasitics, and repairs antennas with
+jumpers and diodes before detailed routing. Filler cells (no decap, whose Metal1 breaks the
+kit's spacing rule) go in after routing, so that the antenna repair after it finds room for its
+diodes.
 
-``make eco`` repairs the routed database with parasitics extracted by OpenRCX: slew, capacitance
-and fanout with 40% margin and setup to 0.5 ns, because sign-off's maximum RC is 1.12 times the
-nominal extraction, then hold to 0.05 ns, and it buffers any port that meets logic directly. It
-then removes every wire, writes the result back as the tree stage's database, and the stock
-global and detailed routing stages route the block again. Rerouting inside the ECO's own session
-was tried first: an incremental reroute stopped on the router's own jogs at SRAM and port pins
-(DRT-1010), and a full reroute there left Min_Area misses that the stock stage does not leave.
-The routed database before the ECO is kept, and the ECO always starts from it, so a second
-``make eco`` repeats the first rather than adding to it.
+The timing ECO (``flow/eco.tcl``) is a stage of ``make final``. It extracts the routed block as
+sign-off does, reads the constraints again once the parasitics are in, so that the port budgets
+take sign-off's clock arrivals, and repairs slew, capacitance and fanout with a 10% margin, setup
+to 0.1 ns and hold to 0.05 ns. The margins cover only the wires that the reroute after it
+changes, since the parasitics are sign-off's own. It then removes every wire, writes the result
+back as the tree stage's database, and the stock global and detailed routing stages route the
+block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
+of the database that the ECO wrote marks it as done, so the ECO runs once for each new route.
 
 Constraints
 -----------

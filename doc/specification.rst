@@ -336,7 +336,8 @@ Each domain's reset is synchronized, in assertion and in release, by ``tse_reset
 of three flip-flops. The ``clk`` domain's logic enters reset at the third ``clk`` edge after
 ``rst_n`` is sampled low, and ``s_axis_tready`` falls one edge earlier. ``s_axis_tready`` therefore
 never shows an accepted word to the sequencer while the logic behind it is in reset, and no SRAM
-input changes between clock edges because of a reset. On release, ``s_axis_tready`` rises only
+input changes between clock edges because of a reset. The logic leaves reset one edge later than it
+enters it: its first working ``clk`` edge is the fourth after ``rst_n`` is sampled high. On release, ``s_axis_tready`` rises only
 after the stream logic has left reset. In ``test_mode`` the synchronizers pass the reset ports
 straight through.
 

@@ -23,7 +23,12 @@ Bench runs
 ----------
 
 ``tb/tse_tb.sv`` (top ``tse_tb``) runs one case per ``+test=NAME``. It honours ``s_axis_tready``,
-checks that ``s_axis_tready`` is low from the third edge of ``rst_n`` low, and has a watchdog.
+checks that ``s_axis_tready`` is low from the third edge of ``rst_n`` low, checks that ``pready``,
+``pslverr``, ``prdata`` and ``irq`` are low from the third ``pclk`` edge of ``presetn`` low, and has a
+watchdog. As APB master it abandons the access in progress whenever ``presetn`` falls, and starts
+the next one on the first ``pclk`` falling edge after ``presetn`` rises. Either reset can also be
+driven as a pulse with its fall and length given to the picosecond, which the minimum-length cases
+use.
 
 =================  =============================================================================
 Run                Checks
@@ -43,14 +48,97 @@ remap              ``BEAM`` written in each of 22 clocks around a frame start
 registers          reset values, strobes, read-only and unlisted addresses, W1C, ``irq``,
                    calibration access while running, calibration writes against stream words
 apb_reset          ``presetn`` in each cycle of a write and a read, ``rst_n`` at its minimum length
-                   in 24 steps, ``irq`` during ``presetn``
+                   in 24 steps, ``irq`` during ``presetn``, and the ``presetn`` and handshake
+                   cases below
 clk_reset          ``rst_n`` at 7 phases of stream and calibration traffic, reset values of the
                    cascades, both triggers held high through ``rst_n`` (no drop, no start until
-                   the next rising edge), the ``test_mode`` bypass
+                   the next rising edge), the ``test_mode`` bypass, and the ``rst_n`` and
+                   combined cases below
 states             ``STOPPED``, ``SILENT``, ``RUN`` and ``HOLD`` on both tones, stops at non-zero
                    amplitude, durations 0 to 9, a trigger against a rule-2 start
 rounding           exact ties of both signs in the scale rounding
 =================  =============================================================================
+
+Reset cases
+~~~~~~~~~~~
+
+These cases make up the second half of the two reset runs. Every reset in them has the
+specification's minimum length: ``rst_n`` low for 120 ns and ``presetn`` low for 80 ns. The
+expected ``dac_data`` and register reads come from the model, which is held in reset for the
+clocks given below, and ``dac_data`` is compared at every edge through each reset. Where an access
+may or may not have been performed, the read that follows it accepts the old or the new value, and
+only the new one after an ``OKAY``. Where the outcome rests on the response, the read is judged by
+the response that the bench saw.
+
+======================  =========  ==========================================  ==========================================
+Case                    Run        Stimulus                                    Compared
+======================  =========  ==========================================  ==========================================
+``rst_n`` in traffic    clk_reset  4 resets while both tones play, with a      ``dac_data`` at every edge, no stream
+                                   triggered start 3 to 6 clocks before the    transfer from the third edge of the
+                                   fall, words for both tones and a missing    reset, registers, queues and counts as
+                                   tone on the stream, triggers during the     the model gives them after it, and no
+                                   reset, and a ``BEAM`` write and a           ``BEAM`` write performed after the
+                                   ``CTRL`` read on the APB                    release once it ended with ``PSLVERR``
+first cycle after       clk_reset  in the first cycle after ``rst_n`` rises,   the new segments played bit-exact from
+``rst_n``                          a segment presented (another one held       the reset state (frame flag set, no
+                                   valid through the reset), triggers 0 to     clear), the drop counts of the
+                                   4 cycles later, and an APB read then a      triggers, and the written value by the
+                                   write or a write then a read                write's response
+both resets             clk_reset  the same traffic with ``presetn`` falling   as above, with the write in flight
+                                   40 ns before ``rst_n``, with it, and 25 ns  abandoned by ``presetn``
+                                   and 45 ns after it, and the accesses in
+                                   the first cycle after the later reset
+``rst_n`` from a        clk_reset  4 fixed seeds of random segments (with      registers, queues, counts and flags at
+random state                       errors, framing faults, missing tones and   their reset values, then one segment a
+                                   all three flags), triggers and APB          tone played bit-exact
+                                   writes, stopped by the reset at a random
+                                   clock and phase with a write in flight
+``presetn`` in traffic  apb_reset  4 resets while both tones play and          ``dac_data`` at every edge, unchanged by
+                                   ``irq`` is high, with triggers just         ``presetn``, the trigger latency, ``irq``
+                                   before and in the first cycle after,        low during the reset and high after it,
+                                   words on the stream, and an                 and the accesses after it ending with
+                                   ``IRQ_ENABLE`` write in flight or just      ``OKAY`` and the model's data
+                                   ended. A read and a write start on the
+                                   first ``pclk`` falling edge after the
+                                   reset, or one access has its setup phase
+                                   in the reset's last cycle
+``presetn`` from a      apb_reset  4 fixed seeds of random APB reads and       ``dac_data`` at every edge, each write
+random state                       writes, four of them back to back across    in flight performed once or not at all,
+                                   the reset, and random segments and          and the model's register values after
+                                   triggers on tone 0                          it
+``presetn`` in the      apb_reset  ``presetn`` in each of ``pclk`` cycles 1    every access that ``presetn`` did not
+handshake                          to 16 from the setup phase of a write       abandon ends with ``OKAY`` and the right
+                                   followed at once by a read and a write,     data, so no stale acknowledge or read
+                                   and of a read followed by a write and a     data reaches it, and each written
+                                   read                                        value is old or new, new after an ``OKAY``
+``rst_n`` in the        apb_reset  ``rst_n`` from 0.4 ns to 298 ns after the   a read with ``OKAY`` returns its data, a
+handshake                          setup phase of a write followed at once     write that ended with ``PSLVERR`` was not
+                                   by a read and a write, in 44 steps of       performed after the release, and
+                                   0.97 ``clk`` periods                        ``CTRL`` is as the model gives it
+======================  =========  ==========================================  ==========================================
+
+The seeds stand in the header of ``tests/cases/clk_reset.clk.hex`` and
+``tests/cases/apb_reset.clk.hex``, and the bench prints each one as it reaches it.
+
+The model keeps the ``clk`` domain in reset through the third edge after ``rst_n`` is sampled high.
+The synchronized reset changes at the third edge after each sampling edge in both directions, so the
+state after that edge is still the reset state. The specification does not give this edge. The
+first run of these cases found the model leaving reset one edge earlier than the RTL, which shows
+only in the drop count of a trigger sampled two edges after ``rst_n`` rises. The generator now
+follows the synchronizer, and the specification should state the edge.
+
+Some outcomes are not visible to these cases:
+
+- A trigger in the first cycle after ``rst_n`` rises always falls inside the release, and every
+  tone is stopped after a reset, so it can only be lost. The later triggers find the first edge
+  that counts a drop.
+- Every register write is idempotent, so a write that ``presetn`` interrupts is shown to have been
+  performed at most once only in that the old or the new value stands.
+- ``presetn`` from the handshake sweep falls on ``pclk`` falling edges. Other phases come only from
+  the traffic and random cases.
+- Stream words still waiting in the bench when ``rst_n`` falls are withdrawn, because the model
+  does not give the exact clock at which the stream input stops taking words. A whole segment is
+  then presented during the reset and held until it is taken.
 
 Results
 -------

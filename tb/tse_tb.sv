@@ -1,9 +1,10 @@
 module tse_tb;
 
   localparam int TONES = 2;
-  localparam int MAX_EDGES = 32768;
-  localparam int MAX_EVENTS = 16384;
-  localparam int MAX_OPS = 4096;
+  localparam int MAX_EDGES = 65536;
+  localparam int MAX_EVENTS = 32768;
+  localparam int MAX_OPS = 8192;
+  localparam int SLOTS = 1024;
   localparam int FIFO_DEPTH = 4096;
 
   // clk event codes
@@ -17,6 +18,8 @@ module tse_tb;
   localparam logic [7:0] EV_STALL_BEGIN = 8'h08;
   localparam logic [7:0] EV_STALL_END = 8'h09;
   localparam logic [7:0] EV_TEST_MODE = 8'h0A;
+  localparam logic [7:0] EV_RESET_PULSE = 8'h0B;
+  localparam logic [7:0] EV_SEED = 8'h0C;
   localparam logic [7:0] EV_END = 8'h0F;
 
   // apb op codes and checks
@@ -24,11 +27,17 @@ module tse_tb;
   localparam logic [7:0] OP_READ = 8'h02;
   localparam logic [7:0] OP_IRQ = 8'h03;
   localparam logic [7:0] OP_LAST = 8'hFF;
+  localparam logic [3:0] DATA_EQ = 4'd1;
+  localparam logic [3:0] DATA_EITHER = 4'd2;
+  localparam logic [3:0] DATA_EQ_IF_OKAY = 4'd3;
+  localparam logic [3:0] DATA_REMEMBERED = 4'd4;
+  localparam logic [3:0] DATA_OLD_IF_ERROR = 4'd5;
+  localparam logic [3:0] DATA_BY_RESPONSE = 4'd6;
 
   logic clk;
   logic pclk;
-  logic rst_n;
-  logic presetn;
+  wire rst_n;
+  wire presetn;
   logic [31:0] dac_data;
   logic s_axis_tvalid;
   logic s_axis_tready;
@@ -102,10 +111,14 @@ module tse_tb;
     if (failures <= 10 || verbose) $display("MISMATCH %s", message);
   endfunction
 
-  // resets from the two sources
+  // resets from their sources
   logic rst_from_events;
   logic rst_from_apb;
-  assign rst_n = rst_from_events & rst_from_apb;
+  logic rst_from_pulse;
+  logic preset_from_apb;
+  logic preset_from_pulse;
+  assign rst_n = rst_from_events & rst_from_apb & rst_from_pulse;
+  assign presetn = preset_from_apb & preset_from_pulse;
 
   // clocks
   initial begin
@@ -113,6 +126,8 @@ module tse_tb;
     pclk = 1'b0;
     rst_from_events = 1'b0;
     rst_from_apb = 1'b1;
+    rst_from_pulse = 1'b1;
+    preset_from_pulse = 1'b1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", period)) period = 7.142;
@@ -348,6 +363,8 @@ module tse_tb;
           end
           EV_STALL_END: stall_active[entry[80]] = 1'b0;
           EV_TEST_MODE: test_mode = entry[64];
+          EV_RESET_PULSE: ;
+          EV_SEED: $display("NOTE random start at edge %0d from seed %0d", edge_now + 1, entry[31:0]);
           EV_END: clk_done = 1'b1;
           default: fail($sformatf("unknown event code %02x", code));
         endcase
@@ -355,11 +372,13 @@ module tse_tb;
         index++;
       end
 
-      // rst_n changes land inside the clock before their edge
+      // rst_n changes and reset pulses land inside the clock before their edge
       for (int i = index; i < MAX_EVENTS; i++) begin
         if (int'(events[i][127:96]) > edge_now + 2 || events[i][95:88] == EV_END) break;
         if (events[i][95:88] == EV_RSTN && int'(events[i][127:96]) == edge_now + 2)
           schedule_reset(events[i][64], int'(events[i][7:0]));
+        if (events[i][95:88] == EV_RESET_PULSE && int'(events[i][127:96]) == edge_now + 2)
+          schedule_pulse(events[i][80], int'(events[i][79:64]), int'(events[i][31:0]));
       end
 
       // drive the head word
@@ -389,9 +408,28 @@ module tse_tb;
     join_none
   endtask
 
+  // a pulse of rst_n (0) or presetn (1), offset and length in ps
+  task automatic schedule_pulse(logic which, int offset, int length);
+    fork
+      begin
+        #(period / 2.0 + offset / 1000.0);
+        if (which) preset_from_pulse = 1'b0;
+        else rst_from_pulse = 1'b0;
+        #(length / 1000.0);
+        if (which) preset_from_pulse = 1'b1;
+        else rst_from_pulse = 1'b1;
+      end
+    join_none
+  endtask
+
   // apb side
-  bit remembered_okay [64];
+  bit remembered_okay [SLOTS];
+  bit remembered_error [SLOTS];
   int apb_ops_done;
+  int pclk_falls;
+  int preset_low_at;
+  int preset_high_at;
+  int preset_edges;
 
   task automatic apb_idle();
     psel = 1'b0;
@@ -399,11 +437,23 @@ module tse_tb;
     pwrite = 1'b0;
   endtask
 
-  task automatic check_apb_reset_outputs(string where);
-    if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0 || irq !== 1'b0)
-      fail($sformatf("%s: apb outputs pready %b pslverr %b prdata %08x irq %b during presetn", where, pready,
-                     pslverr, prdata, irq));
+  // one pclk period of the master, with the presetn that an op has scheduled
+  task automatic pclk_step();
+    @(negedge pclk);
+    pclk_falls++;
+    if (pclk_falls == preset_low_at) preset_from_apb = 1'b0;
+    if (pclk_falls == preset_high_at) preset_from_apb = 1'b1;
   endtask
+
+  // the slave is in reset from the third pclk edge after presetn falls
+  always @(posedge pclk) preset_edges <= presetn ? 0 : preset_edges + 1;
+
+  always @(negedge pclk) begin
+    if (loaded && !presetn && preset_edges >= 3)
+      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0 || irq !== 1'b0)
+        fail($sformatf("edge %0d: apb outputs pready %b pslverr %b prdata %08x irq %b during presetn", cycle,
+                       pready, pslverr, prdata, irq));
+  end
 
   initial begin : apb_side
     logic [255:0] op;
@@ -421,10 +471,11 @@ module tse_tb;
     logic got_err;
     int phase;
     bit aborted;
+    bit preset_seen_high;
     real reset_length;
     int slot;
 
-    presetn = 1'b0;
+    preset_from_apb = 1'b0;
     apb_idle();
     paddr = '0;
     pwdata = '0;
@@ -432,10 +483,17 @@ module tse_tb;
     pprot = '0;
     apb_done = 1'b0;
     apb_ops_done = 0;
-    for (int k = 0; k < 64; k++) remembered_okay[k] = 1'b0;
+    pclk_falls = 0;
+    preset_low_at = -1;
+    preset_high_at = -1;
+    preset_edges = 0;
+    for (int k = 0; k < SLOTS; k++) begin
+      remembered_okay[k] = 1'b0;
+      remembered_error[k] = 1'b0;
+    end
     wait (loaded);
-    repeat (6) @(negedge pclk);
-    presetn = 1'b1;
+    repeat (6) pclk_step();
+    preset_from_apb = 1'b1;
 
     for (int i = 0; i < MAX_OPS; i++) begin
       op = ops[i];
@@ -449,11 +507,12 @@ module tse_tb;
       flags = op[171:168];
       preset_cycle = int'(op[167:160]);
       reset_offset = int'(op[127:96]);
-      slot = int'(op[133:128]);
+      slot = int'(op[137:128]);
       want_a = op[63:32];
       want_b = op[31:0];
 
-      while (cycle < start) @(negedge pclk);
+      // the master starts no transfer in reset, unless the op starts its setup phase there on purpose
+      while (cycle < start || (!presetn && !flags[2])) pclk_step();
       if (flags[1] && cycle > start + 4)
         fail($sformatf("apb op %0d meant for edge %0d started at %0d", i, start, cycle));
 
@@ -480,20 +539,24 @@ module tse_tb;
           end
         join_none
       end
+
+      // presetn for 4 pclk periods from this op's cycle, even when that lands after the op has ended
+      if (preset_cycle != 0) begin
+        preset_low_at = pclk_falls + preset_cycle - 1;
+        preset_high_at = preset_low_at + 4;
+        if (preset_cycle == 1) preset_from_apb = 1'b0;
+      end
+
       aborted = 1'b0;
+      preset_seen_high = presetn;
       phase = 1;
       got = '0;
       got_err = 1'b0;
       forever begin
-        if (preset_cycle == phase) begin
-          presetn = 1'b0;
+        if (presetn) preset_seen_high = 1'b1;
+        else if (preset_seen_high) begin
           apb_idle();
-          // the slave is in reset from the third pclk edge after presetn falls
-          repeat (3) @(negedge pclk);
-          check_apb_reset_outputs($sformatf("apb op %0d, third edge", i));
-          @(negedge pclk);
-          check_apb_reset_outputs($sformatf("apb op %0d", i));
-          presetn = 1'b1;
+          while (!presetn) pclk_step();
           aborted = 1'b1;
           break;
         end
@@ -506,7 +569,7 @@ module tse_tb;
           $display("BENCH FAIL apb op %0d to %03x never completed", i, paddr);
           $finish;
         end
-        @(negedge pclk);
+        pclk_step();
         phase++;
         if (phase == 2) penable = 1'b1;
       end
@@ -521,27 +584,45 @@ module tse_tb;
         if (got_err === 1'b1 && got !== 32'h0)
           fail($sformatf("edge %0d apb op %0d to %03x: PSLVERR with prdata %08x", cycle, i, paddr, got));
         case (data_check)
-          1: if (got !== want_a)
-               fail($sformatf("edge %0d read %03x: %08x expected %08x", cycle, paddr, got, want_a));
-          2: if (got !== want_a && got !== want_b)
-               fail($sformatf("edge %0d read %03x: %08x expected %08x or %08x", cycle, paddr, got, want_a, want_b));
-          3: if (!got_err && got !== want_a)
-               fail($sformatf("edge %0d read %03x: %08x with OKAY, expected %08x", cycle, paddr, got, want_a));
-          4: if (!got_err && (remembered_okay[slot] ? got !== want_a : (got !== want_a && got !== want_b)))
-               fail($sformatf("edge %0d read %03x: %08x expected %08x%s", cycle, paddr, got, want_a,
-                              remembered_okay[slot] ? " after an OKAY write" : $sformatf(" or %08x", want_b)));
+          DATA_EQ: if (got !== want_a)
+            fail($sformatf("edge %0d read %03x: %08x expected %08x", cycle, paddr, got, want_a));
+          DATA_EITHER: if (got !== want_a && got !== want_b)
+            fail($sformatf("edge %0d read %03x: %08x expected %08x or %08x", cycle, paddr, got, want_a, want_b));
+          DATA_EQ_IF_OKAY: if (!got_err && got !== want_a)
+            fail($sformatf("edge %0d read %03x: %08x with OKAY, expected %08x", cycle, paddr, got, want_a));
+          DATA_REMEMBERED: if (!got_err && (remembered_okay[slot] ? got !== want_a : (got !== want_a && got !== want_b)))
+            fail($sformatf("edge %0d read %03x: %08x expected %08x%s", cycle, paddr, got, want_a,
+                           remembered_okay[slot] ? " after an OKAY write" : $sformatf(" or %08x", want_b)));
+          // a write that ended with PSLVERR must not have been performed after the reset
+          DATA_OLD_IF_ERROR: if (!got_err && (remembered_error[slot] ? got !== want_b : (got !== want_a && got !== want_b)))
+            fail($sformatf("edge %0d read %03x: %08x expected %08x%s", cycle, paddr, got, want_b,
+                           remembered_error[slot] ? " after a PSLVERR write" : $sformatf(" or %08x", want_a)));
+          DATA_BY_RESPONSE: begin
+            if (!got_err && remembered_error[slot] && got !== want_b)
+              fail($sformatf("edge %0d read %03x: %08x expected %08x after a PSLVERR write", cycle, paddr, got, want_b));
+            if (!got_err && remembered_okay[slot] && got !== want_a)
+              fail($sformatf("edge %0d read %03x: %08x expected %08x after an OKAY write", cycle, paddr, got, want_a));
+            if (!got_err && !remembered_error[slot] && !remembered_okay[slot] && got !== want_a && got !== want_b)
+              fail($sformatf("edge %0d read %03x: %08x expected %08x or %08x", cycle, paddr, got, want_a, want_b));
+          end
           default: ;
         endcase
-        if (flags[0]) remembered_okay[slot] = !got_err;
+        if (flags[0]) begin
+          remembered_okay[slot] = !got_err;
+          remembered_error[slot] = got_err;
+        end
         if (verbose)
           $display("APB %0d edge %0d %s %03x data %08x %s", i, cycle, kind == OP_WRITE ? "write" : "read", paddr,
                    kind == OP_WRITE ? pwdata : got, got_err ? "PSLVERR" : "OKAY");
         @(posedge pclk);
-        @(negedge pclk);
+        pclk_step();
         apb_idle();
       end else begin
-        if (flags[0]) remembered_okay[slot] = 1'b0;
-        if (verbose) $display("APB %0d edge %0d abandoned at cycle %0d", i, cycle, preset_cycle);
+        if (flags[0]) begin
+          remembered_okay[slot] = 1'b0;
+          remembered_error[slot] = 1'b0;
+        end
+        if (verbose) $display("APB %0d edge %0d abandoned in its cycle %0d", i, cycle, phase);
       end
       apb_ops_done++;
     end
