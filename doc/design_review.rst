@@ -91,11 +91,17 @@ First round
    * - DR10
      - Raw SRAM traffic beside each calibration SRAM is 150 to 190 nets in a 64 um channel.
      - high
-     - Calibration captured and multiplied beside its pins; one write register per bay; queue
-       capture and decoder in the wide part.
+     - Calibration read captured beside its pins (the capture register ``reg_rdata`` in the
+       bay) and multiplied in the bar, beside the register that takes the product; one write
+       register per bay; queue capture and decoder in the wide part.
      - global route: 13,068 overflow in ``grt-1`` and 733 in ``grt-2``, where the placer put
        tone 0's bay logic in tone 1's channel; 0 in ``grt-4`` and ``route-2`` once each tone's
-       SRAM-side logic is laid into its own bay (channels at 77% mean use). Pass.
+       SRAM-side logic is laid into its own bay (channels at 77% mean use). The multiplier was
+       first meant to sit in the bay too: with it there the tree stage read -7.0 ns at the
+       product register and global route overflowed by 526, so it stays in the bar. Up to
+       ``route-5`` the capture register stood in the bar under its synthesized name, and a
+       calibration SRAM output carried 68.5 fF against 64 fF in ``route-4``. Pass from the
+       closing run (``runs/closing.rst``).
    * - DR11
      - With a 0.8 ns SRAM clock lead, queue data-in hold misses by 0.03 to 0.09 ns at the slow
        corner.

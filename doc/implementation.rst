@@ -131,6 +131,35 @@ back as the tree stage's database, and the stock global and detailed routing sta
 block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
 of the database that the ECO wrote marks it as done, so the ECO runs once for each new route.
 
+Accumulator loop report
+-----------------------
+
+Every accumulator closes its loop in one ``clk`` cycle, so these paths bound the clock once the
+block is placed. ``scripts/loop_report.py`` (run by ``make own-loops``, part of ``make
+own-checks`` and ``make signoff``, and copied into ``handoff/tse_loops.txt``) times them on the
+routed database at the slow corner, with the functional constraints (5% OCV and the setup
+uncertainty in) and sign-off's slow-corner parasitics: the final extraction with its capacitance
+unit scaled to 1.12 PF (``6_final_slow.spef``). It stops on a SPEF of any other scale.
+
+Loops are found by query from the register names. Every register named ``acc_q``, ``x_q`` (or
+``x``, which synthesis takes from the spline's output port), ``d1_q``, ``d2_q`` or ``d3_q`` is
+grouped by its scope, and the tone index is read from the scope's name. Each phase accumulator
+is one loop (``acc`` into itself). Each spline cascade gives three: ``x`` from ``x`` and ``d1``,
+``d1`` from ``d1`` and ``d2``, and ``d2`` from ``d2`` and ``d3``. At two tones that is 20 loops,
+and the report fails when a tone lacks a cascade or its accumulator, when the count differs,
+when a loop has no timed path or is unconstrained, or when any slack is not positive.
+
+===========  ================================================================================
+Column       Meaning
+===========  ================================================================================
+slack ns     setup slack of the worst path from the loop's source registers to its destination
+depth        cells between launching and capturing register, buffers and inverters in brackets
+regs         source registers of the loop
+width um,    bounding box of the source registers' centres
+height um
+far um       longest straight line between two of those registers
+===========  ================================================================================
+
 Constraints
 -----------
 
