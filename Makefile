@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/$(BLOCK)/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TSE_RTL=$(SOURCES)/rtl TSE_SDC=$(SOURCES)/$(notdir $(TSE_SDC)) TSE_FLOW=$(SOURCES)/flow
 
-.PHONY: sources synth outline floorplan place cts grt grt-stage route eco final reports views handoff signoff own-checks
+.PHONY: sources synth outline floorplan place cts grt grt-stage route eco eco-incremental final reports views handoff signoff own-checks
 .DEFAULT_GOAL := grt
 
 # every target of the list runs, whatever the others do, and the last line counts them
@@ -87,6 +87,16 @@ eco: route
 	  $(ORFS) route && \
 	  (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
 	fi
+
+# The incremental ECO keeps the routing and reroutes only the nets that the repair changed,
+# on the routed database before the full ECO, into 5_route_eco_incremental. It is
+# not in the chain (runs/eco_incremental.rst). A second antenna round crashes the router, so
+# it takes one.
+eco-incremental: route
+	@test -e $(RESULTS)/5_route_pre_eco.odb || { cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; \
+	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; }
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_incremental.tcl) RUN_LOG_NAME_STEM=5_4_eco_incremental \
+	  TSE_ECO_INPUT=5_route_pre_eco MAX_REPAIR_ANTENNAS_ITER_DRT=1
 
 final: eco
 	$(ORFS) finish

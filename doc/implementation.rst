@@ -131,6 +131,12 @@ back as the tree stage's database, and the stock global and detailed routing sta
 block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
 of the database that the ECO wrote marks it as done, so the ECO runs once for each new route.
 
+An incremental ECO that keeps the routing of unchanged nets (``flow/eco_incremental.tcl``,
+``make eco-incremental``) routes clean on ``route-5`` but leaves one net over the antenna ratio,
+because a second antenna round crashes the tool in the same session. Its extraction runs in a
+session of its own, since extracting in the routing session rewrites the wires that the router
+then misreads at off-grid pins (DRT-1010). The record is ``runs/eco_incremental.rst``.
+
 Accumulator loop report
 -----------------------
 
