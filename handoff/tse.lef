@@ -1771,17 +1771,26 @@ MACRO tse
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
     LAYER Metal2 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
     LAYER Metal3 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
     LAYER Metal4 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
     LAYER Metal5 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
     LAYER TopMetal1 ;
-     RECT  7.535 0 1337.28 1632.96 ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
+    LAYER OVERLAP ;
+     RECT  0.000 0.000 668.640 816.480 ;
+     RECT  0.000 816.480 1337.280 1632.960 ;
   END
 END tse
 END LIBRARY
