@@ -31,60 +31,57 @@ The driver reads the same figures from each view (``setup_rising``, ``rising_edg
 tree paths) and fails where a view and the block differ by more than 10 ps. A clock-to-output
 table is read at the constraints' load plus the pin's own capacitance, as a reading STA adds it.
 The tolerance is small against the 215 ps setup uncertainty of ``clk``, and views written with the
-same parasitics and constraints are reproduced to 1 ps (table below). The block is timed without derates, as the views are
+same parasitics and constraints are reproduced to 2 ps (table below). The block is timed without derates, as the views are
 written, and with the constraints' 5% OCV for the margin that the views do not carry.
 
-The table below is the driver's output for views written by ``flow/views.tcl`` from
-the ``route-4`` database. Each cell holds the later of the rising and falling edge in ns, the larger
-difference in ps, and the block's figure with OCV in ns.
+The table below is the driver's output for the views of ``release-1``, the block built by
+``make signoff`` from a clean checkout of commit ``2d5b3e2``. The views committed in ``handoff/``
+are identical to that run's. Each cell holds the later of the rising and falling edge in ns, the
+larger difference in ps, and the block's figure with OCV in ns.
 
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 port             check          clock slow view diff ps OCV    typ view  diff ps OCV    fast view diff ps OCV
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
-s_axis_tdata[0]  setup          clk       0.106     0.0  0.266    -0.003     0.0  0.094    -0.070     0.0 -0.007
-s_axis_tdata[63] setup          clk       0.309     0.0  0.476     0.139     0.0  0.242     0.048     0.0  0.115
-s_axis_tvalid    setup          clk       0.953    -0.0  1.153     0.543     0.0  0.666     0.293    -0.0  0.373
-s_axis_tlast     setup          clk      -0.056     0.0  0.090    -0.098     0.0 -0.009    -0.123     0.0 -0.065
-s_axis_tdest[1]  setup          clk      -0.081     0.0  0.066    -0.111    -0.0 -0.022    -0.131     0.0 -0.073
-trig[0]          setup          clk      -0.803     0.0 -0.707    -0.544     0.0 -0.484    -0.396     0.0 -0.356
-trig[1]          setup          clk      -0.531     0.0 -0.415    -0.337     0.0 -0.265    -0.245     0.0 -0.196
-paddr[2]         setup          pclk      0.786     0.0  0.871     0.423     0.0  0.474     0.206     0.0  0.239
-psel             setup          pclk      2.668     0.0  2.852     1.514     0.0  1.621     0.901     0.0  0.969
-penable          setup          pclk      1.682     0.0  1.812     1.023    -0.0  1.103     0.627     0.0  0.679
-pwrite           setup          pclk      1.218     0.0  1.327     0.659     0.0  0.723     0.342    -0.0  0.382
-pwdata[31]       setup          pclk      0.003     0.0  0.050    -0.006     0.0  0.025    -0.025     0.0 -0.004
-pstrb[0]         setup          pclk      0.712     0.0  0.797     0.396     0.0  0.448     0.207     0.0  0.240
-dac_data[0]      output         clk       2.342    -0.6  2.459     1.452    -0.6  1.525     0.967    -0.8  1.016
-dac_data[15]     output         clk       2.343    -0.6  2.461     1.453    -0.3  1.526     0.966    -0.4  1.015
-dac_data[16]     output         clk       2.266    -0.5  2.379     1.407    -0.5  1.478     0.942    -0.2  0.989
-dac_data[31]     output         clk       2.422     0.1  2.544     1.498    -0.4  1.573     0.995    -0.3  1.045
-s_axis_tready    output         clk       2.282    -0.5  2.397     1.418    -0.3  1.489     0.944    -0.3  0.991
-pready           output         pclk      1.318    -0.6  1.385     0.825    -0.5  0.867     0.549    -0.4  0.577
-pslverr          output         pclk      1.409    -0.3  1.480     0.874    -0.6  0.919     0.577    -0.4  0.606
-prdata[0]        output         pclk      1.222    -0.2  1.283     0.769    -0.3  0.808     0.518    -0.4  0.544
-prdata[31]       output         pclk      1.256    -0.4  1.319     0.790    -0.5  0.830     0.529    -0.6  0.556
-irq              output         pclk      1.215    -0.8  1.276     0.762    -0.8  0.800     0.511    -1.0  0.537
-clk              insertion min  clk       0.451     0.0      -     0.289     0.0      -     0.203     0.0      -
-clk              insertion max  clk       1.809     0.0      -     1.124     0.0      -     0.757     0.0      -
-pclk             insertion min  pclk      0.608     0.0      -     0.390     0.0      -     0.270     0.0      -
-pclk             insertion max  pclk      0.679     0.0      -     0.433     0.0      -     0.298    -0.0      -
+s_axis_tdata[0]  setup          clk      -0.765     0.0 -0.568    -0.541     0.0 -0.421    -0.423     0.0 -0.345
+s_axis_tdata[63] setup          clk      -0.360     0.0 -0.146    -0.272     0.0 -0.140    -0.220     0.0 -0.133
+s_axis_tvalid    setup          clk       0.017     0.0  0.249    -0.040     0.0  0.103    -0.089     0.0  0.004
+s_axis_tlast     setup          clk      -0.179     0.0  0.031    -0.181     0.0 -0.052    -0.173     0.0 -0.088
+s_axis_tdest[1]  setup          clk      -0.423     0.0 -0.211    -0.317    -0.0 -0.187    -0.254     0.0 -0.169
+trig[0]          setup          clk      -1.109     0.0 -0.927    -0.736     0.0 -0.624    -0.523     0.0 -0.449
+trig[1]          setup          clk      -1.395     0.0 -1.239    -0.873     0.0 -0.775    -0.599     0.0 -0.533
+paddr[2]         setup          pclk      0.086     0.0  0.182     0.034     0.0  0.091    -0.008     0.0  0.029
+psel             setup          pclk      2.645     0.0  2.866     1.511     0.0  1.642     0.930     0.0  1.013
+penable          setup          pclk      1.185     0.0  1.333     0.717    -0.0  0.807     0.441     0.0  0.498
+pwrite           setup          pclk      1.216     0.0  1.365     0.643     0.0  0.730     0.327     0.0  0.379
+pwdata[31]       setup          pclk     -0.401     0.0 -0.332    -0.234     0.0 -0.191    -0.155     0.0 -0.127
+pstrb[0]         setup          pclk      0.292    -0.0  0.399     0.143     0.0  0.207     0.049     0.0  0.089
+dac_data[0]      output         clk       3.152    -0.1  3.310     1.955    -0.3  2.053     1.301    -0.3  1.367
+dac_data[15]     output         clk       3.132    -0.3  3.289     1.945    -0.6  2.043     1.295    -0.5  1.360
+dac_data[16]     output         clk       3.280    -0.3  3.445     2.029    -0.5  2.131     1.344    -0.3  1.412
+dac_data[31]     output         clk       3.146    -0.8  3.304     1.953    -0.6  2.051     1.301    -0.5  1.366
+s_axis_tready    output         clk       3.096    -0.3  3.251     1.926    -0.4  2.023     1.282    -0.4  1.346
+pready           output         pclk      1.736    -0.6  1.823     1.065    -0.4  1.118     0.689    -0.4  0.723
+pslverr          output         pclk      1.858    -1.6  1.952     1.133    -1.7  1.191     0.727    -1.5  0.765
+prdata[0]        output         pclk      1.646    -0.5  1.729     1.012    -0.3  1.063     0.658    -0.4  0.692
+prdata[31]       output         pclk      1.768    -0.3  1.857     1.083    -0.6  1.137     0.700    -0.4  0.735
+irq              output         pclk      1.762    -0.4  1.851     1.076    -0.5  1.130     0.693    -0.4  0.729
+clk              insertion min  clk       0.747     0.0      -     0.472     0.0      -     0.318     0.0      -
+clk              insertion max  clk       2.655     0.0      -     1.655     0.0      -     1.112     0.0      -
+pclk             insertion min  pclk      1.057     0.0      -     0.648     0.0      -     0.422     0.0      -
+pclk             insertion max  pclk      1.107     0.0      -     0.678     0.0      -     0.440     0.0      -
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 
-The views committed in ``handoff/`` were written from ``route-4`` before the views were timed with
-sign-off's parasitics and without driving cells. Against the block they differ by up to 328 ps
-(setup of ``psel`` at the slow corner), 111 ps at the typical corner and 81 ps at the fast one, so
-they fail the check and must be written again (``make views handoff``). At the typical corner the
-difference comes from the constraints' ``sg13g2_buf_4`` at the clock and data pins, which those
-views include (83 ps on the insertion delay of ``clk``, 111 ps on that of ``pclk``). At the slow
-and fast corners the unscaled capacitance adds to it.
+Every figure of the views lies within 1.7 ps of the block's (clock-to-output of ``pslverr``), and
+the insertion delays agree to the 0.1 ps that the table prints.
 
 Each corner's every edge, with the load used, is written to ``liberty_check.txt`` in the work
 folder. The check was seen to fail on a typical view in which ``tests/cases/liberty_check/trig_setup.sed``
-raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs this first)::
+raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs this first). On
+``release-1`` it reports::
 
   port             check          clock typ view  diff ps OCV
-  trig[0]          setup          clk       0.500  1043.5 -0.484
-  fail: typ: trig[0] setup (rise) differs by 1043.5 ps
+  trig[0]          setup          clk       0.500  1236.3 -0.624
+  fail: typ: trig[0] setup (rise) differs by 1236.3 ps
   liberty check: FAIL
 
 Abstract
@@ -104,7 +101,7 @@ Abstract
 - obstructions on Metal1 to TopMetal1 that cover the L inside its core margins and nothing of the
   notch, and no obstruction or pin on TopVia2 or TopMetal2.
 
-Its output on the abstract that ``flow/views.tcl`` writes from ``route-4``::
+Its output on the abstract of ``release-1``, which is the one in ``handoff/``::
 
   lef build/tse/views/tse.lef
   outline 1337.28 x 1632.96 um, notch x 668.64 to 1337.28, y 0.0 to 816.48
@@ -135,12 +132,12 @@ Its output on the abstract that ``flow/views.tcl`` writes from ``route-4``::
 
   lef check: PASS
 
-The abstract committed in ``handoff/`` fails: it has no OVERLAP shapes, and each of its obstructions
-is the bounding box, 545,931 um2 of it in the notch. ``write_abstract_lef`` writes the bounding box
-whatever the outline, so ``flow/views.tcl`` now cuts the obstructions back to the L and adds it on
-the OVERLAP layer. OpenROAD reads the result with no warning. Three edits under
-``tests/cases/lef_check/`` were each seen to fail (``make lef-check`` runs them first): the OVERLAP shapes removed, ``dac_data[5]``
-moved to the west edge, and an obstruction added on TopMetal2.
+``write_abstract_lef`` writes every obstruction as the bounding box whatever the outline, which
+would put 545,931 um2 of each in the notch, so ``flow/views.tcl`` cuts the obstructions back to the
+L and adds it on the OVERLAP layer. OpenROAD reads the result with no warning. Three edits under
+``tests/cases/lef_check/`` were each seen to fail on the abstract of ``release-1``
+(``make lef-check`` runs them first): the OVERLAP shapes removed, ``dac_data[5]`` moved to the
+west edge, and an obstruction added on TopMetal2.
 
 The check does not judge antenna areas, which the abstract does not carry, nor whether a chip grid
 can connect through the TopMetal1 obstruction that covers the supply straps.
