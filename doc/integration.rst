@@ -10,8 +10,10 @@ doc/views.rst.
 
 The figures below come from ``release-1``, the block built by ``make signoff`` from a clean
 checkout of commit ``2d5b3e2``, and from the script named with each. Figures marked *views* come
-from the views that ``flow/views.tcl`` wrote in that run, which are the ones committed in
-``handoff/``.
+from the views that ``flow/views.tcl`` wrote in that run. The views now committed in ``handoff/``
+come from ``release-2`` (commit ``eddfb3f``), which differs from ``release-1`` only from the timing
+ECO on, where it keeps a larger setup margin; its sign-off figures are in the README and in
+``runs/closing.rst``.
 
 Outline
 -------
@@ -246,7 +248,8 @@ What was checked
 The block was checked on ``release-1`` by the whole ``signoff run`` and by the project's own checks
 (``make own-checks``), both run by ``make signoff``. The verdict is SIGNOFF FAIL, so ``release-1``
 is not signed off. Setup is the one check that fails, and the comparison of the hand-off views is
-open (below). The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py``
+open (below). ``release-2`` meets setup (+0.082 ns) and ends SIGNOFF OPEN, with only that
+comparison open. The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py``
 (doc/views.rst).
 
 =========================================  ==========================================================
@@ -264,12 +267,13 @@ Capacitance                                met: 56.5 fF at most, on a queue SRAM
 TopMetal2 in the layout                    none
 Liberty views against the block            within 1.7 ps at every corner (doc/views.rst)
 Abstract LEF                               passes, with the L and the notch free
-Views in ``handoff/``                      identical to the views of the run
+Views in ``handoff/``                      release-2's, identical to the views of that run
 =========================================  ==========================================================
 
 The sign-off's comparison of ``handoff/`` with the run's views (``rebuilt``) is open on
-``release-1``, because it ran before the views were copied into ``handoff/`` and compared the
-earlier ones. It has not been run again since, and the files were compared byte for byte instead.
+``release-1`` and on ``release-2``, because each ran before its views were copied into
+``handoff/`` and compared the earlier ones. Each run's views were compared with the committed copies
+byte for byte instead.
 
 These were not checked:
 

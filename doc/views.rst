@@ -36,7 +36,7 @@ written, and with the constraints' 5% OCV for the margin that the views do not c
 
 The table below is the driver's output for the views of ``release-1``, the block built by
 ``make signoff`` from a clean checkout of commit ``2d5b3e2``. The views committed in ``handoff/``
-are identical to that run's. Each cell holds the later of the rising and falling edge in ns, the
+are those of ``release-2``, whose Liberty and LEF checks also passed in its own ``make signoff``. Each cell holds the later of the rising and falling edge in ns, the
 larger difference in ps, and the block's figure with OCV in ns.
 
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======

@@ -126,6 +126,33 @@ table give cause and fix.
      - clean (DRC, LVS, routing rules)
      - 713,957 um2, 61.0% over the L
      - route-2.rst
+   * - route-5
+     - first from scratch on sign-off's parasitics, ECO, sign-off
+     - +0.085 (sign-off), flow equal to 0 ps
+     - 0.00
+     - +0.014 (sign-off)
+     - 0
+     - clean (DRC, LVS, routing rules)
+     - 726,500 um2, 54.2% over the L before buffers
+     - route-5.rst, eco_incremental.rst
+   * - release-1
+     - ``make signoff`` from a clean checkout of ``2d5b3e2``
+     - -0.128 on 1 endpoint (sign-off)
+     - -0.128
+     - +0.035 (sign-off)
+     - 0
+     - clean
+     - 726,272 um2
+     - closing.rst
+   * - release-2
+     - ``make signoff`` from a clean checkout of ``eddfb3f``, ECO at 0.4 ns
+     - +0.082 (sign-off)
+     - 0.00
+     - +0.034 (sign-off)
+     - 0
+     - clean
+     - 726,252 um2
+     - closing.rst
    * - ci-1
      - placement, from a clean copy
      - 
@@ -139,5 +166,5 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-The loop report on the routed database of ``route-4`` is in ``handoff/tse_loops.txt``, and the
-project's own checks on it in ``own_checks.txt``.
+The loop report of the closing run is in ``handoff/tse_loops.txt``, and the project's own checks
+on it in ``own_checks.txt``.

@@ -1,0 +1,78 @@
+Closing runs
+============
+
+``make signoff`` now builds every stage from an empty ``build/`` (synthesis, floorplan,
+placement, tree, global and detailed routing, the timing ECO with the second routing, fill,
+GDS), writes the per-corner SPEFs and the views, runs the project's own checks and then
+``signoff run signoff/tse.toml``. The ECO is a prerequisite of ``make final``, so it is never a
+step taken by hand. Each closing run below was started from a fresh clone of the named commit,
+with ``build/`` linked to an empty folder and 8 or 10 threads pinned.
+
+release-1
+---------
+
+Commit ``2d5b3e2``, 8 threads, 19:06 to 20:45 (own checks from 20:18, sign-off 20:22 to 20:45).
+
+::
+
+  SIGNOFF FAIL tse (not signed off): 27 passed; failed: slack; open: rebuilt; not applicable: lock, frozen, levels, faults, record
+  fail setup/func/slow_1p08V_125C: -0.12837 ns (at least 0), u_stream_in.last_q[0][0]$_DFFE_PP_/Q to u_tone[1].u_tone.u_queue.write_q[18]$_DFFE_PP_/D; 1 of 10165 endpoints miss
+
+The miss sits behind a weak mux (``sg13g2_a22oi_1``) in the bar that drives tone 1's queue
+write register in the bay. On the routed database before the ECO, timed with sign-off's
+parasitics, that path had +0.203 ns and a load of 140 fF, so the ECO at its 0.1 ns margin left it
+alone. The full reroute after the ECO laid its wire longer (171 fF, 2.19 ns of slew) and took
+the path to -0.128 ns. The routed database before the ECO read +0.09 ns of setup and -0.01 ns of
+hold in ``route-5`` as well, so the ECO's margin must cover the reroute, not the extraction.
+Only six endpoints of release-1 end under 0.4 ns, so the ECO now keeps 0.4 ns of setup
+(``eddfb3f``).
+
+Everything else passed: DRC (0 violations over 3 deck runs), LVS, routing, antenna, IR drop
+(0.25%, 3.0 mV), hold (+0.035 ns at the fast corner), slew, capacitance and fanout, clocks,
+crossings, equivalence, gate-level simulation, coverage, mutants, power (39.7 mW) and the goals,
+the outline among them. The eight own checks passed (``runs/signoff_release-1.txt``). The views
+that this run wrote are the ones committed in ``f420856``. The lock check is not applicable in a
+clone outside the project's tree; CI runs it.
+
+The calibration read's capture registers stand in the rows beside their SRAM (tone 0's
+``reg_rdata[4]`` at (177, 348) um, its SRAM's pins at x 210 um), against (353, 907) um in
+``route-4``. The SRAM output nets are at most 245 um long and 56.4 fF at the slow corner, under
+the 64 fF limit, on the queue and the calibration SRAMs alike. That is not yet a short local net:
+the bay fill places its rows in order of target height at even utilization, so a capture
+register can land up to about 240 um along the column from its pin.
+
+release-2
+---------
+
+Commit ``eddfb3f``, 10 threads, 20:33 to 22:10 (views at 21:33, sign-off from 21:45).
+
+::
+
+  SIGNOFF OPEN tse (not signed off): 28 passed; open: rebuilt; not applicable: lock, frozen, levels, faults, record
+
+Up to the routed database before the ECO this run is the same as release-1, at 10 threads
+against 8: global route gave the same usage (315,309, 0 overflow) and the same repair, and the
+ECO read +0.20 ns and -0.02 ns there. At 0.4 ns the ECO resized 4 cells (the mux among them),
+swapped 6 pins, added 6 buffers on 4 fanout nets and 175 hold buffers. The reroute after it left
++0.082 ns of setup in ``func`` (+0.496 ns in ``shift``) and +0.034 ns of hold, and tone 1's
+write register path that missed in release-1 is no longer among the misses.
+
+=====================================  ==============  ==============
+Item                                   release-1       release-2
+=====================================  ==============  ==============
+setup, func, slow (ns)                 -0.128          +0.082
+setup, shift, slow (ns)                +0.481          +0.496
+hold, fast (ns)                        +0.035          +0.034
+worst accumulator loop (ns)            +0.482          +0.495
+SRAM clock lead, slow (ns)             1.782           1.753
+IR drop                                0.25%           0.26%
+power, workload (mW)                   39.7            39.7
+cell area (um2)                        726,272         726,252
+DRC violations                         0               0
+=====================================  ==============  ==============
+
+The only open item is ``rebuilt``: the run compared release-1's views, which the commit held. The
+views that it wrote are committed in ``8420053``, with that row removed from
+``signoff/pending``, so the next whole run of ``8420053`` compares its own. Its eight own checks
+passed (``runs/own_checks.txt``), and the flow's timing equals sign-off's to 0 ps on the 60
+worst paths of release-1 (``runs/correlation_release-1.txt``).

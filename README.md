@@ -6,67 +6,75 @@ converts two phases a clock into samples through a quarter-wave table and a cali
 and sums the tones into two saturated 16-bit samples a clock (280 MS/s) for the DAC interface. It
 is a flat IHP SG13G2 block at 140 MHz with an L-shaped outline around the DAC interface macro.
 `TONES` is 2, set from the first synthesis counts (specification, Size), so the block holds four
-SRAMs: a 256x64 queue and a 256x32 calibration table for each tone.
+SRAMs: a 256x64 queue and a 256x32 calibration table for each tone. The block is routed to GDS
+but not yet signed off: one sign-off item is open, as listed below.
 
 ![layout](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off run on `route-4` (records in `runs/`, sign-off figures in
-`runs/signoff.csv`), unless a row names another run. `route-4` is `route-2`, made with the flow
-of commit `c020f36` on the RTL of commit `4166b32`, after the timing ECO (`make eco`) of this
-commit. The block is routed and has its GDS, but it is not signed off: the whole `signoff run`
-on `route-4` ends SIGNOFF OPEN, with every miss listed in `signoff/pending`.
+The block is not signed off. Its closing run, `release-2` (`make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit `eddfb3f` with an empty `build/`), ends SIGNOFF OPEN: 28 checks pass,
+and the one open item is the comparison of the committed views, which came from the run before it
+(`release-1`). Those views are now replaced by release-2's own (`8420053`). Every figure below
+comes from that run unless a row names another (records in `runs/`, sign-off figures in
+`runs/signoff.csv`). The RTL is the frozen one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | -0.227 ns on 3 of 10,165 endpoints in func, -0.059 ns on 1 crossing endpoint in shift (pending); the flow's own extraction reads +0.195 ns | route-4 |
-| hold, fast corner | >= 0 with 50 ps uncertainty | met, +0.042 ns | route-4 |
-| slew and capacitance limits | none over | slew none over; capacitance over on 1 calibration SRAM output (68.5 fF against 64 fF, pending); every port buffered | route-4 |
-| antenna ratio | at most 200 | none over | route-4 |
-| accumulator loops in one cycle | positive slack on the routed database | all 20 positive, worst +0.549 ns (phase accumulator of tone 1) | route-4, `handoff/tse_loops.txt` |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.082 ns in func, +0.496 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths | release-2 |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.034 ns | release-2 |
+| slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 56 fF against 64 fF | release-2, release-1 |
+| antenna ratio | at most 200 | none over | release-2 |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.495 ns (phase accumulator of tone 0), `handoff/tse_loops.txt` | release-2 |
 | trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | sign-off bench |
 | segment interval, preloaded queue | at most 8 clocks | 8 clocks | sign-off bench |
-| starting utilization over the L | 54% | 54.0% placed, 54.2% routed (fillers and diodes aside) | route-2 |
-| global route in the SRAM channels | no overflow | 0 | grt-4, route-2 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.234 ns | route-4 |
-| static IR drop per rail | 3% | 0.23% on VSS, 0.15% on VDD, at the chip straps' crossings | route-4 |
-| DRC and LVS | clean | clean: 862 KLayout rules of the kit, LVS and the router's rules (the SRAMs' insides are the kit's and not checked) | route-4 |
-| power on the workload run | (figure only) | 39.2 mW at the typical corner | route-4 |
-| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3) | synth-count |
+| outline (goal) | bounding box at most 2,183,725 um2 | 2,183,725 um2 (1337.28 x 1632.96 um) | release-2 |
+| starting utilization over the L | 54% | 54.2% placed (`scripts/check_floorplan.py`), 61.7% with the tree, repair buffers and ties | release-2 |
+| global route in the SRAM channels | no overflow | 0 | release-2 |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.753 ns | release-2 |
+| clock-pin slew at typical | at most 150 ps | 90 ps | release-2 |
+| static IR drop per rail | 3% | 0.26% (3.2 mV), at the chip straps' crossings | release-2 |
+| DRC and LVS | clean | 0 violations over the kit's KLayout decks, LVS clean (the SRAMs' insides are the kit's and not checked) | release-2 |
+| power on the workload run | (figure only) | 39.7 mW at the typical corner | release-2 |
+| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3); 44,213 cells from the flow's synthesis | synth-count, release-2 |
 | line and branch coverage | 90% | 100%, 100% | sign-off coverage |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants |
 
 ## Status
 
 Closed: the specification and its review rounds, the bit-exact model, the full RTL at 2 tones
-(frozen at `4166b32`), the self-checking bench (12 runs), coverage and mutants, the constraints of
-both modes, the L floorplan with its outline frozen at 1337.28 x 1632.96 um (2,183,725 um2 of
-bounding box, 1,637,794 um2 over the L), placement with each tone's SRAM logic in its own bay,
-global routing without overflow, detailed routing, GDS, the project's own checks on the routed
-database, the hand-off views, and `make ci` (source sign-off, placement, the early sign-off run
-and the floorplan check).
+(frozen at `4166b32`), the self-checking bench (12 runs, reset cases among them), coverage and
+mutants, the constraints of both modes, the L floorplan with its outline frozen at 1337.28 x
+1632.96 um (2,183,725 um2 of bounding box, 1,637,794 um2 over the L, 54.2% starting
+utilization by `scripts/check_floorplan.py`), placement with each tone's SRAM logic in its own
+bay, global routing without overflow, detailed routing, the timing ECO as a stage of the chain,
+GDS, DRC, LVS, antenna and IR drop, the flow timed on sign-off's parasitics (0 ps apart on the
+60 worst paths, `runs/correlation_route-5.txt`), the project's own checks, the hand-off views
+and their checks, and `make ci`.
 
 Open:
-- Setup misses by 0.227 ns on 3 endpoints in func and by 0.059 ns on 1 in shift, all at the write
-  register of tone 0's queue, and one calibration SRAM output carries 68.5 fF against 64 fF;
-  each stands in `signoff/pending` with its figure and cause.
-- The ECO's margins (0.5 ns, 40%) rest on the flow's nominal extraction, which sign-off's
-  maximum RC exceeds by 12%; the paths left are from the bar into the bay.
-- A fresh `make` from these files places port buffers after scan stitching (`flow/ports.tcl`)
-  already at placement; `route-4` got them from the ECO instead, and no routed run has been
-  made from scratch with them (CI's placement, early run and floorplan check pass).
-- The block is flat, so flat timing across a hierarchy does not apply.
+- The committed views have not yet been compared by a whole sign-off run built from the commit
+  that holds them; `release-2` compared release-1's views, and a run of `8420053` is the one that
+  closes it (`signoff/pending`).
+- The ECO in the chain reroutes the whole block. The incremental ECO (`make eco-incremental`)
+  routes clean but leaves one net over the antenna ratio, because a second antenna round crashes
+  the tool in one session (`signoff/pending`, 'tool:' row, `runs/eco_incremental.rst`).
+- SRAM outputs drive up to 245 um of net (56 fF at the slow corner, under the 64 fF limit): the bay
+  fill places capture registers by target height at even utilization, not at their own pins.
+- `signoff run --release` has not been run, since an item is open.
+
+## Using the repository
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage, in `build/tse/` |
-| `make eco`, then `make final` | timing ECO on the routed database with extracted parasitics, then GDS and reports |
-| `make signoff` | the whole `signoff run signoff/tse.toml` on the routed database, then the project's own checks |
-| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check |
-| `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF, SDC and GDS in `build/tse/views/`; the committed part in `handoff/` |
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage, in `build/tse/`; `make final` runs the timing ECO and the second routing after it |
+| `make signoff` | the whole chain from an empty `build/` to GDS, the views, the project's own checks and `signoff run signoff/tse.toml` (add `SIGNOFF_ARGS=--record` to record `runs/signoff.csv`) |
+| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, Liberty and LEF checks of the views |
+| `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF of the slow and fast corners, SDC of both modes and GDS in `build/tse/views/`; the committed part in `handoff/` |
+| `make eco-incremental` | the incremental ECO trial on the routed database before the ECO (not in the chain) |
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 
 The project needs these tools, as installed on the build machine: the `signoff` command (the
@@ -79,15 +87,17 @@ files.
 ## Hand-off
 
 `handoff/` holds the abstract LEF, the Liberty views at the slow, typical and fast corners, the
-functional SDC, the gate netlist (gzip) and the accumulator loop report of the routed block, as
-written by `make views own-checks handoff`. The GDS and the SPEF are written by `make views` into
-`build/tse/views/` and are not committed, for their size.
+SDC of both modes and the accumulator loop report of the routed block, as written by `make
+handoff` (`handoff/README.rst` names the run). Sign-off rebuilds and compares them. The GDS, the
+netlist and the SPEF are written by `make views` into `build/tse/views/` and are not committed.
+`doc/integration.rst` is written for the engineer who places the block on the chip.
 
 ## Documents
 
 - `doc/specification.rst`: formats, arithmetic, segment rules, pipeline, clocks, resets, size, freeze
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review table and what covers each row
-- `doc/verification.rst`: model, bench runs, coverage, mutants and the project's own checks
-- `doc/implementation.rst`: floorplan, bays, power grid, clock tree, scan, routing, ECO and closure
+- `doc/verification.rst`: model, bench runs, reset cases, coverage, mutants and the project's own checks
+- `doc/integration.rst`, `doc/views.rst`: placing the block on the chip, and how each view is checked
+- `doc/implementation.rst`: floorplan, bays, power grid, clock tree, scan, parasitics, routing, ECO, loop report and constraints
 - `runs/`: the run table, run records, layout picture and report excerpts
