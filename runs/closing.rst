@@ -75,4 +75,8 @@ The only open item is ``rebuilt``: the run compared release-1's views, which the
 views that it wrote are committed in ``8420053``, with that row removed from
 ``signoff/pending``, so the next whole run of ``8420053`` compares its own. Its eight own checks
 passed (``runs/own_checks.txt``), and the flow's timing equals sign-off's to 0 ps on the 60
-worst paths of release-1 (``runs/correlation_release-1.txt``).
+worst paths of release-1 and of release-2 (``runs/correlation_release-1.txt``,
+``runs/correlation_release-2.txt``).
+
+A third run, of ``8420053`` (release-2's views committed), was started to close the comparison;
+it had not ended when this record was written, so its outcome is not known.

@@ -22,7 +22,7 @@ comes from that run unless a row names another (records in `runs/`, sign-off fig
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.082 ns in func, +0.496 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths | release-2 |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.082 ns in func, +0.496 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths (`runs/correlation_release-2.txt`) | release-2 |
 | hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.034 ns | release-2 |
 | slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 56 fF against 64 fF | release-2, release-1 |
 | antenna ratio | at most 200 | none over | release-2 |
