@@ -55,7 +55,10 @@ against 8: global route gave the same usage (315,309, 0 overflow) and the same r
 ECO read +0.20 ns and -0.02 ns there. At 0.4 ns the ECO resized 4 cells (the mux among them),
 swapped 6 pins, added 6 buffers on 4 fanout nets and 175 hold buffers. The reroute after it left
 +0.082 ns of setup in ``func`` (+0.496 ns in ``shift``) and +0.034 ns of hold, and tone 1's
-write register path that missed in release-1 is no longer among the misses.
+write register path that missed in release-1 ends at +0.364 ns. The worst path is still into that
+register (``write_q[27]``, +0.082 ns): its data muxes stand in the bar beside the stream register
+and drive into the bay, so the reroute moves them most. Labelling those muxes as bay logic is the
+next step at the cause; it was not tried.
 
 =====================================  ==============  ==============
 Item                                   release-1       release-2
