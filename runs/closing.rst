@@ -82,4 +82,6 @@ worst paths of release-1 and of release-2 (``runs/correlation_release-1.txt``,
 ``runs/correlation_release-2.txt``).
 
 A third run, of ``8420053`` (release-2's views committed), was started to close the comparison;
-it had not ended when this record was written, so its outcome is not known.
+it had not ended when this record was written, so its outcome is not known. On release-2's own
+build, with the views of ``6439526`` committed, ``signoff run --only rebuilt`` passes 7 of 7 items;
+that is a partial run, not the whole one that would sign the block off.
