@@ -54,9 +54,10 @@ GDS, DRC, LVS, antenna and IR drop, the flow timed on sign-off's parasitics (0 p
 and their checks, and `make ci`.
 
 Open:
-- The committed views have not yet been compared by a whole sign-off run built from the commit
-  that holds them; `release-2` compared release-1's views, and a run of `8420053` is the one that
-  closes it (`signoff/pending`).
+- The committed views have not yet been compared by a whole sign-off run built from a commit
+  that holds them: `release-2` compared release-1's views. On release-2's build, `signoff run
+  --only rebuilt` against the committed views passes 7 of 7; a whole run of `8420053` was started
+  and did not finish (`runs/closing.rst`).
 - The ECO in the chain reroutes the whole block. The incremental ECO (`make eco-incremental`)
   routes clean but leaves one net over the antenna ratio, because a second antenna round crashes
   the tool in one session (`signoff/pending`, 'tool:' row, `runs/eco_incremental.rst`).
