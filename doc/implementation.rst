@@ -125,10 +125,11 @@ diodes.
 The timing ECO (``flow/eco.tcl``) is a stage of ``make final``. It extracts the routed block as
 sign-off does, reads the constraints again once the parasitics are in, so that the port budgets
 take sign-off's clock arrivals, and repairs slew, capacitance and fanout with a 10% margin, setup
-to 0.1 ns and hold to 0.05 ns. The margins cover only the wires that the reroute after it
-changes, since the parasitics are sign-off's own. It then removes every wire, writes the result
-back as the tree stage's database, and the stock global and detailed routing stages route the
-block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
+to 0.4 ns and hold to 0.05 ns. Since the parasitics are sign-off's own, the margins cover only the
+wires that the reroute after it changes: in release-1 that reroute took one path from +0.203 to
+-0.128 ns at 0.1 ns of margin, and release-2 met setup at 0.4 ns (``runs/closing.rst``). It then
+removes every wire, writes the result back as the tree stage's database, and the stock global and
+detailed routing stages route the block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
 of the database that the ECO wrote marks it as done, so the ECO runs once for each new route.
 
 An incremental ECO that keeps the routing of unchanged nets (``flow/eco_incremental.tcl``,
