@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/$(BLOCK)/config.mk) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TSE_RTL=$(SOURCES)/rtl TSE_SDC=$(SOURCES)/$(notdir $(TSE_SDC)) TSE_FLOW=$(SOURCES)/flow
 
-.PHONY: sources synth outline floorplan place cts grt grt-stage route eco eco-incremental final reports views handoff signoff own-checks
+.PHONY: sources synth outline floorplan place cts grt grt-stage route eco eco-reroute final reports views handoff signoff own-checks
 .DEFAULT_GOAL := grt
 
 # every target of the list runs, whatever the others do, and the last line counts them
@@ -69,8 +69,9 @@ grt-stage: cts
 route: grt-stage
 	$(ORFS) route
 
-# Timing ECO: repair with sign-off's parasitics extracted from the routed database, then the
-# stock routing stages again from the repaired, unrouted database. The routed database that
+# Timing ECO on the routed database: repair with sign-off's parasitics, extracted in a session
+# of their own, then global and detailed routing of the nets that the repair changed, with the
+# other wires kept (flow/eco_incremental.tcl, runs/eco_incremental.rst). The routed database that
 # the stock stages gave is kept as 5_route_pre_eco, and a checksum marks the one that the ECO
 # gave, so the ECO runs once for each new route.
 ECO_MARK = $(RESULTS)/5_route_eco.md5
@@ -80,23 +81,23 @@ eco: route
 	else \
 	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb && \
 	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco TSE_ECO_INPUT=5_route_pre_eco && \
-	  cp $(RESULTS)/4_cts_eco.odb $(RESULTS)/4_cts.odb && \
-	  cp $(RESULTS)/4_cts_eco.sdc $(RESULTS)/4_cts.sdc && \
-	  rm -f $(RESULTS)/5_1_grt.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
-	  $(ORFS) route && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_incremental.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    TSE_ECO_INPUT=5_route_pre_eco && \
+	  cp $(RESULTS)/5_route_eco_incremental.odb $(RESULTS)/5_route.odb && \
+	  cp $(RESULTS)/5_route_eco_incremental.sdc $(RESULTS)/5_route.sdc && \
 	  (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
 	fi
 
-# The incremental ECO keeps the routing and reroutes only the nets that the repair changed,
-# on the routed database before the full ECO, into 5_route_eco_incremental. It is
-# not in the chain (runs/eco_incremental.rst). A second antenna round crashes the router, so
-# it takes one.
-eco-incremental: route
+# The former ECO, kept for comparison and not in the chain: the same repair, then every wire
+# removed and the stock routing stages run again (flow/eco.tcl).
+eco-reroute: route
 	@test -e $(RESULTS)/5_route_pre_eco.odb || { cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; \
 	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; }
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_incremental.tcl) RUN_LOG_NAME_STEM=5_4_eco_incremental \
-	  TSE_ECO_INPUT=5_route_pre_eco MAX_REPAIR_ANTENNAS_ITER_DRT=1
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_reroute TSE_ECO_INPUT=5_route_pre_eco && \
+	  cp $(RESULTS)/4_cts_eco.odb $(RESULTS)/4_cts.odb && \
+	  cp $(RESULTS)/4_cts_eco.sdc $(RESULTS)/4_cts.sdc && \
+	  rm -f $(RESULTS)/5_1_grt.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS) route && rm -f $(ECO_MARK)
 
 final: eco
 	$(ORFS) finish

@@ -98,7 +98,14 @@ foreach inst $diodes { odb::dbInst_destroy $inst }
 puts "eco diodes: [llength $diodes] removed from nets over the fanout limit"
 
 estimate_parasitics -placement
-extract_apart $::env(TSE_ECO_INPUT) $::env(RESULTS_DIR)/5_route_eco_input.spef
+set spef $::env(RESULTS_DIR)/5_route_eco_input.spef
+extract_apart $::env(TSE_ECO_INPUT) $spef
+# The constraints go in again with the parasitics read, so that the port budgets take the
+# clock arrivals that sign-off takes, and the parasitics once more after the constraints' loads.
+set ::clock_tree_built 1
+source $::env(TSE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 eco_report input
 
 # repair
@@ -201,10 +208,28 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_args [concat -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt $route_args -verbose 1]
 log_cmd detailed_route {*}$route_args
 
-# antennas, as the stock stage repairs them
+# The routed database before antenna repair, and the nets whose rules are lifted, so that a
+# stop in the antenna rounds can be taken up from here.
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco_routed.odb
+set channel [open $::env(RESULTS_DIR)/5_route_eco_lifted.txt w]
+foreach {net rule} $lifted { puts $channel "[$net getName] [$rule getName]" }
+close $channel
+
+# Antennas: jumpers (a hop to a higher layer) in every round but the last, which may also place
+# diodes. A jumper adds no load, where a diode on a net with 8 loads breaks the fanout limit.
+# With a diode round first, the next repair_antennas call crashed the tool (signal 11 in
+# grt::RepairAntennas::setDiodeLoc); after jumper rounds, the diode round ran
+# (runs/eco_incremental.rst).
+set rounds $::env(TSE_ECO_ANTENNA_ROUNDS)
 set iteration 0
-while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+while {[check_antennas] && $iteration < $rounds} {
+  if {$iteration < $rounds - 1} {
+    puts "eco antenna round $iteration: jumpers only"
+    repair_antennas -jumper_only
+  } else {
+    puts "eco antenna round $iteration: jumpers and diodes"
+    repair_antennas
+  }
   detailed_route {*}$route_args
   incr iteration
 }
