@@ -128,9 +128,10 @@ export TSE_SRAM_LEAD_MARGIN = 0.1
 export TSE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.05
 # The ECO on the routed block times with sign-off's own parasitics, so its margins cover
-# only the wires that the reroute after it changes. That reroute took one path of release-1
+# only the wires that the routing after it changes. A full reroute took one path of release-1
 # from +0.203 to -0.128 ns (a weak mux into tone 1's write register, 140 then 171 fF), and
-# six endpoints end under 0.4 ns, so setup keeps 0.4 ns.
+# six endpoints ended under 0.4 ns, so setup keeps 0.4 ns; the incremental ECO reroutes only
+# the changed nets and keeps the same margin.
 export TSE_ECO_SETUP_MARGIN = 0.4
 export TSE_ECO_SLEW_MARGIN = 10
 export TSE_ECO_CAP_MARGIN = 10
