@@ -122,21 +122,27 @@ jumpers and diodes before detailed routing. Filler cells (no decap, whose Metal1
 kit's spacing rule) go in after routing, so that the antenna repair after it finds room for its
 diodes.
 
-The timing ECO (``flow/eco.tcl``) is a stage of ``make final``. It extracts the routed block as
-sign-off does, reads the constraints again once the parasitics are in, so that the port budgets
-take sign-off's clock arrivals, and repairs slew, capacitance and fanout with a 10% margin, setup
-to 0.4 ns and hold to 0.05 ns. Since the parasitics are sign-off's own, the margins cover only the
-wires that the reroute after it changes: in release-1 that reroute took one path from +0.203 to
--0.128 ns at 0.1 ns of margin, and release-2 met setup at 0.4 ns (``runs/closing.rst``). It then
-removes every wire, writes the result back as the tree stage's database, and the stock global and
-detailed routing stages route the block again. The routed database before the ECO is kept as ``5_route_pre_eco``, and a checksum
-of the database that the ECO wrote marks it as done, so the ECO runs once for each new route.
+The timing ECO (``flow/eco_incremental.tcl``) is a stage of ``make final``. It extracts the
+routed block as sign-off does, in an OpenROAD session of its own, since extracting in the routing
+session rewrites the wires that the router then misreads at off-grid pins (DRT-1010). It reads
+the constraints again once the parasitics are in, so that the port budgets take sign-off's clock
+arrivals, and repairs slew, capacitance and fanout with a 10% margin, setup to 0.4 ns and hold to
+0.05 ns. Since the parasitics are sign-off's own, the margins cover only the wires that the
+routing after the repair changes: in release-1 a full reroute took one path from +0.203 to
+-0.128 ns at 0.1 ns of margin, so setup keeps 0.4 ns (``runs/closing.rst``). Existing cells stay
+locked while the new and resized ones are legalized, the wires of every net whose pins changed or
+moved are removed, and global and detailed routing run incrementally on those nets. The tree's
+non-default rule is lifted from kept wires while the router runs, since their pin vias, read back,
+break its doubled spacing. Antenna repair then takes up to three rounds: jumpers only, and diodes
+as well in the last. The routed database before the ECO is kept as ``5_route_pre_eco``, and a
+checksum of the database that the ECO wrote marks it as done, so the ECO runs once for each new
+route. The record is ``runs/eco_incremental.rst``.
 
-An incremental ECO that keeps the routing of unchanged nets (``flow/eco_incremental.tcl``,
-``make eco-incremental``) routes clean on ``route-5`` but leaves one net over the antenna ratio,
-because a second antenna round crashes the tool in the same session. Its extraction runs in a
-session of its own, since extracting in the routing session rewrites the wires that the router
-then misreads at off-grid pins (DRT-1010). The record is ``runs/eco_incremental.rst``.
+The former ECO (``flow/eco.tcl``, ``make eco-reroute``) makes the same repair, then removes every
+wire and routes the whole block again through the stock stages. It is kept for comparison and is
+not in the chain: on release-2's routed database it took 41 minutes at 10 threads and ended at
++0.082 ns of setup, where the incremental ECO took 21 minutes at 4 threads and ended at
++0.226 ns (``eco-incremental-2``).
 
 Accumulator loop report
 -----------------------

@@ -8,12 +8,10 @@ the slow, typical and fast corners, constraints of both modes), and ``make views
 the netlist and the parasitics beside them. The views and their checks are described in
 doc/views.rst.
 
-The figures below come from ``release-1``, the block built by ``make signoff`` from a clean
-checkout of commit ``2d5b3e2``, and from the script named with each. Figures marked *views* come
-from the views that ``flow/views.tcl`` wrote in that run. The views now committed in ``handoff/``
-come from ``release-2`` (commit ``eddfb3f``), which differs from ``release-1`` only from the timing
-ECO on, where it keeps a larger setup margin; its sign-off figures are in the README and in
-``runs/closing.rst``.
+The figures below come from ``release-3``, the block built by ``make signoff`` from a clean
+checkout of commit ``03cf2a4``, and from the script named with each. Figures marked *views* come
+from the views that ``flow/views.tcl`` wrote in that run, which are the views committed in
+``handoff/``.
 
 Outline
 -------
@@ -46,7 +44,7 @@ Every signal pin is a 0.3 x 1.0 um rectangle on Metal4, at the edge of the outli
 track. North pins span y 1631.96 to 1632.96 um. Notch pins span y 816.48 to 817.48 um, on the bar's
 lower edge facing the DAC interface macro. Within each group the pins stand from west to east in
 the order of their names, bus bits in rising order. The table is printed by
-``scripts/check_lef.py`` (*views*, ``release-1``).
+``scripts/check_lef.py`` (*views*, ``release-3``).
 
 ========================  ======  ====  ===========  ======================================================
 Group                     Edge    Pins  x (um)       Order from west to east
@@ -79,7 +77,7 @@ the west arm run the whole height of the block. Over each SRAM column they are t
 that feed the macro's VDD!, VDDARRAY! and VSS! bars, and each channel has a VDD and a VSS strap.
 The straps in the bar start at its lower edge (y 818.12 um) and stand in VDD and VSS pairs at a
 75.6 um pitch. The block contains no TopMetal2 and no TopVia2 (``scripts/check_gds_layers.py``,
-``release-1``).
+``release-3``).
 
 ===  ======  =======  ======  ====================================================================
 Net  Straps  In arm   In bar  Centres (x, um)
@@ -94,7 +92,7 @@ VSS  15      6        9       72.69, 171.46, 258.23, 404.25, 503.02, 589.79, 665
 The chip's TopMetal2 straps run east-west over the block in pairs every 150 um, VDD at
 y = 37.5 + 150k um and VSS at y = 112.5 + 150k um, and connect to the straps of their own net by
 TopVia2 where they cross them. That gives 155 VDD and 120 VSS crossings, and every strap is crossed
-at least once by its own net (``scripts/check_lef.py``, *views*, ``release-1``). These crossings are
+at least once by its own net (``scripts/check_lef.py``, *views*, ``release-3``). These crossings are
 the sources of the block's IR analysis (``[power]`` in ``signoff/tse.toml``), so the chip's pairs
 must stand at exactly these heights, or the analysis must be run again with the new positions.
 The spacing of TopMetal2 lines (the kit's rule TM2.bR) is the chip's to meet.
@@ -106,13 +104,13 @@ The limit of 3% on each rail covers the drop from the chip's supply to every cel
 the chip's grid and of the block's grid add. The block keeps 1% for itself, measured from the
 TopMetal2 crossings above, and the chip's grid may drop the remaining 2% between its supply and
 those crossings. The block's own sign-off still holds the whole 3% (``signoff/tse.limits.toml``),
-so the 1% share is a figure of this document, which ``release-1`` meets on both rails.
+so the 1% share is a figure of this document, which ``release-3`` meets on both rails.
 
 ======  ======================  ========================================================
-Rail    Drop on ``release-1``   Source
+Rail    Drop on ``release-3``   Source
 ======  ======================  ========================================================
-VSS     3.01 mV, 0.25%          ``signoff run``, ir check, ``release-1``: 1.2 V, 39.7 mW
-VDD     2.20 mV, 0.18%          on the workload run at the typical corner
+VSS     3.00 mV, 0.25%          ``signoff run``, ir check, ``release-3``: 1.2 V, 39.6 mW
+VDD     2.17 mV, 0.18%          on the workload run at the typical corner
 ======  ======================  ========================================================
 
 Clocks
@@ -123,25 +121,25 @@ inside the block, so the chip's tree ends at the two pins. The ``clk`` tree take
 pins early, from its root, and delays the register tree behind them, so the earliest sinks are the
 four SRAM clock pins and the latest are registers. The insertion delays below are the Liberty
 views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge), which
-``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``release-1``):
+``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``release-3``):
 from the pin, with sign-off's parasitics for the corner, without OCV.
 
 =======  ======  ===========  ===========
 Clock    Corner  Min (ns)     Max (ns)
 =======  ======  ===========  ===========
-clk      slow    0.747        2.655
-clk      typ     0.472        1.655
-clk      fast    0.318        1.112
-pclk     slow    1.057        1.107
-pclk     typ     0.648        0.678
-pclk     fast    0.422        0.440
+clk      slow    0.739        2.642
+clk      typ     0.467        1.636
+clk      fast    0.314        1.100
+pclk     slow    1.063        1.112
+pclk     typ     0.651        0.681
+pclk     fast    0.423        0.442
 =======  ======  ===========  ===========
 
 The chip's tree should treat each pin as a sink with the maximum figure as its insertion delay,
 because that is where the registers are clocked. The SRAMs lead the registers on purpose, by at
-least 1.0 ns at the slow corner (1.782 ns on ``release-1``, ``scripts/clock_report.py``), and the
+least 1.0 ns at the slow corner (1.783 ns on ``release-3``, ``scripts/clock_report.py``), and the
 minimum figure belongs to them. Note that OpenSTA, with ideal clocks at the chip, takes the views'
-clock-to-output less the maximum insertion delay (0.497 ns instead of 3.152 ns for
+clock-to-output less the maximum insertion delay (0.510 ns instead of 3.152 ns for
 ``dac_data[0]`` at the slow corner, *views*), so port timing at the chip means something only once
 its clocks are propagated.
 
@@ -184,7 +182,7 @@ run at 25 MHz (40 ns) and every port takes half the period.
 The views carry no OCV, because ``write_timing_model`` sets the derates aside. The chip must apply
 its own derates to the block's arcs, and the block's own figures with its 5% OCV are given beside
 the views' in doc/views.rst. At the slow corner, OCV makes the setup at the inputs 0.07 to 0.23 ns
-larger and the clock-to-output 0.08 to 0.17 ns later.
+larger and the clock-to-output 0.08 to 0.16 ns later.
 
 Resets and test
 ---------------
@@ -207,7 +205,7 @@ While ``clk`` is in reset, ``s_axis_tready`` is low and every APB access ends wi
 For scan shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n`` and ``presetn`` are held at 1, and
 both clocks run at 25 MHz. The chains are mux-scan, stitched by location, and no chain mixes the
 two clock domains. The longest chain needs 694 shift cycles, 27.8 us at 25 MHz. Lengths are from
-``scripts/scan_shift.sh`` on ``release-1``, which shifts a pattern through every chain.
+``scripts/scan_shift.sh`` on ``release-3``, which shifts a pattern through every chain.
 
 =========  =====  =======  ===========================
 Chain      Clock  Flops    Ports
@@ -217,7 +215,7 @@ Chain      Clock  Flops    Ports
 7          pclk   94       ``scan_in[7]``, ``scan_out[7]``
 =========  =====  =======  ===========================
 
-The shift mode meets setup on ``release-1``, by 0.481 ns at the slow corner.
+The shift mode meets setup on ``release-3``, by 0.479 ns at the slow corner.
 
 SRAM pins
 ---------
@@ -245,35 +243,31 @@ stream and ``dac_data`` for the queues).
 What was checked
 ----------------
 
-The block was checked on ``release-1`` by the whole ``signoff run`` and by the project's own checks
-(``make own-checks``), both run by ``make signoff``. The verdict is SIGNOFF FAIL, so ``release-1``
-is not signed off. Setup is the one check that fails, and the comparison of the hand-off views is
-open (below). ``release-2`` meets setup (+0.082 ns) and ends SIGNOFF OPEN, with only that
-comparison open. The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py``
-(doc/views.rst).
+The block was checked on ``release-3`` by the whole ``signoff run`` and by the project's own checks
+(``make own-checks``), both run by ``make signoff``. The own checks pass 8 of 8, and the sign-off
+report ends with this verdict::
+
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py`` (doc/views.rst).
 
 =========================================  ==========================================================
-Check                                      Result on ``release-1``
+Check                                      Result on ``release-3``
 =========================================  ==========================================================
 DRC and LVS, the kit's rules               clean; the SRAMs' insides are the kit's and not checked
 Antennas inside the block                  none over the ratio of 200
 Static IR drop                             0.25% on VSS, 0.18% on VDD, from the chip's crossings
-Setup at the slow corner, 5% OCV           fails in func: -0.128 ns on 1 endpoint of 10165
-                                           (``u_stream_in.last_q[0][0]`` to
+Setup at the slow corner, 5% OCV           met in func, +0.226 ns
+                                           (``u_tone[1].u_tone.u_queue.used_q[8]`` to
                                            ``u_tone[1].u_tone.u_queue.write_q[18]``);
-                                           met in shift, +0.481 ns
-Hold at the fast corner                    met, +0.035 ns
-Capacitance                                met: 56.5 fF at most, on a queue SRAM output, against 64 fF
+                                           met in shift, +0.479 ns
+Hold at the fast corner                    met, +0.040 ns
+Capacitance                                met: 54.2 fF at most, on a queue SRAM output, against 64 fF
 TopMetal2 in the layout                    none
-Liberty views against the block            within 1.7 ps at every corner (doc/views.rst)
+Liberty views against the block            within 1.2 ps at every corner (doc/views.rst)
 Abstract LEF                               passes, with the L and the notch free
-Views in ``handoff/``                      release-2's, identical to the views of that run
+Views in ``handoff/``                      equal to the views of this run (``rebuilt``, 7 of 7)
 =========================================  ==========================================================
-
-The sign-off's comparison of ``handoff/`` with the run's views (``rebuilt``) is open on
-``release-1`` and on ``release-2``, because each ran before its views were copied into
-``handoff/`` and compared the earlier ones. Each run's views were compared with the committed copies
-byte for byte instead.
 
 These were not checked:
 

@@ -371,11 +371,12 @@ Minimum reset lengths:
 - ``presetn`` low for at least 4 ``pclk`` periods: 3 edges to enter reset and one to drop the
   request.
 
-As built (closing run ``release-2``), the ``clk`` tree reaches its 4,852 register clock pins 2.35
-to 2.81 ns after the port at the slow corner (mean 2.61 ns), and the four SRAM clock pins at most
-0.86 ns after it, so the SRAMs lead the register mean by 1.75 ns against the 1.0 ns that the
-queue's data-in hold needs (review row DR11). The ``pclk`` tree reaches its 94 registers in 1.13
-to 1.18 ns. At the fast corner the same spans are 0.93 to 1.17 ns and 0.45 to 0.47 ns.
+As built (closing run ``release-3``, commit ``03cf2a4``), the ``clk`` tree reaches its 4,852
+register clock pins 2.34 to 2.80 ns after the port at the slow corner (mean 2.61 ns), and the four
+SRAM clock pins at most 0.83 ns after it, so the SRAMs lead the register mean by 1.78 ns against
+the 1.0 ns that the queue's data-in hold needs (review row DR11). The ``pclk`` tree reaches its 94
+registers in 1.14 to 1.19 ns. At the fast corner the same spans are 0.93 to 1.16 ns and 0.45 to
+0.47 ns.
 
 Size
 ----
@@ -395,8 +396,8 @@ mapping); the second from a plain Yosys ``synth`` with ABC on the slow library. 
 nearer 32,000, so ``TONES`` is 2, with two bays and four SRAMs in the west arm. Per-tone
 throughput and every rule above are the same at both sizes, and the RTL still builds at 3.
 
-As built (``release-2``), the block holds 44,213 cells from synthesis, 36,258 of them logic,
-and 4,946 flip-flops. Placement starts at 54.2% of the L (602,613 um2 of cells with scan, and
+As built (``release-3``), the block holds 44,213 cells from synthesis, 36,258 of them logic,
+and 4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
 285,338 um2 of SRAM), and the tree, repair and ties take the routed block to 61.7%.
 
 Freeze

@@ -34,54 +34,54 @@ The tolerance is small against the 215 ps setup uncertainty of ``clk``, and view
 same parasitics and constraints are reproduced to 2 ps (table below). The block is timed without derates, as the views are
 written, and with the constraints' 5% OCV for the margin that the views do not carry.
 
-The table below is the driver's output for the views of ``release-1``, the block built by
-``make signoff`` from a clean checkout of commit ``2d5b3e2``. The views committed in ``handoff/``
-are those of ``release-2``, whose Liberty and LEF checks also passed in its own ``make signoff``. Each cell holds the later of the rising and falling edge in ns, the
-larger difference in ps, and the block's figure with OCV in ns.
+The table below is the driver's output for the views of ``release-3``, the block built by
+``make signoff`` from a clean checkout of commit ``03cf2a4``. These are the views committed in
+``handoff/``. Each cell holds the later of the rising and falling edge in ns, the larger
+difference in ps, and the block's figure with OCV in ns.
 
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 port             check          clock slow view diff ps OCV    typ view  diff ps OCV    fast view diff ps OCV
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
-s_axis_tdata[0]  setup          clk      -0.765     0.0 -0.568    -0.541     0.0 -0.421    -0.423     0.0 -0.345
-s_axis_tdata[63] setup          clk      -0.360     0.0 -0.146    -0.272     0.0 -0.140    -0.220     0.0 -0.133
-s_axis_tvalid    setup          clk       0.017     0.0  0.249    -0.040     0.0  0.103    -0.089     0.0  0.004
-s_axis_tlast     setup          clk      -0.179     0.0  0.031    -0.181     0.0 -0.052    -0.173     0.0 -0.088
-s_axis_tdest[1]  setup          clk      -0.423     0.0 -0.211    -0.317    -0.0 -0.187    -0.254     0.0 -0.169
-trig[0]          setup          clk      -1.109     0.0 -0.927    -0.736     0.0 -0.624    -0.523     0.0 -0.449
-trig[1]          setup          clk      -1.395     0.0 -1.239    -0.873     0.0 -0.775    -0.599     0.0 -0.533
-paddr[2]         setup          pclk      0.086     0.0  0.182     0.034     0.0  0.091    -0.008     0.0  0.029
-psel             setup          pclk      2.645     0.0  2.866     1.511     0.0  1.642     0.930     0.0  1.013
-penable          setup          pclk      1.185     0.0  1.333     0.717    -0.0  0.807     0.441     0.0  0.498
-pwrite           setup          pclk      1.216     0.0  1.365     0.643     0.0  0.730     0.327     0.0  0.379
-pwdata[31]       setup          pclk     -0.401     0.0 -0.332    -0.234     0.0 -0.191    -0.155     0.0 -0.127
-pstrb[0]         setup          pclk      0.292    -0.0  0.399     0.143     0.0  0.207     0.049     0.0  0.089
-dac_data[0]      output         clk       3.152    -0.1  3.310     1.955    -0.3  2.053     1.301    -0.3  1.367
-dac_data[15]     output         clk       3.132    -0.3  3.289     1.945    -0.6  2.043     1.295    -0.5  1.360
-dac_data[16]     output         clk       3.280    -0.3  3.445     2.029    -0.5  2.131     1.344    -0.3  1.412
-dac_data[31]     output         clk       3.146    -0.8  3.304     1.953    -0.6  2.051     1.301    -0.5  1.366
-s_axis_tready    output         clk       3.096    -0.3  3.251     1.926    -0.4  2.023     1.282    -0.4  1.346
-pready           output         pclk      1.736    -0.6  1.823     1.065    -0.4  1.118     0.689    -0.4  0.723
-pslverr          output         pclk      1.858    -1.6  1.952     1.133    -1.7  1.191     0.727    -1.5  0.765
-prdata[0]        output         pclk      1.646    -0.5  1.729     1.012    -0.3  1.063     0.658    -0.4  0.692
-prdata[31]       output         pclk      1.768    -0.3  1.857     1.083    -0.6  1.137     0.700    -0.4  0.735
-irq              output         pclk      1.762    -0.4  1.851     1.076    -0.5  1.130     0.693    -0.4  0.729
-clk              insertion min  clk       0.747     0.0      -     0.472     0.0      -     0.318     0.0      -
-clk              insertion max  clk       2.655     0.0      -     1.655     0.0      -     1.112     0.0      -
-pclk             insertion min  pclk      1.057     0.0      -     0.648     0.0      -     0.422     0.0      -
-pclk             insertion max  pclk      1.107     0.0      -     0.678     0.0      -     0.440     0.0      -
+s_axis_tdata[0]  setup          clk      -0.730     0.0 -0.533    -0.523     0.0 -0.402    -0.414     0.0 -0.336
+s_axis_tdata[63] setup          clk      -0.353     0.0 -0.139    -0.268     0.0 -0.136    -0.218     0.0 -0.131
+s_axis_tvalid    setup          clk      -0.026     0.0  0.201    -0.068     0.0  0.072    -0.108     0.0 -0.017
+s_axis_tlast     setup          clk      -0.293    -0.0 -0.088    -0.240     0.0 -0.114    -0.205     0.0 -0.122
+s_axis_tdest[1]  setup          clk      -0.470     0.0 -0.261    -0.344     0.0 -0.215    -0.269     0.0 -0.184
+trig[0]          setup          clk      -1.195     0.0 -1.019    -0.785     0.0 -0.676    -0.549     0.0 -0.477
+trig[1]          setup          clk      -1.398     0.0 -1.241    -0.875     0.0 -0.778    -0.601     0.0 -0.535
+paddr[2]         setup          pclk      0.071     0.0  0.166     0.025    -0.0  0.083    -0.011     0.0  0.025
+psel             setup          pclk      2.631     0.0  2.852     1.503     0.0  1.633     0.908     0.0  0.991
+penable          setup          pclk      1.180     0.0  1.328     0.712     0.0  0.803     0.437     0.0  0.495
+pwrite           setup          pclk      1.343     0.0  1.499     0.710     0.0  0.801     0.364     0.0  0.419
+pwdata[31]       setup          pclk     -0.416     0.0 -0.347    -0.244     0.0 -0.201    -0.162     0.0 -0.134
+pstrb[0]         setup          pclk      0.240     0.0  0.345     0.113    -0.0  0.175     0.031     0.0  0.070
+dac_data[0]      output         clk       3.152    -0.5  3.310     1.957    -0.2  2.055     1.303    -0.2  1.369
+dac_data[15]     output         clk       3.125    -0.5  3.282     1.942    -0.4  2.039     1.295    -0.4  1.360
+dac_data[16]     output         clk       3.266    -0.4  3.430     2.023    -0.5  2.124     1.342    -0.4  1.410
+dac_data[31]     output         clk       3.152    -0.5  3.310     1.958    -0.5  2.056     1.305    -0.6  1.371
+s_axis_tready    output         clk       3.042    -0.3  3.194     1.893    -0.4  1.988     1.262    -0.4  1.325
+pready           output         pclk      1.750    -0.4  1.838     1.073    -0.4  1.127     0.693    -0.5  0.729
+pslverr          output         pclk      1.873    -0.9  1.967     1.141    -1.2  1.199     0.733    -1.1  0.770
+prdata[0]        output         pclk      1.649    -0.3  1.731     1.013    -0.5  1.064     0.659    -0.3  0.692
+prdata[31]       output         pclk      1.786    -0.4  1.876     1.093    -0.4  1.148     0.706    -0.4  0.742
+irq              output         pclk      1.746    -0.4  1.833     1.067    -0.4  1.121     0.688    -0.4  0.723
+clk              insertion min  clk       0.739     0.0      -     0.467     0.0      -     0.314     0.0      -
+clk              insertion max  clk       2.642     0.0      -     1.636     0.0      -     1.100     0.0      -
+pclk             insertion min  pclk      1.063     0.0      -     0.651    -0.0      -     0.423     0.0      -
+pclk             insertion max  pclk      1.112     0.0      -     0.681     0.0      -     0.442     0.0      -
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 
-Every figure of the views lies within 1.7 ps of the block's (clock-to-output of ``pslverr``), and
+Every figure of the views lies within 1.2 ps of the block's (clock-to-output of ``pslverr``), and
 the insertion delays agree to the 0.1 ps that the table prints.
 
 Each corner's every edge, with the load used, is written to ``liberty_check.txt`` in the work
 folder. The check was seen to fail on a typical view in which ``tests/cases/liberty_check/trig_setup.sed``
 raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs this first). On
-``release-1`` it reports::
+``release-3`` it reports::
 
   port             check          clock typ view  diff ps OCV
-  trig[0]          setup          clk       0.500  1236.3 -0.624
-  fail: typ: trig[0] setup (rise) differs by 1236.3 ps
+  trig[0]          setup          clk       0.500  1285.2 -0.676
+  fail: typ: trig[0] setup (rise) differs by 1285.2 ps
   liberty check: FAIL
 
 Abstract
@@ -101,7 +101,7 @@ Abstract
 - obstructions on Metal1 to TopMetal1 that cover the L inside its core margins and nothing of the
   notch, and no obstruction or pin on TopVia2 or TopMetal2.
 
-Its output on the abstract of ``release-1``, which is the one in ``handoff/``::
+Its output on the abstract of ``release-3``, which is the one in ``handoff/``::
 
   lef build/tse/views/tse.lef
   outline 1337.28 x 1632.96 um, notch x 668.64 to 1337.28, y 0.0 to 816.48
@@ -135,7 +135,7 @@ Its output on the abstract of ``release-1``, which is the one in ``handoff/``::
 ``write_abstract_lef`` writes every obstruction as the bounding box whatever the outline, which
 would put 545,931 um2 of each in the notch, so ``flow/views.tcl`` cuts the obstructions back to the
 L and adds it on the OVERLAP layer. OpenROAD reads the result with no warning. Three edits under
-``tests/cases/lef_check/`` were each seen to fail on the abstract of ``release-1``
+``tests/cases/lef_check/`` were each seen to fail on the abstract of ``release-3``
 (``make lef-check`` runs them first): the OVERLAP shapes removed, ``dac_data[5]`` moved to the
 west edge, and an obstruction added on TopMetal2.
 

@@ -217,8 +217,9 @@ close $channel
 
 # Antennas: jumpers (a hop to a higher layer) in every round but the last, which may also place
 # diodes. A jumper adds no load, where a diode on a net with 8 loads breaks the fanout limit.
-# With a diode round first, the next repair_antennas call crashed the tool (signal 11 in
-# grt::RepairAntennas::setDiodeLoc); after jumper rounds, the diode round ran
+# A call of repair_antennas after a round that had placed diodes crashed the tool (signal 11 in
+# grt::RepairAntennas::setDiodeLoc); here only the last call places diodes. On release-2's
+# routed database the jumper rounds placed none, and the diode round's one diode ended clean
 # (runs/eco_incremental.rst).
 set rounds $::env(TSE_ECO_ANTENNA_ROUNDS)
 set iteration 0

@@ -153,6 +153,24 @@ table give cause and fix.
      - clean
      - 726,252 um2
      - closing.rst
+   * - eco-incremental-2
+     - ``make signoff`` of ``c99eb8a`` from release-2's routed database before the ECO, incremental ECO
+     - +0.226 (sign-off), flow equal
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - eco_incremental.rst
+   * - release-3
+     - ``make signoff`` from a clean checkout of ``03cf2a4``, SIGNOFF PASS
+     - +0.226 (sign-off), flow equal to 0 ps
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - closing.rst
    * - ci-1
      - placement, from a clean copy
      - 
@@ -166,5 +184,6 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-The loop report of the closing run is in ``handoff/tse_loops.txt``, and the project's own checks
-on it in ``own_checks.txt``.
+The loop report of the closing run (``release-3``) is in ``handoff/tse_loops.txt``, the project's
+own checks on it in ``own_checks.txt``, its sign-off lines in ``signoff_release-3.txt`` and its
+correlation with the flow in ``correlation_release-3.txt``.

@@ -1,9 +1,8 @@
 Closing runs
 ============
 
-``make signoff`` now builds every stage from an empty ``build/`` (synthesis, floorplan,
-placement, tree, global and detailed routing, the timing ECO with the second routing, fill,
-GDS), writes the per-corner SPEFs and the views, runs the project's own checks and then
+``make signoff`` builds every stage from an empty ``build/`` (synthesis, floorplan,
+placement, tree, global and detailed routing, the timing ECO, fill, GDS), writes the per-corner SPEFs and the views, runs the project's own checks and then
 ``signoff run signoff/tse.toml``. The ECO is a prerequisite of ``make final``, so it is never a
 step taken by hand. Each closing run below was started from a fresh clone of the named commit,
 with ``build/`` linked to an empty folder and 8 or 10 threads pinned.
@@ -81,7 +80,64 @@ passed (``runs/own_checks.txt``), and the flow's timing equals sign-off's to 0 p
 worst paths of release-1 and of release-2 (``runs/correlation_release-1.txt``,
 ``runs/correlation_release-2.txt``).
 
-A third run, of ``8420053`` (release-2's views committed), was started to close the comparison;
-it had not ended when this record was written, so its outcome is not known. On release-2's own
-build, with the views of ``6439526`` committed, ``signoff run --only rebuilt`` passes 7 of 7 items;
-that is a partial run, not the whole one that would sign the block off.
+A run of ``8420053`` (release-2's views committed) was started to close the comparison and
+did not end within its session. A run of ``367bdee``, the same flow, was started again and
+stopped in its second routing, once the incremental ECO had ended clean (below); neither decided
+anything. On release-2's own build, with the views of ``6439526`` committed, ``signoff run --only
+rebuilt`` passed 7 of 7 items, a partial run.
+
+eco-incremental-2
+-----------------
+
+With jumper-only antenna rounds ahead of one diode round, the incremental ECO ended without
+router, antenna or fanout misses on release-2's routed database, and it became the chain's ECO
+(``c99eb8a``, record ``runs/eco_incremental.rst``). ``make signoff`` of ``c99eb8a`` at 4 threads,
+started from that routed database (the same file, byte for byte, in release-1, release-2 and the
+run of ``6439526``), passed every check but ``rebuilt``, which compared release-2's views:
+
+::
+
+  SIGNOFF FAIL tse (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
+
+Its views and loop report were committed in ``03cf2a4``.
+
+release-3
+---------
+
+Commit ``03cf2a4``, 10 threads, 23:30 to 00:41 (views at 00:21, sign-off from 00:24).
+
+::
+
+  PASS  rebuilt      7 of 7 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 969 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The routed database before the ECO is the same file as in release-1 and release-2. The ECO at
+10 threads wrote a database whose wires and cells give the same timing as at 4 threads; only the
+filler cells' names differ in its SPEF, and the views and the loop report are byte for byte those
+of eco-incremental-2, which the commit holds. Sign-off compared them (``rebuilt``, 7 of 7). The
+flow's own timing equals sign-off's to 0 ps on the 60 worst paths (``correlation_release-3.txt``),
+and the eight own checks passed (``own_checks.txt``).
+
+=====================================  ==============  ==============
+Item                                   release-2       release-3
+=====================================  ==============  ==============
+ECO                                    full reroute    incremental
+setup, func, slow (ns)                 +0.082          +0.226
+setup, shift, slow (ns)                +0.496          +0.479
+hold, fast (ns)                        +0.034          +0.040
+worst accumulator loop (ns)            +0.495          +0.399
+SRAM clock lead, slow (ns)             1.753           1.783
+largest SRAM output load (fF)          56.4 (rel. 1)   54.2
+IR drop                                0.26%           0.25%
+power, workload (mW)                   39.7            39.6
+cell area (um2)                        726,252         725,657
+DRC violations                         0               0
+whole run, 10 threads                  97 min          71 min
+=====================================  ==============  ==============
+
+The worst path is still into tone 1's queue write register (``write_q[18]``, +0.226 ns), from
+the bar. The SRAM output nets reach 245 um of half-perimeter (tone 1's calibration SRAM,
+``A_DOUT[18]``), and the largest load is 54.2 fF on a queue SRAM output. Both stay open as
+weaknesses, not misses.

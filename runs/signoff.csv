@@ -3,17 +3,17 @@ tse,bench_segment_interval_clocks,8
 tse,bench_stream_stall_clocks,8
 tse,bench_stream_stall_full_queue_clocks,100
 tse,bench_trigger_latency_clocks,11
-tse,cell_area_um2,726252
+tse,cell_area_um2,725657
 tse,core_area_um2,2.13866e+06
 tse,die_area_um2,2.18372e+06
 tse,excepted_endpoints,2262
 tse,exceptions,25
-tse,hold_slack_ns,0.033708
+tse,hold_slack_ns,0.040053
 tse,max_delays_ns,7
 tse,period_ns,7.142
-tse,power_mw,39.6627
-tse,setup_slack_ns,0.082037
+tse,power_mw,39.6497
+tse,setup_slack_ns,0.226136
 tse,synth_cells,44213
 tse,timed_endpoints,22723
 tse,trigger_latency_spread_clocks,0
-tse,wire_length_um,2.29444e+06
+tse,wire_length_um,2.29128e+06

@@ -7,39 +7,44 @@ and sums the tones into two saturated 16-bit samples a clock (280 MS/s) for the 
 is a flat IHP SG13G2 block at 140 MHz with an L-shaped outline around the DAC interface macro.
 `TONES` is 2, set from the first synthesis counts (specification, Size), so the block holds four
 SRAMs: a 256x64 queue and a 256x32 calibration table for each tone. The block is routed to GDS
-but not yet signed off: one sign-off item is open, as listed below.
+and signed off: its closing run ends SIGNOFF PASS.
 
 ![layout](runs/layout.png)
 
 ## Targets and results
 
-The block is not signed off. Its closing run, `release-2` (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit `eddfb3f` with an empty `build/`), ends SIGNOFF OPEN: 28 checks pass,
-and the one open item is the comparison of the committed views, which came from the run before it
-(`release-1`). Those views are now replaced by release-2's own (`8420053`). Every figure below
-comes from that run unless a row names another (records in `runs/`, sign-off figures in
-`runs/signoff.csv`). The RTL is the frozen one of commit `4166b32`.
+The closing run, `release-3`, is `make signoff SIGNOFF_ARGS=--record` (10 threads) from a clean
+checkout of commit `03cf2a4` with an empty `build/`. It rebuilds the block from the RTL to GDS,
+the timing ECO included, writes the views, passes the eight own checks and ends:
+
+    SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's tree; CI runs it. The release
+commit, tagged `v1.0`, differs from `03cf2a4` only in this README, `doc/`, `runs/`,
+`handoff/README.rst` and comments of `flow/eco_incremental.tcl`. Every figure below comes from
+`release-3` (records in `runs/`, sign-off figures in `runs/signoff.csv`). The RTL is the frozen
+one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.082 ns in func, +0.496 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths (`runs/correlation_release-2.txt`) | release-2 |
-| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.034 ns | release-2 |
-| slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 56 fF against 64 fF | release-2, release-1 |
-| antenna ratio | at most 200 | none over | release-2 |
-| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.495 ns (phase accumulator of tone 0), `handoff/tse_loops.txt` | release-2 |
-| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | sign-off bench |
-| segment interval, preloaded queue | at most 8 clocks | 8 clocks | sign-off bench |
-| outline (goal) | bounding box at most 2,183,725 um2 | 2,183,725 um2 (1337.28 x 1632.96 um) | release-2 |
-| starting utilization over the L | 54% | 54.2% placed (`scripts/check_floorplan.py`), 61.7% with the tree, repair buffers and ties | release-2 |
-| global route in the SRAM channels | no overflow | 0 | release-2 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.753 ns | release-2 |
-| clock-pin slew at typical | at most 150 ps | 90 ps | release-2 |
-| static IR drop per rail | 3% | 0.26% (3.2 mV), at the chip straps' crossings | release-2 |
-| DRC and LVS | clean | 0 violations over the kit's KLayout decks, LVS clean (the SRAMs' insides are the kit's and not checked) | release-2 |
-| power on the workload run | (figure only) | 39.7 mW at the typical corner | release-2 |
-| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3); 44,213 cells from the flow's synthesis | synth-count, release-2 |
-| line and branch coverage | 90% | 100%, 100% | sign-off coverage |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths (`runs/correlation_release-3.txt`) | release-3 |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | release-3 |
+| slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 54.2 fF against 64 fF | release-3 |
+| antenna ratio | at most 200 | none over | release-3 |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns (phase accumulator of tone 0), `handoff/tse_loops.txt` | release-3 |
+| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | release-3 (bench) |
+| segment interval, preloaded queue | at most 8 clocks | 8 clocks | release-3 (bench) |
+| outline (goal) | bounding box at most 2,183,725 um2 | 2,183,725 um2 (1337.28 x 1632.96 um) | release-3 |
+| starting utilization over the L | 54% | 54.2% placed (`scripts/check_floorplan.py`), 61.7% with the tree, repair buffers and ties | release-3 |
+| global route in the SRAM channels | no overflow | 0 | release-3 |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | release-3 |
+| clock-pin slew at typical | at most 150 ps | 93 ps | release-3 |
+| static IR drop per rail | 3% | 0.25% (3.0 mV), at the chip straps' crossings | release-3 |
+| DRC and LVS | clean | 0 violations over the kit's KLayout decks, LVS clean (the SRAMs' insides are the kit's and not checked) | release-3 |
+| power on the workload run | (figure only) | 39.6 mW at the typical corner | release-3 |
+| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3); 44,213 cells from the flow's synthesis | synth-count, release-3 |
+| line and branch coverage | 90% | 100%, 100% | release-3 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | release-3 |
 
 ## Status
 
@@ -48,34 +53,30 @@ Closed: the specification and its review rounds, the bit-exact model, the full R
 mutants, the constraints of both modes, the L floorplan with its outline frozen at 1337.28 x
 1632.96 um (2,183,725 um2 of bounding box, 1,637,794 um2 over the L, 54.2% starting
 utilization by `scripts/check_floorplan.py`), placement with each tone's SRAM logic in its own
-bay, global routing without overflow, detailed routing, the timing ECO as a stage of the chain,
-GDS, DRC, LVS, antenna and IR drop, the flow timed on sign-off's parasitics (0 ps apart on the
-60 worst paths, `runs/correlation_route-5.txt`), the project's own checks, the hand-off views
-and their checks, and `make ci`.
+bay, global routing without overflow, detailed routing, the incremental timing ECO as a stage of
+the chain, GDS, DRC, LVS, antenna and IR drop, the flow timed on sign-off's parasitics (0 ps apart
+on the 60 worst paths), the project's own checks, the hand-off views, compared by sign-off with
+the ones that `release-3` built, and `make ci`.
 
 Open:
-- The committed views have not yet been compared by a whole sign-off run built from a commit
-  that holds them: `release-2` compared release-1's views. On release-2's build, `signoff run
-  --only rebuilt` against the committed views passes 7 of 7; a whole run of `8420053` was started
-  and did not finish (`runs/closing.rst`).
-- The ECO in the chain reroutes the whole block. The incremental ECO (`make eco-incremental`)
-  routes clean but leaves one net over the antenna ratio, because a second antenna round crashes
-  the tool in one session (`signoff/pending`, 'tool:' row, `runs/eco_incremental.rst`).
-- SRAM outputs drive up to 245 um of net (56 fF at the slow corner, under the 64 fF limit): the bay
-  fill places capture registers by target height at even utilization, not at their own pins.
-- `signoff run --release` has not been run, since an item is open.
-
-## Using the repository
+- SRAM outputs drive up to 245 um of net (half-perimeter, 54.2 fF at the slow corner, under the
+  64 fF limit): the bay fill places capture registers by target height at even utilization, not
+  at their own pins.
+- The worst setup path (+0.226 ns) ends at tone 1's queue write register, whose data muxes stand
+  in the bar and drive into the bay. Labelling them as bay logic was not tried.
+- The ECO's jumper-only antenna rounds placed no jumper on this block, and its single diode round
+  met no second diode call, which once crashed the tool (`runs/eco_incremental.rst`).
+- `signoff run --release` is recorded from the run of the release commit (`runs/closing.rst`).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage, in `build/tse/`; `make final` runs the timing ECO and the second routing after it |
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/tse/`; `make eco` repairs the routed block and reroutes only the nets it changed, and `make final` runs it before fill and GDS |
 | `make signoff` | the whole chain from an empty `build/` to GDS, the views, the project's own checks and `signoff run signoff/tse.toml` (add `SIGNOFF_ARGS=--record` to record `runs/signoff.csv`) |
 | `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, Liberty and LEF checks of the views |
 | `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF of the slow and fast corners, SDC of both modes and GDS in `build/tse/views/`; the committed part in `handoff/` |
-| `make eco-incremental` | the incremental ECO trial on the routed database before the ECO (not in the chain) |
+| `make eco-reroute` | the former ECO, which routes the whole block again after the repair (not in the chain) |
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 
 The project needs these tools, as installed on the build machine: the `signoff` command (the
