@@ -141,3 +141,20 @@ The worst path is still into tone 1's queue write register (``write_q[18]``, +0.
 the bar. The SRAM output nets reach 245 um of half-perimeter (tone 1's calibration SRAM,
 ``A_DOUT[18]``), and the largest load is 54.2 fF on a queue SRAM output. Both stay open as
 weaknesses, not misses.
+
+``signoff run signoff/tse.toml --release`` on release-3's build, in a folder of its own
+(00:46 to 01:02), ended:
+
+::
+
+  PASS  drc          3 of 3 items passed, 386 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tse: 30 passed; not applicable: lock, frozen, levels, faults
+
+The release bars compared the figures with ``runs/signoff.csv`` (``record``, 20 of 20). Its DRC
+left the kit's extra rules out. The DRC of the ``make signoff`` run carries no such note and took
+969 s against 386 s. Metal density was checked by neither.

@@ -66,7 +66,16 @@ Open:
   in the bar and drive into the bay. Labelling them as bay logic was not tried.
 - The ECO's jumper-only antenna rounds placed no jumper on this block, and its single diode round
   met no second diode call, which once crashed the tool (`runs/eco_incremental.rst`).
-- `signoff run --release` is recorded from the run of the release commit (`runs/closing.rst`).
+- Metal density is not checked by sign-off's DRC, and the SRAMs' insides are the kit's.
+
+`signoff run signoff/tse.toml --release` on release-3's build passes too (record compared,
+20 of 20):
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tse: 30 passed; not applicable: lock, frozen, levels, faults
+
+That run left the kit's extra DRC rules out, by its own note, for a block of over 10,000 cells.
+The DRC of the `make signoff` run carries no such note and took 969 s against 386 s.
 
 ## Using the repository
 
