@@ -28,9 +28,7 @@ source $::env(TSE_FLOW)/ports.tcl
 tse_buffer_ports $::env(TSE_PORT_BUFFER)
 detailed_placement
 
-# Every wire goes, and the stock routing stages route the block again from this database. An
-# incremental reroute leaves a net that needs a second antenna round, and the second call of
-# repair_antennas in one session crashes the tool (runs/eco_incremental.rst).
+# every wire goes; make eco-reroute routes the block again from this database
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -171,6 +171,15 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - closing.rst
+   * - release-4
+     - ``make signoff`` from a clean checkout of ``42b7a25`` (``v1.0``), SIGNOFF PASS
+     - +0.226 (sign-off), equal to release-3
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - closing.rst
    * - ci-1
      - placement, from a clean copy
      - 

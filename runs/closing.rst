@@ -158,3 +158,20 @@ weaknesses, not misses.
 The release bars compared the figures with ``runs/signoff.csv`` (``record``, 20 of 20). Its DRC
 left the kit's extra rules out. The DRC of the ``make signoff`` run carries no such note and took
 969 s against 386 s. Metal density was checked by neither.
+
+release-4
+---------
+
+Commit ``42b7a25``, tagged ``v1.0``, 10 threads, 01:03 to 02:16 (views at 01:50). It differs from
+``03cf2a4`` only in the README, ``doc/``, ``runs/``, ``handoff/README.rst`` and comments of
+``flow/eco_incremental.tcl``.
+
+::
+
+  PASS  rebuilt      7 of 7 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 933 s
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Its recorded ``runs/signoff.csv``, its views and its loop report are byte for byte those of
+release-3, and the 97 figures of its sign-off report equal release-3's except the RTL simulation's
+run time (0.371 s against 0.370 s). The own checks passed 8 of 8.

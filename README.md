@@ -22,8 +22,10 @@ the timing ECO included, writes the views, passes the eight own checks and ends:
 The lock check is not applicable in a clone outside the project's tree; CI runs it. The release
 commit, tagged `v1.0`, differs from `03cf2a4` only in this README, `doc/`, `runs/`,
 `handoff/README.rst` and comments of `flow/eco_incremental.tcl`. Every figure below comes from
-`release-3` (records in `runs/`, sign-off figures in `runs/signoff.csv`). The RTL is the frozen
-one of commit `4166b32`.
+`release-3` (records in `runs/`, sign-off figures in `runs/signoff.csv`). `release-4`, the same
+`make signoff` from a clean checkout of the tagged commit `42b7a25`, ended SIGNOFF PASS with the
+same figures, views and loop report (`runs/closing.rst`). Later commits change only records and
+comments. The RTL is the frozen one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
