@@ -185,10 +185,15 @@ ifneq ($(filter 5_%,$(STAGE)),)
 	$(PYTHON) flow/congestion.py --log $(LOGS)/5_1_grt.log --heatmap $(REPORTS)/congestion_map.csv \
 	  --channels $(REPORTS)/channels.txt --markers $(REPORTS)/tse_congestion.rpt --png $(REPORTS)/congestion.png --out $(REPORTS)/tse_congestion.txt
 endif
-	$(PYTHON) flow/image.py --def $(REPORTS)/tse_$(STAGE).def --map $(PLATFORM_DIR)/sg13g2.map \
-	  --lyp $(PLATFORM_DIR)/sg13g2.lyp --out $(REPORTS)/tse_$(STAGE).png \
-	  $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    $(wildcard $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef),--lef $(lef))
+	$(PYTHON) flow/image.py --def $(REPORTS)/tse_$(STAGE).def $(IMAGE_ARGS) --labels --out $(REPORTS)/tse_$(STAGE).png
+
+# the README's picture of the routed block, with the SRAMs named and the notch marked
+IMAGE_ARGS = --map $(PLATFORM_DIR)/sg13g2.map --lyp $(PLATFORM_DIR)/sg13g2.lyp \
+  $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(wildcard $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef),--lef $(lef))
+.PHONY: picture
+picture: final
+	$(PYTHON) flow/image.py --def $(RESULTS)/6_final.def $(IMAGE_ARGS) --labels --width 800 --out $(REPORTS)/layout.png
 
 include flow/ci.mk
 
