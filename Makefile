@@ -213,11 +213,13 @@ liberty-check:
 	  --work $(VIEW_CHECK_OUT)/liberty > $(VIEW_CHECK_OUT)/liberty_check.txt; status=$$?; \
 	  cat $(VIEW_CHECK_OUT)/liberty_check.txt; exit $$status
 
+LEF_CHECK = $(PYTHON) scripts/check_lef.py --netlist $(VIEWS)/$(BLOCK).v --def $(RESULTS)/6_final.def
 lef-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@for edit in tests/cases/lef_check/*.sed; do \
 	  sed -f $$edit $(VIEWS)/$(BLOCK).lef > $(VIEW_CHECK_OUT)/edited.lef; \
-	  if $(PYTHON) scripts/check_lef.py --lef $(VIEW_CHECK_OUT)/edited.lef --netlist $(VIEWS)/$(BLOCK).v > /dev/null; then \
+	  if $(LEF_CHECK) --lef $(VIEW_CHECK_OUT)/edited.lef > $(VIEW_CHECK_OUT)/edited.txt; then \
 	    echo "check_lef passed $$edit"; exit 1; fi; \
+	  echo "$$edit:"; grep '^fail' $(VIEW_CHECK_OUT)/edited.txt || exit 1; \
 	done
-	$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/$(BLOCK).lef --netlist $(VIEWS)/$(BLOCK).v
+	$(LEF_CHECK) --lef $(VIEWS)/$(BLOCK).lef

@@ -11,7 +11,10 @@ doc/views.rst.
 The figures below come from ``release-3``, the block built by ``make signoff`` from a clean
 checkout of commit ``03cf2a4``, and from the script named with each. Figures marked *views* come
 from the views that ``flow/views.tcl`` wrote in that run, which are the views committed in
-``handoff/``.
+``handoff/``. The abstract in ``handoff/`` has since been rewritten from the same database with
+antenna figures and open straps, and figures marked *abstract* come from it: the views of
+``release-3``'s database (commit ``03cf2a4``), rewritten by this commit's ``flow/views.tcl``.
+Its pins, straps and outline are those of ``release-3``.
 
 Outline
 -------
@@ -33,8 +36,9 @@ LEF                                 ``CLASS BLOCK``, ``FOREIGN tse 0 0``, ``SIZE
 ==================================  ==============================================
 
 The abstract gives the L as two rectangles on the OVERLAP layer, and its obstructions on Metal1 to
-TopMetal1 cover the same two rectangles, so the DAC interface macro may stand in the notch and abut
-both inner edges. A placer or checker that reads only ``SIZE`` sees the bounding box and must be
+Metal5 cover the same two rectangles, so the DAC interface macro may stand in the notch and abut
+both inner edges. On TopMetal1 the obstruction covers the L except around the supply straps
+(Power, below). A placer or checker that reads only ``SIZE`` sees the bounding box and must be
 told that the notch is free.
 
 Pins
@@ -69,6 +73,31 @@ Sample output             notch   32    679.05 to    ``dac_data[0]`` .. ``[31]``
 
 No pin stands on the west, south or east edges or on the notch's vertical edge.
 
+Every signal pin carries the antenna figures of its net inside the block, so that the chip's
+antenna check can judge a net that crosses the edge. Each input has a gate area (``ANTENNAGATEAREA``)
+and each output the diffusion area of its driver (``ANTENNADIFFAREA``). Each pin also has the
+metal area of its net on every layer it uses (``ANTENNAPARTIALMETALAREA``) and the cut area on
+every via layer it uses (``ANTENNAPARTIALCUTAREA``), because the kit's rules count area, not side
+area, on both. doc/views.rst describes how they are found. The figures are from the output of
+``scripts/check_lef.py`` (*abstract*).
+
+=======================  ====  =================  ================================
+Figure                   Pins  Range (um2)        Note
+=======================  ====  =================  ================================
+Gate area, inputs        138   0 to 0.2132        0 on the five unconnected inputs
+                                                  (``paddr[1:0]``, ``pprot[2:0]``)
+Diffusion area, outputs  76    0.7068 and 0.7086  one buffer drives each output
+Diffusion area, inputs   22    2.0154             an antenna diode on the net
+Metal area, Metal1       209   0.0609 to 0.1827
+Metal area, Metal2       209   0.1459 to 73.03
+Metal area, Metal3       209   0.1459 to 97.60
+Metal area, Metal4       214   0.3000 to 81.95    the pin's own 0.3 um2 included
+Metal area, Metal5       16    2.746 to 92.22
+Cut area, Via1           209   0.0361 to 0.1083
+Cut area, Via2 and Via3  209   0.0361 to 0.2527
+Cut area, Via4           16    0.0722 to 0.1444
+=======================  ====  =================  ================================
+
 Power
 -----
 
@@ -96,6 +125,13 @@ at least once by its own net (``scripts/check_lef.py``, *views*, ``release-3``).
 the sources of the block's IR analysis (``[power]`` in ``signoff/tse.toml``), so the chip's pairs
 must stand at exactly these heights, or the analysis must be run again with the new positions.
 The spacing of TopMetal2 lines (the kit's rule TM2.bR) is the chip's to meet.
+
+The abstract's TopMetal1 obstruction leaves every strap pin open, with 1.64 um of clearance on
+each side and at each end, so that a TopVia2 can land anywhere on a strap. The clearance is the
+TopMetal1 spacing of the kit's tech LEF, so a tool that reads the obstruction as metal sees no
+spacing fault at a strap. The rest of the L stays obstructed on TopMetal1, since the block holds
+no other TopMetal1 shape. The clearance zones are too narrow for a chip TopMetal1 wire, and
+between the paired straps of the bar a 0.72 um strip stays obstructed (*abstract*).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -250,6 +286,8 @@ report ends with this verdict::
   SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
 The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py`` (doc/views.rst).
+The rewritten abstract passes ``scripts/check_lef.py`` as well, with its checks of the antenna
+figures and the strap openings (*abstract*).
 
 =========================================  ==========================================================
 Check                                      Result on ``release-3``
@@ -273,9 +311,10 @@ These were not checked:
 
 - The SRAMs' insides, whose DRC and LVS belong to the kit.
 - Metal density, which the sign-off's DRC does not check.
-- Antennas across the block's edge. The abstract carries no antenna area on its pins, so the
-  chip's antenna check cannot judge a net that enters the block.
-- The chip's TopVia2 connections to the TopMetal1 pins. The abstract obstructs TopMetal1 over the
-  whole L, supply straps included, as ``write_abstract_lef`` writes it, and no chip-level grid has
-  been built on it.
+- Antennas across the block's edge. The abstract carries the antenna figures of every signal pin
+  (Pins, above), and ``scripts/check_lef.py`` holds them to the routed block's DEF and the kit's
+  cell LEF, but no chip-level antenna check has been run with them.
+- The chip's TopVia2 connections to the TopMetal1 pins. The abstract leaves every strap open on
+  TopMetal1 with the layer's spacing as clearance (Power, above), but no chip-level grid has been
+  built on it.
 - OCV in the views, which the chip applies itself.

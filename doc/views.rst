@@ -87,21 +87,74 @@ raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs th
 Abstract
 --------
 
-``scripts/check_lef.py`` reads the abstract with the netlist and the outline in
-``flow/tse/config.mk``, and checks:
+``write_abstract_lef`` writes every obstruction as the bounding box whatever the outline, which
+would put 545,931 um2 of each in the notch, so ``flow/views.tcl`` cuts the obstructions back to the
+L and adds it on the OVERLAP layer. It then opens the supply straps on TopMetal1 and gives every
+signal pin its antenna figures, both from the routed database. OpenROAD reads the result with no
+warning.
+
+The chip reaches the block's supply by dropping TopVia2 from its TopMetal2 straps onto the block's
+TopMetal1 straps, so the TopMetal1 obstruction leaves each strap pin open with a clearance of
+1.64 um. That is the only TopMetal1 spacing in the kit's tech LEF (a plain ``SPACING``, no width
+table), so a tool that reads the obstruction as metal finds no spacing fault beside a strap. The
+rest of the L stays obstructed on TopMetal1, 87 rectangles in all, and Metal1 to Metal5 keep the two
+rectangles of the L. Between the paired straps of the bar, which stand 4 um apart, a strip of
+0.72 um is left obstructed. Before it cuts the obstruction, ``flow/views.tcl`` confirms from the
+database that TopMetal1 holds nothing but the straps: every TopMetal1 shape of the special wiring,
+wires and via pads, lies inside a strap pin of its own net, no signal wire reaches TopMetal1, and
+no cell or SRAM has a shape on it. The session stops with an error otherwise.
+
+The kit's tech LEF gives the routing layers Metal1 to TopMetal2 a cumulative area ratio
+(``ANTENNACUMAREARATIO 200``, with a diffusion-dependent table) and the cut layers Via1 to TopVia2
+an area ratio (``ANTENNAAREARATIO 20``). It gives no side-area ratio, so the abstract carries
+``ANTENNAPARTIALMETALAREA`` for each routing layer and ``ANTENNAPARTIALCUTAREA`` for each cut layer
+that the pin's net uses inside the block. The figures are found as follows:
+
+- ``ANTENNAGATEAREA``, under ``ANTENNAMODEL OXIDE1``, on every input: the sum of the gate areas
+  of the cell inputs on the pin's net. Each cell input gives the largest of its entries in the
+  kit's cell LEF, because the kit repeats the same gate for each layer that reaches it.
+- ``ANTENNADIFFAREA`` on every output: the diffusion area of the cell output that drives it. An
+  input carries one as well where an antenna diode (``sg13g2_antennanp``) stands on its net.
+- ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``: the area of the pin's net on each
+  layer, merged so that overlaps count once. It includes every wire segment as routed, with its
+  extension of half a width at each end unless the route gives another, both metal pads and the
+  cut of every via, every patch, and the pin's own rectangle on Metal4. The metal inside the cell
+  pins is not added, because odb has no query for it, and the cells on the port nets carry none in
+  the kit's LEF.
+
+Gate and diffusion areas are written without a layer, so they apply on every layer. The cell
+figures are queried from the kit's cell LEFs in the database (``getDefaultAntennaModel``,
+``getGateArea`` and ``getDiffArea`` of each ``dbMTerm``). odb's Tcl interface has no such query,
+so ``flow/abstract_antenna.py`` runs them through odb's Python interface on the same database,
+within the slow session. It writes the figures, in the order of the pins and layers, to
+``abstract_antenna.txt`` in the reports folder, and ``flow/views.tcl`` puts them into the pin
+blocks ahead of each ``PORT``.
+
+``scripts/check_lef.py`` reads the abstract with the netlist, the outline in
+``flow/tse/config.mk``, the routed block's DEF and the kit's tech and cell LEFs, and checks:
 
 - ``CLASS BLOCK``, a ``SIZE`` of the bounding box and the L as OVERLAP rectangles that cover the L
   exactly and nothing of the notch;
 - every port of the netlist has one pin of its direction, a single rectangle on Metal4 at the edge
   of its group (table in doc/integration.rst), in order from west to east within its group and
   after the group before it, with ``clk`` nearest the notch's inner corner;
+- every input's gate area and every output's diffusion area, and the diffusion area of any diode
+  on an input's net, equal to the sum over the cells that the DEF puts on the pin's net, with each
+  cell's figures taken from the kit's cell LEF;
+- every partial area on a layer where the kit's antenna rules count that kind of area, above 0,
+  and equal to the area of the pin's net on that layer as the check itself rebuilds it from the
+  DEF's routing and the tech LEF's vias;
 - ``VDD`` and ``VSS`` pins of their use, only north-south TopMetal1 straps of the grid's width,
   inside the L, each crossed at least once by a chip TopMetal2 strap of its own net (pairs every
   150 um, VDD at 37.5 um and VSS at 112.5 um, as in ``signoff/tse.toml``);
-- obstructions on Metal1 to TopMetal1 that cover the L inside its core margins and nothing of the
-  notch, and no obstruction or pin on TopVia2 or TopMetal2.
+- obstructions on Metal1 to Metal5 that cover the L inside its core margins and nothing of the
+  notch, and no obstruction or pin on TopVia2 or TopMetal2;
+- a TopMetal1 obstruction that keeps the tech LEF's TopMetal1 spacing clear of every strap pin and
+  covers the rest of the L.
 
-Its output on the abstract of ``release-3``, which is the one in ``handoff/``::
+The figures below come from the views of ``release-3``'s database (commit ``03cf2a4``), rewritten
+by this commit's ``flow/views.tcl``. This is the abstract in ``handoff/``. The check's output
+on it::
 
   lef build/tse/views/tse.lef
   outline 1337.28 x 1632.96 um, notch x 668.64 to 1337.28, y 0.0 to 816.48
@@ -114,7 +167,20 @@ Its output on the abstract of ``release-3``, which is the one in ``handoff/``::
   resets, pclk, test     north  Metal4     21    1180.65   1323.99  pclk to test_mode
   clock                  notch  Metal4      1     670.41    670.71  clk to clk
   sample bus             notch  Metal4     32     679.05    828.15  dac_data[0] to dac_data[31]
-  note: 214 of 214 signal pins carry no antenna area, so the chip's antenna check cannot judge the nets that cross the edge (not judged here)
+
+  antenna figure                        pins above 0   min um2   max um2
+  ANTENNAPARTIALMETALAREA Metal1         209     209    0.0609    0.1827
+  ANTENNAPARTIALMETALAREA Metal2         209     209    0.1459   73.0333
+  ANTENNAPARTIALMETALAREA Metal3         209     209    0.1459   97.5969
+  ANTENNAPARTIALMETALAREA Metal4         214     214    0.3000   81.9450
+  ANTENNAPARTIALMETALAREA Metal5          16      16    2.7460   92.2180
+  ANTENNAPARTIALCUTAREA Via1             209     209    0.0361    0.1083
+  ANTENNAPARTIALCUTAREA Via2             209     209    0.0361    0.2527
+  ANTENNAPARTIALCUTAREA Via3             209     209    0.0361    0.2527
+  ANTENNAPARTIALCUTAREA Via4              16      16    0.0722    0.1444
+  ANTENNADIFFAREA (input)                 22      22    2.0154    2.0154
+  ANTENNADIFFAREA (output)                76      76    0.7068    0.7086
+  ANTENNAGATEAREA (input)                138     133    0.0000    0.2132
 
   net  use     straps in arm in bar width um chip crossings
   VDD  POWER       19     10      9     6.00            155
@@ -128,16 +194,27 @@ Its output on the abstract of ``release-3``, which is the one in ``handoff/``::
   Metal3         2           100.0%            0
   Metal4         2           100.0%            0
   Metal5         2           100.0%            0
-  TopMetal1      2           100.0%            0
+  TopMetal1     87            76.5%            0
+  TopMetal1 obstruction: 34 straps left open with 1.64 um clearance (the layer's spacing), 1261527 um2 of the L covered, 376267 um2 open around the straps
 
   lef check: PASS
 
-``write_abstract_lef`` writes every obstruction as the bounding box whatever the outline, which
-would put 545,931 um2 of each in the notch, so ``flow/views.tcl`` cuts the obstructions back to the
-L and adds it on the OVERLAP layer. OpenROAD reads the result with no warning. Three edits under
-``tests/cases/lef_check/`` were each seen to fail on the abstract of ``release-3``
-(``make lef-check`` runs them first): the OVERLAP shapes removed, ``dac_data[5]`` moved to the
-west edge, and an obstruction added on TopMetal2.
+All 214 signal pins carry their figures. The 138 inputs include ``clk`` and ``pclk``. Five
+inputs reach no cell, because the design leaves them unconnected (``paddr[0]``, ``paddr[1]`` and
+``pprot[0]`` to ``[2]``), and carry a gate area of 0 with the metal of their pin alone. The other
+133 inputs each drive one cell: 95 an ``sg13g2_buf_1`` (0.1807 um2), 10 an ``sg13g2_buf_2``
+(0.2132 um2) and 28 an ``sg13g2_dlygate4sd3_1`` (0.1092 um2). Of them, 22 also carry an antenna
+diode of 2.0154 um2. The 76 outputs are each driven by one ``sg13g2_buf_1`` (0.7086 um2, 68 pins)
+or ``sg13g2_buf_2`` (0.7068 um2, 8 pins). Metal5 is used by the nets of 16 inputs (``presetn``,
+``rst_n``, ``scan_en``, ``pstrb[1]`` and twelve ``pwdata`` bits).
 
-The check does not judge antenna areas, which the abstract does not carry, nor whether a chip grid
-can connect through the TopMetal1 obstruction that covers the supply straps.
+Nine edits under ``tests/cases/lef_check/`` were each seen to fail on this abstract (``make
+lef-check`` runs them first and prints their failures): the OVERLAP shapes removed, ``dac_data[5]``
+moved to the west edge, an obstruction added on TopMetal2, the antenna lines of
+``s_axis_tdata[3]`` removed, the diffusion area of ``dac_data[5]`` set to 0, a Metal2 area of
+``trig[0]`` given as a side area, a TopMetal1 obstruction over a VDD strap, one at 0.5 um from
+it, and the first TopMetal1 obstruction rectangle removed.
+
+The check does not run the chip's antenna check, and no chip-level grid or route has been built on
+this abstract. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
+shared by the database and its DEF would pass.

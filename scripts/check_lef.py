@@ -18,6 +18,9 @@ PLAN = [
     ("notch", "sample bus", ["dac_data*"]),
 ]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
+ANTENNA_FIGURES = ["ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA",
+                   "ANTENNADIFFAREA", "ANTENNAGATEAREA"]
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef")
 
 
 def config_value(path, name):
@@ -48,6 +51,155 @@ def netlist_ports(path):
     return ports
 
 
+# each layer's type, plain spacing, spacing tables and antenna ratios
+def tech_layers(path):
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    layers = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+        kind = re.search(r"\bTYPE\s+(\w+)\s*;", body)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        layers[name] = {"type": kind.group(1) if kind else None,
+                        "width": float(width.group(1)) if width else None,
+                        "spacing": [float(v) for v in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)],
+                        "tables": len(re.findall(r"\bSPACINGTABLE\b|\bSPACING\s+[\d.]+\s+\w", body)),
+                        "ratios": sorted(set(re.findall(r"\b(ANTENNA\w*RATIO)\b", body)))}
+    if not layers:
+        raise ValueError(f"{path}: no LAYER")
+    return layers
+
+
+# the kit's fixed vias as {name: [(layer, box)]}, in um
+def tech_vias(path):
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    vias = {}
+    for name, body in re.findall(r"^\s*(?i:via)\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+        layer = None
+        vias[name] = []
+        for statement in body.split(";"):
+            words = statement.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                vias[name].append((layer, tuple(float(v) for v in words[1:5])))
+    return vias
+
+
+# the figures that the kit's antenna rules count on a layer
+def counted_figures(layer):
+    figures = set()
+    for ratio in layer["ratios"]:
+        side = "SIDE" in ratio
+        if layer["type"] == "ROUTING":
+            figures.add("ANTENNAPARTIALMETALSIDEAREA" if side else "ANTENNAPARTIALMETALAREA")
+        elif layer["type"] == "CUT" and not side:
+            figures.add("ANTENNAPARTIALCUTAREA")
+    return figures
+
+
+# gate and diffusion area of each cell pin; the kit repeats one gate for each layer that
+# reaches it, so a pin gives its largest entry
+def cell_antenna(path):
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    cells = {}
+    for cell, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+        cells[cell] = {}
+        for pin, lines in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            gate = [float(v) for v in re.findall(r"\bANTENNAGATEAREA\s+([\d.]+)", lines)]
+            diffusion = [float(v) for v in re.findall(r"\bANTENNADIFFAREA\s+([\d.]+)", lines)]
+            cells[cell][pin] = (max(gate, default=0.0), max(diffusion, default=0.0))
+    if not cells:
+        raise ValueError(f"{path}: no MACRO")
+    return cells
+
+
+# the cell pins on each port's net, from the routed block's DEF, diode cells included
+def port_loads(path):
+    with open(path) as handle:
+        text = handle.read()
+    components = re.search(r"^COMPONENTS\b.*?^END COMPONENTS", text, re.S | re.M)
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not components or not nets:
+        raise ValueError(f"{path}: no COMPONENTS or NETS")
+    unit = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not components or not nets or not unit:
+        raise ValueError(f"{path}: no UNITS, COMPONENTS or NETS")
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(0), re.M))
+    loads = {}
+    for statement in nets.group(1).split(";"):
+        head, _, tail = statement.partition("+")
+        pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        cells = [(masters[instance], pin) for instance, pin in pairs if instance != "PIN"]
+        for instance, pin in pairs:
+            if instance == "PIN":
+                loads[pin] = (cells, "+" + tail)
+    if not loads:
+        raise ValueError(f"{path}: no net reaches a port")
+    return loads, int(unit.group(1))
+
+
+# Shapes of a routed DEF net by layer, in database units: wire segments with an extension
+# of half the width unless the point gives one, fixed vias and patches.
+def routed_shapes(options, layers, vias, unit):
+    shapes = {}
+    if "NONDEFAULTRULE" in options:
+        raise ValueError("routed with a nondefault rule, which the check does not read")
+    for part in re.split(r"\+\s*(?=[A-Z])", options):
+        if part.startswith(("FIXED", "COVER", "NOSHIELD")):
+            raise ValueError(f"cannot read '{part.split()[0]}' wiring")
+        if not part.startswith("ROUTED"):
+            continue
+        for piece in re.split(r"\bNEW\b", part[len("ROUTED"):]):
+            words = piece.replace("(", " ( ").replace(")", " ) ").split()
+            if not words:
+                continue
+            layer = words[0]
+            width = round(layers[layer]["width"] * unit)
+            point = None
+            index = 1
+            while index < len(words):
+                word = words[index]
+                if word == "(":
+                    end = words.index(")", index)
+                    values = words[index + 1:end]
+                    x = point[0] if values[0] == "*" else int(values[0])
+                    y = point[1] if values[1] == "*" else int(values[1])
+                    extension = int(values[2]) if len(values) > 2 else width // 2
+                    if point is not None:
+                        if point[0] != x and point[1] != y:
+                            raise ValueError(f"a diagonal wire on {layer}")
+                        (x1, y1, e1), (x2, y2, e2) = sorted([point, (x, y, extension)])
+                        half = width // 2
+                        box = ((x1 - e1, y1 - half, x2 + e2, y2 + half) if y1 == y2
+                               else (x1 - half, y1 - e1, x2 + half, y2 + e2))
+                        shapes.setdefault(layer, []).append(box)
+                    point = (x, y, extension)
+                    index = end + 1
+                elif word == "RECT":
+                    values = [int(v) for v in words[index + 2:index + 6]]
+                    shapes.setdefault(layer, []).append((point[0] + values[0], point[1] + values[1],
+                                                         point[0] + values[2], point[1] + values[3]))
+                    index += 7
+                elif word in vias:
+                    for via_layer, box in vias[word]:
+                        shapes.setdefault(via_layer, []).append(tuple(
+                            round(v * unit) + point[k % 2] for k, v in enumerate(box)))
+                    metals = {name for name, _ in vias[word] if layers[name]["type"] == "ROUTING"}
+                    if layer not in metals or len(metals) != 2:
+                        raise ValueError(f"via {word} does not leave {layer}")
+                    layer = (metals - {layer}).pop()
+                    width = round(layers[layer]["width"] * unit)
+                    point = (point[0], point[1], width // 2)
+                    index += 1
+                elif word == "TAPER":
+                    index += 1
+                else:
+                    raise ValueError(f"cannot read '{word}' in a routed net")
+    return shapes
+
+
 # the macro as {size, class, foreign, origin, pins: {name: {direction, use, shapes}}, obstructions}
 def parse_lef(path, macro_name):
     with open(path) as handle:
@@ -71,7 +223,7 @@ def parse_lef(path, macro_name):
             if keyword == "END" and len(words) > 1 and words[1] == macro_name:
                 return macro
             if keyword == "PIN" and section is None:
-                pin = {"direction": None, "use": None, "shapes": [], "antenna": False}
+                pin = {"direction": None, "use": None, "shapes": [], "antenna": [], "model": None}
                 macro["pins"][words[1]] = pin
                 section = "pin"
                 words = words[2:]
@@ -106,8 +258,14 @@ def parse_lef(path, macro_name):
             elif keyword == "USE" and section == "pin":
                 pin["use"] = words[1]
                 words = []
-            elif keyword.startswith("ANTENNA") and section == "pin":
-                pin["antenna"] = True
+            elif keyword == "ANTENNAMODEL" and section == "pin" and len(words) == 2:
+                pin["model"] = words[1]
+                words = []
+            elif keyword in ANTENNA_FIGURES and section == "pin" and len(words) in (2, 4):
+                if len(words) == 4 and words[2] != "LAYER":
+                    raise ValueError(f"{path}: cannot read '{statement}'")
+                model = pin["model"] if keyword == "ANTENNAGATEAREA" else None
+                pin["antenna"].append((keyword, float(words[1]), words[3] if len(words) == 4 else None, model))
                 words = []
             elif keyword == "SHAPE" and section == "pin":
                 words = []
@@ -138,12 +296,18 @@ def clip(box, region):
 def union_area(boxes, region):
     boxes = [b for b in (clip(box, region) for box in boxes) if b]
     xs = sorted({v for b in boxes for v in (b[0], b[2])})
-    ys = sorted({v for b in boxes for v in (b[1], b[3])})
     area = 0.0
     for left, right in zip(xs, xs[1:]):
-        for bottom, top in zip(ys, ys[1:]):
-            if any(b[0] <= left and right <= b[2] and b[1] <= bottom and top <= b[3] for b in boxes):
-                area += (right - left) * (top - bottom)
+        covered = 0.0
+        top = None
+        for bottom, upper in sorted((b[1], b[3]) for b in boxes if b[0] <= left and right <= b[2]):
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
     return area
 
 
@@ -153,9 +317,13 @@ def port_key(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="abstract LEF against the floorplan: L outline, pins, grid, obstructions")
+    parser = argparse.ArgumentParser(description="abstract LEF against the floorplan and the routed block: L outline, pins, antenna figures, grid, obstructions")
     parser.add_argument("--lef", default="build/tse/views/tse.lef")
     parser.add_argument("--netlist", default="build/tse/views/tse.v")
+    parser.add_argument("--def", dest="def_file", default="build/tse/results/ihp-sg13g2/tse/base/6_final.def",
+                        help="the routed block, for the cells on each port's net")
+    parser.add_argument("--tech-lef", default=os.path.join(KIT_LEF, "sg13g2_tech.lef"))
+    parser.add_argument("--cell-lef", default=os.path.join(KIT_LEF, "sg13g2_stdcell.lef"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "tse", "config.mk"))
     parser.add_argument("--pin-layer", default="Metal4")
     parser.add_argument("--supply-layer", default="TopMetal1")
@@ -174,7 +342,11 @@ def main():
         strap_width = config_value(args.config, "TSE_TM1_WIDTH")
         ports = netlist_ports(args.netlist)
         macro = parse_lef(args.lef, "tse")
-    except (OSError, ValueError, IndexError) as error:
+        tech = tech_layers(args.tech_lef)
+        vias = tech_vias(args.tech_lef)
+        cells = cell_antenna(args.cell_lef)
+        loads, def_unit = port_loads(args.def_file)
+    except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"fail: {error}")
         print("lef check: FAIL")
         return 1
@@ -259,14 +431,83 @@ def main():
               f" {max(b[2] for b in boxes):9.2f}  {names[0]} to {names[-1]}")
     for name in sorted(set(signal) - claimed, key=port_key):
         problems.append(f"pin {name} belongs to no group of the pin plan")
-    bare = [name for name, pin in signal.items() if not pin["antenna"]]
-    if bare:
-        print(f"note: {len(bare)} of {len(signal)} signal pins carry no antenna area, so the chip's antenna"
-              f" check cannot judge the nets that cross the edge (not judged here)")
     if "clk" in placed and placed["clk"][0] == "notch":
         nearest = min((placed[n][1][0] - notch[0], n) for n in placed if placed[n][0] == "notch")[1]
         if nearest != "clk":
             problems.append(f"{nearest}, not clk, is nearest the notch's inner corner")
+
+    # antenna figures against the cells on each pin's net and the kit's rules
+    figures = {}
+    for name in sorted(signal, key=port_key):
+        pin = signal[name]
+        direction = (pin["direction"] or "").upper()
+        if name not in loads:
+            problems.append(f"pin {name} is on no net of the routed block")
+            continue
+        gate = 0.0
+        diffusion = 0.0
+        for cell, cell_pin in loads[name][0]:
+            if cell_pin not in cells.get(cell, {}):
+                problems.append(f"pin {name}: no antenna data for {cell}/{cell_pin} in the cell LEF")
+                continue
+            gate += cells[cell][cell_pin][0]
+            diffusion += cells[cell][cell_pin][1]
+        entries = {}
+        for keyword, value, layer, model in pin["antenna"]:
+            if (keyword, layer) in entries:
+                problems.append(f"pin {name} gives {keyword} {layer or ''} twice")
+            entries[(keyword, layer)] = value
+            label = f"{keyword} {layer}" if layer else f"{keyword} ({direction.lower()})"
+            figures.setdefault(label, []).append(value)
+            if keyword in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                if layer:
+                    problems.append(f"pin {name}: {keyword} on {layer} alone, not on every layer")
+                if keyword == "ANTENNAGATEAREA" and model != "OXIDE1":
+                    problems.append(f"pin {name}: ANTENNAGATEAREA without ANTENNAMODEL OXIDE1")
+                continue
+            if layer not in tech or keyword not in counted_figures(tech[layer]):
+                problems.append(f"pin {name}: {keyword} on {layer}, where the kit's antenna rules count no such area")
+            if value <= 0.0:
+                problems.append(f"pin {name}: {keyword} {value} on {layer} is not above 0")
+        expected = [("ANTENNAGATEAREA", gate, direction == "INPUT"),
+                    ("ANTENNADIFFAREA", diffusion, direction == "OUTPUT")]
+        for keyword, value, required in expected:
+            given = entries.get((keyword, None))
+            if given is None and (required or value > 0.0):
+                problems.append(f"{direction.lower()} pin {name} has no {keyword}, its net's cells give {value:.4f} um2")
+            elif given is not None and abs(given - value) > 1e-4:
+                problems.append(f"pin {name}: {keyword} {given} um2, its net's cells give {value:.4f} um2")
+        if direction == "OUTPUT" and diffusion <= 0.0:
+            problems.append(f"output pin {name} has no driving cell with a diffusion area")
+        pin_area = sum((b[2] - b[0]) * (b[3] - b[1]) for layer, b in pin["shapes"] if layer == args.pin_layer)
+        metal = entries.get(("ANTENNAPARTIALMETALAREA", args.pin_layer), 0.0)
+        if metal < pin_area - 1e-6:
+            problems.append(f"pin {name}: metal area {metal} um2 on {args.pin_layer} is less than the pin's own {pin_area:.4f} um2")
+        try:
+            shapes = routed_shapes(loads[name][1], tech, vias, def_unit)
+        except (ValueError, KeyError, IndexError, StopIteration) as error:
+            problems.append(f"pin {name}: its net in the DEF: {error}")
+            continue
+        for layer, box in pin["shapes"]:
+            shapes.setdefault(layer, []).append(tuple(round(v * def_unit) for v in box))
+        for layer in sorted(shapes, key=lambda text: list(tech).index(text) if text in tech else -1):
+            keyword = {"ROUTING": "ANTENNAPARTIALMETALAREA", "CUT": "ANTENNAPARTIALCUTAREA"}.get(tech.get(layer, {}).get("type"))
+            area = union_area(shapes[layer], (-1e12, -1e12, 1e12, 1e12)) / def_unit / def_unit
+            given = entries.get((keyword, layer))
+            if given is None:
+                problems.append(f"pin {name}: no {keyword} on {layer}, its routed net in the DEF gives {area:.4f} um2")
+            elif abs(given - area) > 1e-4:
+                problems.append(f"pin {name}: {keyword} {given} um2 on {layer}, its routed net in the DEF gives {area:.4f} um2")
+        for keyword, layer in entries:
+            if layer and layer not in shapes:
+                problems.append(f"pin {name}: {keyword} on {layer}, where its routed net in the DEF has no shape")
+    print()
+    print(f"{'antenna figure':36} {'pins':>5} {'above 0':>7} {'min um2':>9} {'max um2':>9}")
+    for label in sorted(figures, key=lambda text: (ANTENNA_FIGURES.index(text.split()[0]),
+                                                   list(tech).index(text.split()[1]) if text.split()[1] in tech else 0,
+                                                   text)):
+        values = figures[label]
+        print(f"{label:36} {len(values):5d} {sum(v > 0.0 for v in values):7d} {min(values):9.4f} {max(values):9.4f}")
 
     # supply straps
     print()
@@ -320,12 +561,38 @@ def main():
         covered = union_area(boxes, inner[0]) + union_area(boxes, inner[1])
         intruding = union_area(boxes, notch)
         print(f"{layer:10} {len(boxes):5d} {100 * covered / inner_area:15.1f}% {intruding:12.0f}")
-        if covered < inner_area - 1.0:
+        if layer != args.supply_layer and covered < inner_area - 1.0:
             problems.append(f"the {layer} obstruction leaves {inner_area - covered:.0f} um2 of the L open")
         if intruding > 0.0:
             problems.append(f"the {layer} obstruction covers {intruding:.0f} um2 of the notch")
         if any(clip(box, die) != box for box in boxes):
             problems.append(f"the {layer} obstruction leaves the outline")
+
+    # The supply straps stay open on their layer for the chip's vias, with the layer's spacing
+    # as clearance, and the obstruction covers the rest of the L.
+    supply = tech.get(args.supply_layer, {})
+    straps = [(net, box) for net in ("VDD", "VSS") for layer, box in macro["pins"].get(net, {}).get("shapes", [])
+              if layer == args.supply_layer]
+    boxes = [box for name, box in macro["obstructions"] if name == args.supply_layer]
+    if len(supply.get("spacing", [])) != 1 or supply.get("tables"):
+        problems.append(f"the tech LEF gives {args.supply_layer} no single plain spacing for the strap clearance")
+    elif straps and boxes:
+        clearance = supply["spacing"][0]
+        slots = [tuple(round(v, 3) for v in (b[0] - clearance, b[1] - clearance, b[2] + clearance, b[3] + clearance))
+                 for _, b in straps]
+        for (net, box), slot in zip(straps, slots):
+            if union_area(boxes, box) > 1e-6:
+                problems.append(f"the {args.supply_layer} obstruction covers the {net} strap at x {box[0]} to {box[2]}")
+            elif union_area(boxes, slot) > 1e-6:
+                problems.append(f"the {args.supply_layer} obstruction comes within {clearance} um of the {net} strap"
+                                f" at x {box[0]} to {box[2]}")
+        covered = union_area(boxes, arm) + union_area(boxes, bar)
+        free = union_area(slots, arm) + union_area(slots, bar)
+        print(f"{args.supply_layer} obstruction: {len(straps)} straps left open with {clearance} um clearance"
+              f" (the layer's spacing), {covered:.0f} um2 of the L covered, {free:.0f} um2 open around the straps")
+        if covered + free < l_area - 0.01:
+            problems.append(f"the {args.supply_layer} obstruction leaves {l_area - covered - free:.2f} um2 of the L open"
+                            f" away from the straps")
     for layer in CHIP_LAYERS:
         if any(name == layer for name, _ in macro["obstructions"]):
             problems.append(f"{layer} is obstructed, but it belongs to the chip")
