@@ -133,7 +133,7 @@ SIGNOFF_OUT ?= $(WORK)/signoff
 OWN_OUT ?= $(WORK)/own
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final_slow.spef
-OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check
+OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check own-trial
 .PHONY: $(OWN_CHECKS)
 
 signoff: final $(FINAL_SPEF) views
@@ -223,3 +223,20 @@ lef-check:
 	  echo "$$edit:"; grep '^fail' $(VIEW_CHECK_OUT)/edited.txt || exit 1; \
 	done
 	$(LEF_CHECK) --lef $(VIEWS)/$(BLOCK).lef
+
+# the abstract as the one macro of a chip block of its own: chip TopMetal2 straps joined to its
+# supply straps, a routed net at every pin and the antenna check across its edge; first seen to
+# fail on a copy without antenna figures
+TRIAL_LEF ?= $(VIEWS)/$(BLOCK).lef
+TRIAL_OUT ?= $(OWN_OUT)/trial
+.PHONY: own-trial
+
+own-trial:
+	@mkdir -p $(TRIAL_OUT)
+	sed -f tests/cases/integration_trial/no_antenna.sed $(TRIAL_LEF) > $(TRIAL_OUT)/no_antenna.lef
+	@if $(PYTHON) scripts/integration_trial.py --lef $(TRIAL_OUT)/no_antenna.lef --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/no_antenna \
+	  > $(TRIAL_OUT)/no_antenna.txt; then echo "integration trial passed an abstract without antenna figures"; exit 1; fi
+	grep '^fail: .* signal pins carry no antenna figure' $(TRIAL_OUT)/no_antenna.txt
+	grep '^fail: .* nets are left unjudged by check_antennas' $(TRIAL_OUT)/no_antenna.txt
+	$(PYTHON) scripts/integration_trial.py --lef $(TRIAL_LEF) --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/trial \
+	  > $(TRIAL_OUT)/integration_trial.txt; status=$$?; cat $(TRIAL_OUT)/integration_trial.txt; exit $$status

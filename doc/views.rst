@@ -218,3 +218,111 @@ it, and the first TopMetal1 obstruction rectangle removed.
 The check does not run the chip's antenna check, and no chip-level grid or route has been built on
 this abstract. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
 shared by the database and its DEF would pass.
+
+Integration trial
+-----------------
+
+``make own-trial`` places the abstract as the one macro of a chip block of its own and runs on it
+what the chip will run: supply straps, routing to every pin and the antenna check. It is one
+OpenROAD session with four threads (``scripts/integration_trial.tcl``), run and judged by
+``scripts/integration_trial.py``. The session reads only the kit's technology and cell LEFs and the
+abstract, by default ``build/tse/views/tse.lef`` (``TRIAL_LEF`` names another). The driver also
+reads the netlist, to tell an input that drives no gate from one that lacks its figure.
+
+The chip's die is the block's bounding box with 48.00 um added on the west and east and 49.14 um
+on the south and north, so that the block's origin falls on the 0.48 um track pitch and on whole
+3.78 um rows. The chip's straps are 10 um TopMetal2 lines across the die at y = 37.5 + 150k um
+(VDD) and 112.5 + 150k um (VSS) from the block's origin. ``pdngen`` builds them and joins them to
+the block's TopMetal1 strap pins with TopVia2 arrays, through a macro grid on the instance
+(``add_pdn_connect`` between TopMetal1 and TopMetal2). Lines 75 um apart leave 65 um between
+them, well over the 5 um of the kit's TM2.bR.
+
+Each signal pin gets a net of its own and one ``sg13g2_buf_1``, placed one row clear of the pin's
+edge. The buffer's output drives an input pin, and an output pin drives the buffer's input. The
+nets are routed on Metal2 to Metal5 by ``global_route`` and ``detailed_route``. No rows are made
+and no cell rails are built, because the cells are placed on the row grid by the script and fixed.
+
+The trial passes only when all of these hold:
+
+- Every crossing of a block strap by a chip line of its own net holds a TopVia2 array, the
+  crossings number 155 on VDD and 120 on VSS, and no array lands on the block's TopMetal1
+  obstruction.
+- TopMetal2 lines that run side by side for over 50 um, one of them wider than 5 um, are at least
+  5 um apart.
+- The global router routes every net, and each net's own wires join the block pin to its buffer
+  pin. The script finds this by joining the net's shapes layer by layer and through their vias.
+- The detailed router ends with no violation and writes an empty DRC report.
+- Every input pin gives a gate area and every output pin a diffusion area. An input with a gate
+  area of 0 must be one that the netlist leaves unused.
+- ``check_antennas -verbose`` lists every input pin with a gate area as a gate of its net, and at
+  the top layer of every gate's entry the required cumulative ratio is the kit's diffusion curve
+  at the net's whole diffusion area (the buffer's and the block pin's). The block's figures are
+  thus seen to enter the ratios.
+- ``check_antennas`` finds no violation.
+
+A session error, a missing report or figure, or a line of the antenna report that the driver
+cannot read is a failure.
+
+The trial was run on two abstracts of the same routed block. The first is written by ``make views``
+with ``flow/views.tcl`` giving the pins their antenna figures and cutting the TopMetal1 obstruction
+1.64 um clear of the supply straps (MD5 ``091d491ff75a6eaef1cf903907378da2``). The second is the
+abstract of ``release-3`` in ``handoff/``, which has neither. The netlist is that of
+``release-3``.
+
+==========================================  ===========================  ==========================
+Check                                       Abstract with antenna        ``release-3`` abstract
+                                            figures                      (``handoff/``)
+==========================================  ===========================  ==========================
+Crossings joined by TopVia2, VDD            155 of 155                   155 of 155
+Crossings joined by TopVia2, VSS            120 of 120                   120 of 120
+TopVia2 arrays on the obstruction           0                            275
+Least TopMetal2 spacing (wide lines)        65.0 um                      65.0 um
+Nets routed, pins reached                   214 of 214                   214 of 214
+Detailed router's violations                0                            0
+Pins with their antenna figure              214 of 214                   0 of 214
+Nets judged by ``check_antennas``           209, and 5 without a gate    76
+Antenna violations                          0                            0
+Verdict                                     PASS                         FAIL
+==========================================  ===========================  ==========================
+
+The five nets without a gate are those of ``paddr[0]``, ``paddr[1]`` and ``pprot[0]`` to
+``pprot[2]``, which the block does not use, so their pins give a gate area of 0 and the chip's
+antenna check has nothing to judge on them. The session takes about 3 s, and ``make own-trial``
+with its failing case about 7 s. Two runs gave the same log apart from run times. The trial's
+output on the abstract with antenna figures::
+
+  lef build/tse/views/tse.lef
+  log build/tse/own/trial/trial/trial.log, 3 s with 4 threads
+
+  net  straps chip lines crossings expected connected on obstruction
+  VDD      19         11       155      155       155              0
+  VSS      15         11       120      120       120              0
+  TopMetal2: 22 lines, 10.0 um wide, least spacing 65.0 um over a run of 1433.28 um (TM2.bR 5.0 um)
+
+  signal pins 214: 138 inputs driven by sg13g2_buf_1/X, 76 outputs loading sg13g2_buf_1/A
+  global route: 214 nets routed
+  pins reached by their net's wires: 214 of 214
+  detailed route: 0 violations at the end, 0 in the DRC report
+
+  antenna figures: 133 of 138 inputs with a gate area (0.1092 to 0.2132 um2), 5 with a gate area of 0, 76 of 76 outputs with a diffusion area (0.7068 to 0.7086 um2)
+  inputs without a gate area, unused in the netlist: 5 of 5 (paddr[0] paddr[1] pprot[0] pprot[1] pprot[2])
+  check_antennas: 214 nets in the report, 209 judged, 5 without a gate, 209 with the block pin's own area, 0 required ratios off the pins' figures; 0 net and 0 pin violations
+
+  integration trial: PASS
+
+``make own-trial`` first runs the trial on a copy of the abstract from which
+``tests/cases/integration_trial/no_antenna.sed`` removes every antenna figure, and requires it to
+fail for that reason. On the abstract above it reports::
+
+  detailed route: 0 violations at the end, 0 in the DRC report
+
+  antenna figures: 0 of 138 inputs with a gate area (0.0000 to 0.0000 um2), 0 with a gate area of 0, 0 of 76 outputs with a diffusion area (0.0000 to 0.0000 um2)
+  check_antennas: 214 nets in the report, 76 judged, 0 without a gate, 0 with the block pin's own area, 0 required ratios off the pins' figures; 0 net and 0 pin violations
+
+  fail: 214 of 214 signal pins carry no antenna figure (clk first)
+  fail: 138 of 214 nets are left unjudged by check_antennas (clk first)
+  fail: 76 of 214 nets are judged without the block pin's area (dac_data[0] first)
+  integration trial: FAIL
+
+The trial does not run the kit's DRC deck on the chip's straps and vias, and it does not compare the
+abstract's partial metal and cut areas with the block's own wiring.

@@ -85,7 +85,7 @@ The DRC of the `make signoff` run carries no such note and took 969 s against 38
 |---|---|
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/tse/`; `make eco` repairs the routed block and reroutes only the nets it changed, and `make final` runs it before fill and GDS |
 | `make signoff` | the whole chain from an empty `build/` to GDS, the views, the project's own checks and `signoff run signoff/tse.toml` (add `SIGNOFF_ARGS=--record` to record `runs/signoff.csv`) |
-| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, Liberty and LEF checks of the views |
+| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, Liberty and LEF checks of the views, and the integration trial of the abstract (`make own-trial`) |
 | `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF of the slow and fast corners, SDC of both modes and GDS in `build/tse/views/`; the committed part in `handoff/` |
 | `make eco-reroute` | the former ECO, which routes the whole block again after the repair (not in the chain) |
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
