@@ -109,22 +109,42 @@ $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef: $(RESULTS)/6_final.sp
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $< > $(RESULTS)/6_final_fast.spef
 
 # hand-off views: Liberty for each corner in a session of its own, abstract LEF, netlist,
-# parasitics of the slow and fast corners, constraints of each mode and GDS, in $(VIEWS)
+# parasitics of the slow and fast corners, constraints of each mode and corner and GDS, in $(VIEWS)
 VIEWS ?= $(WORK)/views
 VIEW_CORNERS = slow fast typ
 views: final $(FINAL_SPEF)
 	@for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner TSE_VIEW_CORNER=$$corner \
-	    TSE_VIEWS_DIR=$(VIEWS) TSE_CONSTRAINTS=$(abspath constraints) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    TSE_VIEWS_DIR=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	@rm -f $(VIEWS)/$(BLOCK)_*.sdc
+	$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(call views_sdc,$(mode),$(corner))))
 	@ls -l $(VIEWS)
+
+# the constraints of each mode resolved on the routed block, one session for each mode and corner
+SDC_MODES = func shift
+SDC_CORNERS = slow fast
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAMS:%=$(SRAM_LIB)/%_slow_1p08V_125C.lib)
+CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAMS:%=$(SRAM_LIB)/%_fast_1p32V_m55C.lib)
+define views_sdc
+	@mkdir -p $(LOGS)
+	TSE_SDC_MODE=$(1) TSE_SDC_CORNER=$(2) TSE_SDC_NAME=$(BLOCK) TSE_SDC_LIBS="$(CORNER_LIBS_$(2))" \
+	  TSE_SDC_ODB=$(FINAL_ODB) TSE_SDC_SPEF=$(RESULTS)/6_final_$(2).spef TSE_CONSTRAINTS=$(abspath constraints) \
+	  TSE_VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_sdc.tcl \
+	  > $(LOGS)/views_sdc_$(1)_$(2).log 2>&1 || { tail -20 $(LOGS)/views_sdc_$(1)_$(2).log; exit 1; }
+	@grep -q "^$(BLOCK)_$(1)_$(2).sdc done" $(LOGS)/views_sdc_$(1)_$(2).log || { tail -20 $(LOGS)/views_sdc_$(1)_$(2).log; exit 1; }
+
+endef
 
 # the committed hand-off: abstract, timing views, constraints and loop report of the routed
 # block; GDS, netlist and parasitics stay in $(VIEWS)
 handoff: views own-loops
 	@mkdir -p handoff
 	cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_typ.lib $(VIEWS)/$(BLOCK)_fast.lib handoff/
-	cp $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS)/$(BLOCK)_shift.sdc handoff/
+	rm -f handoff/$(BLOCK)_*.sdc
+	cp $(VIEWS)/$(BLOCK)_*_*.sdc handoff/
 	cp $(OWN_OUT)/loop_report.txt handoff/$(BLOCK)_loops.txt
 
 # the whole sign-off on the routed block, then the project's own checks; each runs, and
@@ -133,7 +153,7 @@ SIGNOFF_OUT ?= $(WORK)/signoff
 OWN_OUT ?= $(WORK)/own
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final_slow.spef
-OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check own-trial
+OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check sdc-check own-trial
 .PHONY: $(OWN_CHECKS)
 
 signoff: final $(FINAL_SPEF) views
@@ -200,7 +220,7 @@ include flow/ci.mk
 # checks of the hand-off views against the routed block and the floorplan; each is first
 # seen to fail on an edited copy
 VIEW_CHECK_OUT ?= $(WORK)/view_checks
-.PHONY: liberty-check lef-check
+.PHONY: liberty-check lef-check sdc-check
 
 liberty-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
@@ -240,3 +260,17 @@ own-trial:
 	grep '^fail: .* nets are left unjudged by check_antennas' $(TRIAL_OUT)/no_antenna.txt
 	$(PYTHON) scripts/integration_trial.py --lef $(TRIAL_LEF) --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/trial \
 	  > $(TRIAL_OUT)/integration_trial.txt; status=$$?; cat $(TRIAL_OUT)/integration_trial.txt; exit $$status
+
+SDC_CHECK_ARGS = --odb $(FINAL_ODB) --views $(VIEWS) --threads $(NUM_CORES) \
+  $(foreach corner,$(SDC_CORNERS),--libs "$(corner)=$(CORNER_LIBS_$(corner))" --spef $(corner)=$(RESULTS)/6_final_$(corner).spef)
+
+sdc-check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	sed -f tests/cases/sdc_check/dac_data_delay.sed $(VIEWS)/$(BLOCK)_func_slow.sdc > $(VIEW_CHECK_OUT)/edited_func_slow.sdc
+	@if $(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --modes func --corners slow \
+	  --sdc func:slow=$(VIEW_CHECK_OUT)/edited_func_slow.sdc --work $(VIEW_CHECK_OUT)/sdc_edited \
+	  > $(VIEW_CHECK_OUT)/sdc_edited.txt; then echo "sdc check passed an edited SDC"; exit 1; fi
+	grep '^fail: func slow: output_setup differs' $(VIEW_CHECK_OUT)/sdc_edited.txt
+	$(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --work $(VIEW_CHECK_OUT)/sdc \
+	  > $(VIEW_CHECK_OUT)/sdc_check.txt; status=$$?; \
+	  cat $(VIEW_CHECK_OUT)/sdc_check.txt; exit $$status

@@ -84,6 +84,146 @@ raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs th
   fail: typ: trig[0] setup (rise) differs by 1285.2 ps
   liberty check: FAIL
 
+Constraints
+-----------
+
+``constraints/tse_func.sdc`` and ``constraints/tse_shift.sdc`` source the helper of the sign-off
+installation, read the flow variable ``::clock_tree_built`` and find the crossing nets with a
+procedure that queries cells, so a plain STA session cannot read them. ``make views`` resolves
+them on the routed database instead (``flow/views_sdc.tcl``), in one OpenROAD session for each
+mode and corner. The session reads the corner's libraries, the database and the corner's SPEF,
+sets ``::clock_tree_built``, sources the mode's constraints and writes them back with OpenSTA's
+``write_sdc``. The result holds only values and named objects: the clocks with their uncertainty
+and propagation, the derates, case analysis, loads and driving cells, every port delay with its
+``-reference_pin``, and the crossing exceptions on the nets that the constraints found. The four
+files are ``tse_func_slow.sdc``, ``tse_func_fast.sdc``, ``tse_shift_slow.sdc`` and
+``tse_shift_fast.sdc``. They carry no date and no absolute path, and a second run wrote them
+again byte for byte. The exceptions carry no comments there, and their reasons stand in the
+constraints that each file names.
+
+The port delays are referred to the register clock pin whose latency is nearest the mean of its
+clock's registers, and the helper chooses that pin from the corners loaded in the session.
+Sign-off times each corner in a session of its own and so refers the fast corner's budgets to
+another pin, as the first table shows. Timed at the fast corner with the pins chosen at the slow
+corner, the functional constraints gave setup and output setup slacks 26.4 ps away from
+sign-off's (second table), so each corner has a file of its own, written with that corner's
+parasitics alone.
+
+=====  ======  ================================================================================
+Clock  Corner  Reference pin
+=====  ======  ================================================================================
+clk    slow    ``u_stream_in.data_q[0][83]$_DFFE_PP_/CLK``
+clk    fast    ``u_tone[1].u_tone.u_segment.g_buffer[1].g_word[5].word_q[28]$_DFF_P_/CLK``
+pclk   slow    ``u_apb.held_wdata[7]$_DFFE_PP_/CLK``
+pclk   fast    ``u_apb.u_sync_acknowledge.stage_q$_DFF_PN0_/CLK``
+=====  ======  ================================================================================
+
+============  ==================  =======================  =========
+Class         Sign-off fast (ns)  Slow corner's pins (ns)  Diff (ps)
+============  ==================  =======================  =========
+setup         2.2719              2.2455                   -26.37
+hold          0.040053            0.0441                   +4.02
+output setup  2.6309              2.6572                   +26.37
+output hold   0.15681             0.1556                   -1.18
+============  ==================  =======================  =========
+
+``write_sdc`` keeps ``-ignore_clock_latency``, ``-reference_pin``, the hold false paths and the
+case analysis. It adds ``-add_delay`` to every port delay, merges the hold false paths to one
+capture clock into one command, writes the derates without ``-cell_delay`` and ``-net_delay``
+(OpenSTA then derates cell and net delays, as the constraints do), writes the loads with
+``-pin_load`` and gives the driving cells an explicit input transition of zero. None of these
+changes a worst slack, as the check below shows, so the generator keeps the text of
+``write_sdc`` and replaces only its banner with a note of the generator and the source. It fails
+where a max delay has lost ``-ignore_clock_latency`` or a port delay its reference pin.
+
+A plain session must read the libraries that sign-off reads. These are the standard cells of the
+flow's platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3) and the SRAM models of
+the PDK (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``). The platform's copy of the 256x64
+SRAM model differs from the PDK's only in one ``max_capacitance``, which it gives in farads, and
+sign-off reads a corrected copy that equals the PDK's file. The PDK's own standard-cell Liberty
+(revision 0.1.4) has other tables, and a plain session with it gave a functional setup slack of
+0.088 ns at the slow corner instead of 0.226 ns.
+
+The netlist leaves out the 90 antenna diodes, which the flow treats as physical-only cells. The
+SPEF names their pins, which a plain session reports as not found (warnings 1648 and 1650), and
+their input capacitance is missing from the nets that they protect. The largest effect is on the
+hold check from ``s_axis_tdata[51]`` at the fast corner, whose net carries ``ANTENNA_12``. It has
+0.93 ps less slack than sign-off reports.
+
+``scripts/sdc_check.py`` runs ``scripts/sdc_check.tcl`` in two sessions for each mode and
+corner. One is a plain ``sta`` session with the corner's libraries, ``tse.v``, the corner's SPEF
+from the views folder and the hand-off SDC. The other is an OpenROAD session on the routed
+database with the corner's SPEF, ``::clock_tree_built`` and the mode's constraints, read as
+sign-off reads them, with the SPEF read again after the constraints. Both enable recovery,
+removal and clock gating checks. Each session gives the worst slack over every endpoint in each
+check class, and the check fails where a class differs by more than 1 ps or is timed in one session
+only, and where a session stops, prints an error or a warning other than the antenna diodes' and
+the missing common period of ``clk`` and ``pclk``. ``make sdc-check`` runs it with
+``NUM_CORES`` threads. On the routed database of ``release-3``, with the files that
+``make views`` wrote from it, it reports::
+
+  mode  corner class        sta ns    block ns  diff ps
+  func  slow   setup           0.2261    0.2261    0.00
+  func  slow   hold            0.1907    0.1907    0.00
+  func  slow   output_setup    1.6005    1.6005    0.00
+  func  slow   output_hold     0.4487    0.4487    0.00
+  func  slow   recovery        0.6333    0.6333    0.00
+  func  slow   removal         0.9014    0.9014    0.00
+  func  fast   setup           2.2719    2.2719    0.00
+  func  fast   hold            0.0391    0.0401   -0.93
+  func  fast   output_setup    2.6309    2.6309    0.00
+  func  fast   output_hold     0.1568    0.1568    0.00
+  func  fast   recovery        4.6408    4.6408    0.00
+  func  fast   removal         0.3104    0.3104    0.00
+  shift slow   setup           0.4792    0.4792    0.00
+  shift slow   hold            0.1908    0.1908    0.00
+  shift slow   output_setup   17.0446   17.0446    0.00
+  shift slow   output_hold     0.4488    0.4488    0.00
+  shift fast   setup           4.6550    4.6550    0.00
+  shift fast   hold            0.0391    0.0401   -0.93
+  shift fast   output_setup   18.0748   18.0748    0.00
+  shift fast   output_hold     0.1568    0.1568    0.00
+  sdc check: PASS
+
+The shift mode holds both resets released, so it has no recovery or removal check. The check was
+seen to fail on a functional slow file in which ``tests/cases/sdc_check/dac_data_delay.sed``
+raised the output delay of ``dac_data`` from 2.5 to 4.5 ns (``make sdc-check`` runs this
+first)::
+
+  fail: func slow: output_setup differs by -122.27 ps (dac_data[23] against scan_out[6])
+
+The table below sets the plain session's figures beside sign-off's own run of ``release-3``
+(commit ``03cf2a4``), which reports five significant digits. The differences of up to 0.36 ps
+outside the fast hold rows come from that rounding.
+
+=====  ======  ============  =============  ========  =========
+Mode   Corner  Class         Sign-off (ns)  sta (ns)  Diff (ps)
+=====  ======  ============  =============  ========  =========
+func   slow    setup         0.22614        0.22614   -0.00
+func   slow    hold          0.19071        0.19071   +0.00
+func   slow    output setup  1.6005         1.6005    +0.03
+func   slow    output hold   0.4487         0.4487    +0.00
+func   slow    recovery      0.63325        0.63325   +0.00
+func   slow    removal       0.90144        0.90144   -0.00
+func   fast    setup         2.2719         2.2719    -0.01
+func   fast    hold          0.040053       0.039123  -0.93
+func   fast    output setup  2.6309         2.6309    -0.03
+func   fast    output hold   0.15681        0.15681   -0.00
+func   fast    recovery      4.6408         4.6408    -0.04
+func   fast    removal       0.31044        0.31044   -0.00
+shift  slow    setup         0.47925        0.47925   -0.00
+shift  slow    hold          0.19078        0.19078   +0.00
+shift  slow    output setup  17.045         17.045    -0.36
+shift  slow    output hold   0.44876        0.44876   -0.00
+shift  fast    setup         4.655          4.655     +0.01
+shift  fast    hold          0.040053       0.039123  -0.93
+shift  fast    output setup  18.075         18.075    -0.22
+shift  fast    output hold   0.15681        0.15681   +0.00
+=====  ======  ============  =============  ========  =========
+
+No SDC is written for the typical corner, whose SPEF is not among the views, and the check does
+not compare pulse width, skew, slew, capacitance or fanout.
+
 Abstract
 --------
 

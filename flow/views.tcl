@@ -231,7 +231,4 @@ if {$corner eq "slow"} {
 
   file copy -force $::env(RESULTS_DIR)/6_final.v $out/$::env(DESIGN_NAME).v
   file copy -force $::env(RESULTS_DIR)/6_final.gds $out/$::env(DESIGN_NAME).gds
-  foreach mode {func shift} {
-    file copy -force $::env(TSE_CONSTRAINTS)/$::env(DESIGN_NAME)_$mode.sdc $out/$::env(DESIGN_NAME)_$mode.sdc
-  }
 }
