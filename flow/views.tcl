@@ -229,6 +229,9 @@ if {$corner eq "slow"} {
   puts -nonewline $file $lef
   close $file
 
-  file copy -force $::env(RESULTS_DIR)/6_final.v $out/$::env(DESIGN_NAME).v
+  # The antenna diodes stay in the netlist, so that a flat analysis gets their pin
+  # capacitance and the netlist matches the GDS. Fill, taps and decaps are left out.
+  set removed [lsearch -all -inline -not -exact [find_physical_only_masters] sg13g2_antennanp]
+  write_verilog -remove_cells $removed $out/$::env(DESIGN_NAME).v
   file copy -force $::env(RESULTS_DIR)/6_final.gds $out/$::env(DESIGN_NAME).gds
 }

@@ -9,10 +9,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLASSES = {"setup": "setup", "hold": "hold", "output setup": "output_setup", "output hold": "output_hold",
            "recovery": "recovery", "removal": "removal"}
 
-# The netlist leaves out the antenna diodes, which are physical-only cells, so the SPEF names
-# pins and nodes that the plain session cannot find. Every other warning fails the check.
+# the two clocks are asynchronous, so they share no period; every other warning fails the check
 EXPECTED = [
-    re.compile(r"^Warning 16(48|50): .* (instance|net) ANTENNA_\d+(:A)? not found\.$"),
     re.compile(r"^(Warning|\[WARNING STA-1010\]).*No common period was found between clocks clk and pclk\.$"),
 ]
 
