@@ -182,12 +182,23 @@ its clocks are propagated.
 Port budgets
 ------------
 
-The constraints of each mode are in ``constraints/`` and are copied into the hand-off. Every input
-is driven by ``sg13g2_buf_4`` in sign-off. Budgets are counted from the mean arrival of the port's
-clock at the block's registers, not from the clock pin: an input budget of 3.6 ns lets data reach
-the pin 3.6 ns after the clock edge reaches the registers. The Liberty views are referred to the
-clock pin and include the insertion delay, so the chip's analysis with the views needs no such
-shift. Setup uncertainty is 3% of the period, hold uncertainty 50 ps.
+The constraints of each mode are in ``constraints/``. Every input is driven by ``sg13g2_buf_4``
+in sign-off. Budgets are counted from the mean arrival of the port's clock at the block's
+registers, not from the clock pin: an input budget of 3.6 ns lets data reach the pin 3.6 ns after
+the clock edge reaches the registers. Setup uncertainty is 3% of the period, hold uncertainty
+50 ps.
+
+The two kinds of analysis at the chip take different files:
+
+- A hierarchical analysis reads the block as its Liberty view and times the block's ports with the
+  chip's own constraints. The view's arcs count from the clock pin and already include the
+  block's insertion delay, so the budgets below hold at the pins as they stand, and no SDC of the
+  block is read.
+- A flat analysis reads the netlist ``tse.v`` with the SPEF of the corner and the hand-off SDC of
+  the mode at that corner (``tse_func_slow.sdc`` with ``tse_slow.spef``, and so on), with the
+  standard cells of the flow's platform and the kit's SRAM models. These files give every value
+  resolved and refer the port budgets to a register clock pin inside the block, which differs
+  between the corners, so a file is used only at its own corner.
 
 ==========================================  =====  =============  =============  =========
 Ports                                       Clock  func (ns)      shift (ns)     Load (fF)
@@ -279,18 +290,17 @@ stream and ``dac_data`` for the queues).
 What was checked
 ----------------
 
-The block was checked on ``release-3`` by the whole ``signoff run`` and by the project's own checks
-(``make own-checks``), both run by ``make signoff``. The own checks pass 8 of 8, and the sign-off
+The block was checked on ``release-5`` by the whole ``signoff run`` and by the project's own checks
+(``make own-checks``), both run by ``make signoff``. The own checks pass 10 of 10, and the sign-off
 report ends with this verdict::
 
   SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-The views were checked by ``scripts/liberty_check.py`` and ``scripts/check_lef.py`` (doc/views.rst).
-The rewritten abstract passes ``scripts/check_lef.py`` as well, with its checks of the antenna
-figures and the strap openings (*abstract*).
+The views were checked by ``scripts/liberty_check.py``, ``scripts/check_lef.py``,
+``scripts/sdc_check.py`` and the integration trial (doc/views.rst).
 
 =========================================  ==========================================================
-Check                                      Result on ``release-3``
+Check                                      Result on ``release-5``
 =========================================  ==========================================================
 DRC and LVS, the kit's rules               clean; the SRAMs' insides are the kit's and not checked
 Antennas inside the block                  none over the ratio of 200
@@ -302,19 +312,112 @@ Setup at the slow corner, 5% OCV           met in func, +0.226 ns
 Hold at the fast corner                    met, +0.040 ns
 Capacitance                                met: 54.2 fF at most, on a queue SRAM output, against 64 fF
 TopMetal2 in the layout                    none
-Liberty views against the block            within 1.2 ps at every corner (doc/views.rst)
-Abstract LEF                               passes, with the L and the notch free
-Views in ``handoff/``                      equal to the views of this run (``rebuilt``, 7 of 7)
+Liberty views against the block            within 1.2 ps at every corner
+Hand-off SDC in a plain STA session        every class of both modes at the slow and fast corners
+                                           equal to the block's within 1 ps
+Abstract LEF                               passes, with the L and the notch free, every signal pin
+                                           carrying its antenna figures and every strap open on
+                                           TopMetal1
+Integration trial                          155 VDD and 120 VSS crossings joined, 214 of 214 pins
+                                           routed, no router violation, no antenna violation
+Views in ``handoff/``                      equal to the views of this run (``rebuilt``, 9 of 9)
 =========================================  ==========================================================
 
-These were not checked:
+Every note of that sign-off run is listed below with what covers the item instead. A note says
+what a check left out or estimated.
 
-- The SRAMs' insides, whose DRC and LVS belong to the kit.
-- Metal density, which the sign-off's DRC does not check.
-- Antennas across the block's edge. The abstract carries the antenna figures of every signal pin
-  (Pins, above), and ``scripts/check_lef.py`` holds them to the routed block's DEF and the kit's
-  cell LEF, but no chip-level antenna check has been run with them.
-- The chip's TopVia2 connections to the TopMetal1 pins. The abstract leaves every strap open on
-  TopMetal1 with the layer's spacing as clearance (Power, above), but no chip-level grid has been
-  built on it.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Note of the sign-off run
+     - What covers it instead
+   * - The locked limits were not compared, because the run's clone has no locked copy beside it.
+     - CI compares them on every landing.
+   * - Coverage leaves out 4 points in constant functions, or in code that constants switch off.
+     - Nothing. The points cannot change value.
+   * - Four mutants survive (all: 29 of 30, control: 17 of 20), and 105 control mutants were set
+       aside by the tool's rule without proof and redrawn, each changing only a RAM's idle pins,
+       unused reads, the order of words or scan mode.
+     - doc/verification.rst gives, for each survivor, why no stimulus within the interface's
+       protocol shows it. Nothing covers the mutants that were set aside.
+   * - Equivalence of the final and synthesized netlists with the RTL holds only with ``scan_en``
+       and ``test_mode`` at 0.
+     - The scan shift simulation shifts a pattern through all eight chains of the final netlist,
+       and shift mode meets setup and hold. The ``clk_reset`` bench run drives ``test_mode`` high
+       with both resets released and with a pulse on ``rst_n``, and passes on the RTL and on both
+       netlists.
+   * - ``scan_out[0]`` to ``scan_out[7]`` are not compared.
+     - The scan shift simulation checks each chain at its ``scan_out``.
+   * - The RTL comparison is not a full proof at 20 of 15,858 points, which rest on 20,000 random
+       cycles.
+     - The sign-off run's random cycles found no difference, and the ``secded`` bench run passes on
+       the final netlist. See below.
+   * - Five unread inputs are listed.
+     - Each has its reason under ``[[allow]]`` in ``signoff/tse.toml`` (``paddr[1:0]`` select no
+       register, ``pprot`` is not decoded).
+   * - Crossings were not searched in ``shift``, which only shifts the chains.
+     - Each chain runs on one clock (0 to 6 on ``clk``, 7 on ``pclk``), which the scan shift
+       check traces on the final database, and ``shift`` meets setup and hold.
+   * - An input that the constraints time against a clock is taken as synchronous unless a
+       crossing names it.
+     - The stream, trigger and sample ports belong to ``clk`` and the APB ports to ``pclk`` by the
+       interface (doc/interface.rst). The two resets are named as crossings.
+   * - The crossing search judges structure only, and leaves the stability of the held data to
+       the bench.
+     - The bench's APB handshake and reset sweeps (doc/verification.rst) check that each access
+       completes with its data across the two clocks.
+   * - The configuration freezes nothing.
+     - Nothing is needed. The ECO is a stage of the chain, not a change to a frozen design.
+   * - The router's checker skips the technology LEF's via enclosure rules (Cont, Via1 to Via4,
+       TopVia1 and TopVia2), which OpenROAD reads as enclosure rules without a cut class.
+     - The kit's KLayout deck checks the same enclosures and finds no violation: V1.c to V4.c,
+       TV1.c, TV1.d, TV2.c and TV2.d among its main rules, and M1.c to M5.c, M1.c1 to M5.c1 and
+       V1.c1 to V4.c1 among its extra rules.
+   * - The DRC of ``signoff run --release`` leaves the kit's extra rules out for a block of over
+       10,000 cells.
+     - The DRC of ``make signoff`` runs them and finds no violation.
+   * - Nets with a non-default rule were held to the LEF's spacing, not to the rule's.
+     - The rule doubles the spacing of the upper clock tree's nets. Nothing checks the doubled
+       spacing. Their coupling enters timing through the extracted parasitics, and crosstalk on
+       the tree was not analysed.
+   * - Power takes its activity from a run without cell delays, so glitch power is left out.
+     - Nothing.
+   * - IR drop is static, with ideal supplies at the 155 VDD and 120 VSS crossings of the chip's
+       straps.
+     - The chip's share of the drop is given under Static IR drop. Dynamic drop was not analysed.
+   * - DRC and LVS treat the two SRAM macros as black boxes.
+     - The SRAMs are the kit's, and their DRC and LVS belong to it.
+   * - DRC does not check metal density.
+     - Nothing. The chip's fill and density check must cover the block's area.
+   * - The kit's RC rules are nominal only, so the slow and fast corners take the extracted
+       capacitance times 1.12 and 0.88.
+     - Nothing. The hand-off SPEFs are scaled the same way.
+   * - ``presetn`` and ``rst_n`` are timed by ``set_max_delay`` alone, with no port budget.
+     - Both are asynchronous and synchronized inside the block. Their least lengths are given under
+       Resets and test, and the bench's reset cases apply them at those lengths.
+   * - No partition is a hardened block with a GDS and no netlist.
+     - Nothing is needed, since the block is flat.
+   * - No fault-injection case is listed.
+     - Nothing.
+   * - The recorded figures were written to ``runs/signoff.csv`` and not compared.
+     - ``signoff run --release`` compares them with the committed record.
+
+The 20 points left to random cycles are registers of the queues' SEC-DED decoders: ``read_bad``
+and bits 0, 1 and 10 to 19 of ``read_data`` in tone 0, and bits 1 and 19 to 24 of ``read_data``
+in tone 1. The logs of the comparison show that its SAT step stopped on these 20 outputs at its
+conflict limit with no counterexample, and that each depends only on the 64 bits of the queue's
+captured word. Synthesis maps each decoder's exclusive-OR trees in its own way, so the proof finds
+few internal points to match and must take each output whole. In the synthesized and the final
+netlists the decoders are the same cells, apart from buffers and scan flops, so the points are not
+left open by a change after synthesis. The ``secded`` bench run, which places a single error at
+each of the 64 positions of tone 0's words and double errors on both tones, passes on the final
+netlist. Which of the decoders' bits stay undecided follows the solver's course and was not traced
+further. These findings were read from the sign-off run and the netlists of ``release-3``, whose
+compare points and notes ``release-5`` repeats.
+
+These were not checked either:
+
 - OCV in the views, which the chip applies itself.
+- The chip's own antenna check and grid on a chip-length net. The integration trial (doc/views.rst)
+  routes short nets only, and does not run the kit's DRC deck on the chip's straps and vias.

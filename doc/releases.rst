@@ -1,16 +1,20 @@
 Releases
 ========
 
-A release is named by its commit. Each was signed by ``make signoff`` from a clean checkout of
-that commit with an empty ``build/``, and its records are in ``runs/``.
+A release is named by its commit. Each was signed by ``make signoff`` from a clean checkout with
+an empty ``build/``, and its records are in ``runs/``.
 
-=======  ==========  ===================================  ===========================================
-Release  Commit      Signed by                            Changes
-=======  ==========  ===================================  ===========================================
-1.0      ``42b7a25`` ``release-3`` (``make signoff`` of   First release: the routed block, its views
-                     ``03cf2a4``, which differs only in   and loop report, SIGNOFF PASS, 29 passed.
-                     records and documents) and
-                     ``release-4`` (``make signoff`` of
-                     ``42b7a25``, the same figures, views
-                     and loop report)
-=======  ==========  ===================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 38 40
+
+   * - Release
+     - Commit
+     - Signed by
+     - Changes
+   * - 1.0
+     - ``42b7a25``
+     - ``release-3``, ``make signoff`` of ``03cf2a4``, which differs from the release commit only
+       in records, documents and comments. ``release-4``, ``make signoff`` of ``42b7a25``, gave
+       the same figures, views and loop report. Both end SIGNOFF PASS with 29 passed.
+     - First release: the routed block, its views and the loop report.

@@ -176,29 +176,48 @@ Own checks
 These cover what the sign-off command does not measure. Each was seen to fail on the bad input
 named here.
 
-===========================  ========================================  ==========================
-Script                       Checks                                    Bad input
-===========================  ========================================  ==========================
-scripts/reset_xcheck.sh      four-state RTL simulation in Icarus: no   ``pslverr`` reset removed
-                             output unknown after each reset at its    (tests/reset_x)
-                             minimum length, alone and together
-scripts/scan_shift.sh        traces the 8 chains of the placed         a cut scan input, a
-                             netlist and shifts a pattern through      dropped scan enable
-                             each                                      (tests/scan_shift)
-scripts/check_floorplan.py   outline, utilization over the L, empty    ``clk`` moved to the north
-                             notch, macros, keep-outs, pin sides,      edge
-                             chains, routing layers, supplies          (tests/cases)
-scripts/loop_report.py       slack, depth and flop spread of every     6 ns of added setup
-                             accumulator loop on the routed database   uncertainty (tests/cases)
-scripts/clock_report.py      skew and insertion delay by clock and     a late SRAM clock
-                             corner, the SRAM clock lead               (tests/cases)
-scripts/check_gds_layers.py  no TopMetal2, no signal above Metal5,     generated GDS cases
-                             TopMetal2 spacing                         (tests/cases/gds_layers)
-===========================  ========================================  ==========================
+=============================  ========================================  ==========================
+Script                         Checks                                    Bad input
+=============================  ========================================  ==========================
+scripts/reset_xcheck.sh        four-state RTL simulation in Icarus: no   ``pslverr`` reset removed
+                               output unknown after each reset at its    (tests/reset_x)
+                               minimum length, alone and together
+scripts/scan_shift.sh          traces the 8 chains of the placed         a cut scan input, a
+                               netlist and shifts a pattern through      dropped scan enable
+                               each                                      (tests/scan_shift)
+scripts/check_floorplan.py     outline, utilization over the L, empty    ``clk`` moved to the north
+                               notch, macros, keep-outs, pin sides,      edge
+                               chains, routing layers, supplies          (tests/cases)
+scripts/loop_report.py         slack, depth and flop spread of every     6 ns of added setup
+                               accumulator loop on the routed database   uncertainty (tests/cases)
+scripts/clock_report.py        skew and insertion delay by clock and     a late SRAM clock
+                               corner, the SRAM clock lead               (tests/cases)
+scripts/check_gds_layers.py    no TopMetal2, no signal above Metal5,     generated GDS cases
+                               TopMetal2 spacing                         (tests/cases/gds_layers)
+scripts/liberty_check.py       port arcs and insertion delays of the     a raised setup of
+                               Liberty views against the block           ``trig[0]``
+                                                                         (tests/cases/liberty_check)
+scripts/check_lef.py           outline, pins, antenna figures, supply    nine edited abstracts
+                               straps and obstructions of the abstract   (tests/cases/lef_check)
+scripts/sdc_check.py           the hand-off SDCs in a plain OpenSTA      a raised ``dac_data``
+                               session against the constraints on the    output delay
+                               block, worst slack of every class         (tests/cases/sdc_check)
+scripts/integration_trial.py   the abstract on a chip of its own: strap  the abstract without its
+                               crossings, a routed net at every pin,     antenna figures
+                               router DRC and the antenna check          (tests/cases/
+                                                                         integration_trial)
+=============================  ========================================  ==========================
 
 The four-state simulation covers the RTL only, at one phase between the clocks. The scan shift
-simulation is functional, with no capture cycle and no delays. ``make own-checks`` runs all six
-on the routed database; on ``route-4`` all six pass (``runs/own_checks.txt``).
+simulation is functional, with no capture cycle and no delays. ``make own-checks`` runs all ten
+on the routed database and its views, and on ``release-5`` all ten pass (``runs/own_checks.txt``).
+doc/views.rst gives the output of the four checks of the views.
+
+The notes of the sign-off run, and what covers each item that a note leaves out, are listed in
+doc/integration.rst (What was checked). Three of them concern the checks above: equivalence holds
+only with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``, which the scan shift
+simulation and the ``clk_reset`` run cover, and 20 compare points of the queues' SEC-DED decoders
+rest on random cycles, which the ``secded`` run on the final netlist covers as well.
 
 Three of the scripts first met a routed database in ``route-2`` and stopped there on their own
 faults, which were mended: the loop and clock reports could not look up the net of an unread

@@ -7,10 +7,14 @@ sign-off's parasitics for its corner: the extracted SPEF with its capacitance sc
 the slow corner and by 0.88 at the fast one, and unscaled at the typical one. The views are timed
 from the block's own pins, without the constraints' driving cells, and without OCV, which
 ``write_timing_model`` sets aside. The abstract LEF is written in the slow session by
-``write_abstract_lef`` and then cut back to the L.
+``write_abstract_lef``, cut back to the L and given its antenna figures and open supply straps.
+The netlist ``tse.v`` is written in the same session with the antenna diodes kept and the fill,
+tap and decap cells left out, and the constraints of each mode are resolved for each corner by
+``flow/views_sdc.tcl``.
 
-Two scripts check the views against the block. Both fail on any miss and on anything they cannot
-read, and neither judges the block itself.
+Three scripts check the views against the block, and the integration trial places the abstract on
+a chip of its own. Each fails on any miss and on anything it cannot read, and none judges the
+block itself. All four run in ``make own-checks``.
 
 Liberty views
 -------------
@@ -98,8 +102,9 @@ and propagation, the derates, case analysis, loads and driving cells, every port
 ``-reference_pin``, and the crossing exceptions on the nets that the constraints found. The four
 files are ``tse_func_slow.sdc``, ``tse_func_fast.sdc``, ``tse_shift_slow.sdc`` and
 ``tse_shift_fast.sdc``. They carry no date and no absolute path, and a second run wrote them
-again byte for byte. The exceptions carry no comments there, and their reasons stand in the
-constraints that each file names.
+again byte for byte. ``write_sdc`` drops comments, so each file's header lists the reasons of its
+exceptions in the order of the source, taken from the comment above each exception in
+``constraints/``.
 
 The port delays are referred to the register clock pin whose latency is nearest the mean of its
 clock's registers, and the helper chooses that pin from the corners loaded in the session.
@@ -144,11 +149,11 @@ sign-off reads a corrected copy that equals the PDK's file. The PDK's own standa
 (revision 0.1.4) has other tables, and a plain session with it gave a functional setup slack of
 0.088 ns at the slow corner instead of 0.226 ns.
 
-The netlist leaves out the 90 antenna diodes, which the flow treats as physical-only cells. The
-SPEF names their pins, which a plain session reports as not found (warnings 1648 and 1650), and
-their input capacitance is missing from the nets that they protect. The largest effect is on the
-hold check from ``s_axis_tdata[51]`` at the fast corner, whose net carries ``ANTENNA_12``. It has
-0.93 ps less slack than sign-off reports.
+The flow's own netlist leaves out the 90 antenna diodes, which it treats as physical-only cells.
+A plain session on it missed their input capacitance on the nets that they protect, and the hold
+check from ``s_axis_tdata[51]`` at the fast corner, whose net carries ``ANTENNA_12``, read 0.93 ps
+less slack than sign-off. ``tse.v`` therefore keeps the diodes, and the plain session then finds
+every pin of the SPEF.
 
 ``scripts/sdc_check.py`` runs ``scripts/sdc_check.tcl`` in two sessions for each mode and
 corner. One is a plain ``sta`` session with the corner's libraries, ``tse.v``, the corner's SPEF

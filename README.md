@@ -85,8 +85,9 @@ The DRC of the `make signoff` run carries no such note and took 969 s against 38
 |---|---|
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/tse/`; `make eco` repairs the routed block and reroutes only the nets it changed, and `make final` runs it before fill and GDS |
 | `make signoff` | the whole chain from an empty `build/` to GDS, the views, the project's own checks and `signoff run signoff/tse.toml` (add `SIGNOFF_ARGS=--record` to record `runs/signoff.csv`) |
-| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, Liberty and LEF checks of the views, and the integration trial of the abstract (`make own-trial`) |
-| `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), abstract LEF, netlist, SPEF of the slow and fast corners, SDC of both modes and GDS in `build/tse/views/`; the committed part in `handoff/` |
+| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, the Liberty, LEF and SDC checks of the views, and the integration trial of the abstract (`make own-trial`) |
+| `make views`, `make handoff` | Liberty at slow, typical and fast (each in a session of its own), the abstract LEF with antenna figures, the netlist, SPEF of the slow and fast corners, the resolved SDC of each mode at the slow and fast corners, and GDS in `build/tse/views/`; the committed part in `handoff/` |
+| `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
 | `make eco-reroute` | the former ECO, which routes the whole block again after the repair (not in the chain) |
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 
@@ -100,10 +101,13 @@ files.
 ## Hand-off
 
 `handoff/` holds the abstract LEF, the Liberty views at the slow, typical and fast corners, the
-SDC of both modes and the accumulator loop report of the routed block, as written by `make
-handoff` (`handoff/README.rst` names the run). Sign-off rebuilds and compares them. The GDS, the
-netlist and the SPEF are written by `make views` into `build/tse/views/` and are not committed.
-`doc/integration.rst` is written for the engineer who places the block on the chip.
+SDC of each mode at the slow and fast corners and the accumulator loop report of the routed block,
+as written by `make handoff` (`handoff/README.rst` names the run). Each reads on its own: the SDCs
+hold only resolved values and named objects and read in a plain OpenSTA session, and the abstract
+carries the antenna figures of every signal pin and leaves the supply straps open on TopMetal1.
+Sign-off rebuilds and compares them. The GDS, the netlist and the SPEF are written by `make views`
+into `build/tse/views/` and are not committed. `doc/integration.rst` is written for the engineer
+who places the block on the chip.
 
 ## Documents
 
@@ -112,5 +116,6 @@ netlist and the SPEF are written by `make views` into `build/tse/views/` and are
 - `doc/design_review.rst`: the review table and what covers each row
 - `doc/verification.rst`: model, bench runs, reset cases, coverage, mutants and the project's own checks
 - `doc/integration.rst`, `doc/views.rst`: placing the block on the chip, and how each view is checked
+- `doc/releases.rst`: each release by its commit, with what changed and the run that signed it
 - `doc/implementation.rst`: floorplan, bays, power grid, clock tree, scan, parasitics, routing, ECO, loop report and constraints
 - `runs/`: the run table, run records, layout picture and report excerpts
