@@ -4,17 +4,16 @@ Integration
 The engine is handed to the chip as the hard block ``tse``: an L-shaped outline that wraps the DAC
 interface macro, its supply on TopMetal1 straps, and every signal pin on Metal4 along the north
 edge and along the inner edge of the notch. Its views are in ``handoff/`` (abstract LEF, Liberty at
-the slow, typical and fast corners, constraints of both modes), and ``make views`` writes the GDS,
-the netlist and the parasitics beside them. The views and their checks are described in
+the slow, typical and fast corners, constraints of each mode at the slow and fast corners), and
+``make views`` writes the GDS, the netlist and the parasitics beside them. The views and their checks are described in
 doc/views.rst.
 
-The figures below come from ``release-3``, the block built by ``make signoff`` from a clean
-checkout of commit ``03cf2a4``, and from the script named with each. Figures marked *views* come
+The figures below come from ``release-5``, the block built by ``make signoff`` from a clean
+checkout of commit ``28f11fa``, and from the script named with each. Figures marked *views* come
 from the views that ``flow/views.tcl`` wrote in that run, which are the views committed in
-``handoff/``. The abstract in ``handoff/`` has since been rewritten from the same database with
-antenna figures and open straps, and figures marked *abstract* come from it: the views of
-``release-3``'s database (commit ``03cf2a4``), rewritten by this commit's ``flow/views.tcl``.
-Its pins, straps and outline are those of ``release-3``.
+``handoff/``. The routed block of ``release-5`` is the layout of ``release-3`` (release 1.0), with
+the same DEF, netlist and GDS shapes, so every figure of the block is release 1.0's
+(runs/closing.rst).
 
 Outline
 -------
@@ -48,7 +47,7 @@ Every signal pin is a 0.3 x 1.0 um rectangle on Metal4, at the edge of the outli
 track. North pins span y 1631.96 to 1632.96 um. Notch pins span y 816.48 to 817.48 um, on the bar's
 lower edge facing the DAC interface macro. Within each group the pins stand from west to east in
 the order of their names, bus bits in rising order. The table is printed by
-``scripts/check_lef.py`` (*views*, ``release-3``).
+``scripts/check_lef.py`` (*views*, ``release-5``).
 
 ========================  ======  ====  ===========  ======================================================
 Group                     Edge    Pins  x (um)       Order from west to east
@@ -79,7 +78,7 @@ and each output the diffusion area of its driver (``ANTENNADIFFAREA``). Each pin
 metal area of its net on every layer it uses (``ANTENNAPARTIALMETALAREA``) and the cut area on
 every via layer it uses (``ANTENNAPARTIALCUTAREA``), because the kit's rules count area, not side
 area, on both. doc/views.rst describes how they are found. The figures are from the output of
-``scripts/check_lef.py`` (*abstract*).
+``scripts/check_lef.py`` (*views*).
 
 =======================  ====  =================  ================================
 Figure                   Pins  Range (um2)        Note
@@ -106,7 +105,7 @@ the west arm run the whole height of the block. Over each SRAM column they are t
 that feed the macro's VDD!, VDDARRAY! and VSS! bars, and each channel has a VDD and a VSS strap.
 The straps in the bar start at its lower edge (y 818.12 um) and stand in VDD and VSS pairs at a
 75.6 um pitch. The block contains no TopMetal2 and no TopVia2 (``scripts/check_gds_layers.py``,
-``release-3``).
+``release-5``).
 
 ===  ======  =======  ======  ====================================================================
 Net  Straps  In arm   In bar  Centres (x, um)
@@ -121,7 +120,7 @@ VSS  15      6        9       72.69, 171.46, 258.23, 404.25, 503.02, 589.79, 665
 The chip's TopMetal2 straps run east-west over the block in pairs every 150 um, VDD at
 y = 37.5 + 150k um and VSS at y = 112.5 + 150k um, and connect to the straps of their own net by
 TopVia2 where they cross them. That gives 155 VDD and 120 VSS crossings, and every strap is crossed
-at least once by its own net (``scripts/check_lef.py``, *views*, ``release-3``). These crossings are
+at least once by its own net (``scripts/check_lef.py``, *views*, ``release-5``). These crossings are
 the sources of the block's IR analysis (``[power]`` in ``signoff/tse.toml``), so the chip's pairs
 must stand at exactly these heights, or the analysis must be run again with the new positions.
 The spacing of TopMetal2 lines (the kit's rule TM2.bR) is the chip's to meet.
@@ -131,7 +130,7 @@ each side and at each end, so that a TopVia2 can land anywhere on a strap. The c
 TopMetal1 spacing of the kit's tech LEF, so a tool that reads the obstruction as metal sees no
 spacing fault at a strap. The rest of the L stays obstructed on TopMetal1, since the block holds
 no other TopMetal1 shape. The clearance zones are too narrow for a chip TopMetal1 wire, and
-between the paired straps of the bar a 0.72 um strip stays obstructed (*abstract*).
+between the paired straps of the bar a 0.72 um strip stays obstructed (*views*).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -140,12 +139,12 @@ The limit of 3% on each rail covers the drop from the chip's supply to every cel
 the chip's grid and of the block's grid add. The block keeps 1% for itself, measured from the
 TopMetal2 crossings above, and the chip's grid may drop the remaining 2% between its supply and
 those crossings. The block's own sign-off still holds the whole 3% (``signoff/tse.limits.toml``),
-so the 1% share is a figure of this document, which ``release-3`` meets on both rails.
+so the 1% share is a figure of this document, which ``release-5`` meets on both rails.
 
 ======  ======================  ========================================================
-Rail    Drop on ``release-3``   Source
+Rail    Drop on ``release-5``   Source
 ======  ======================  ========================================================
-VSS     3.00 mV, 0.25%          ``signoff run``, ir check, ``release-3``: 1.2 V, 39.6 mW
+VSS     3.00 mV, 0.25%          ``signoff run``, ir check, ``release-5``: 1.2 V, 39.6 mW
 VDD     2.17 mV, 0.18%          on the workload run at the typical corner
 ======  ======================  ========================================================
 
@@ -157,7 +156,7 @@ inside the block, so the chip's tree ends at the two pins. The ``clk`` tree take
 pins early, from its root, and delays the register tree behind them, so the earliest sinks are the
 four SRAM clock pins and the latest are registers. The insertion delays below are the Liberty
 views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge), which
-``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``release-3``):
+``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``release-5``):
 from the pin, with sign-off's parasitics for the corner, without OCV.
 
 =======  ======  ===========  ===========
@@ -173,7 +172,7 @@ pclk     fast    0.423        0.442
 
 The chip's tree should treat each pin as a sink with the maximum figure as its insertion delay,
 because that is where the registers are clocked. The SRAMs lead the registers on purpose, by at
-least 1.0 ns at the slow corner (1.783 ns on ``release-3``, ``scripts/clock_report.py``), and the
+least 1.0 ns at the slow corner (1.783 ns on ``release-5``, ``scripts/clock_report.py``), and the
 minimum figure belongs to them. Note that OpenSTA, with ideal clocks at the chip, takes the views'
 clock-to-output less the maximum insertion delay (0.510 ns instead of 3.152 ns for
 ``dac_data[0]`` at the slow corner, *views*), so port timing at the chip means something only once
@@ -192,8 +191,9 @@ The two kinds of analysis at the chip take different files:
 
 - A hierarchical analysis reads the block as its Liberty view and times the block's ports with the
   chip's own constraints. The view's arcs count from the clock pin and already include the
-  block's insertion delay, so the budgets below hold at the pins as they stand, and no SDC of the
-  block is read.
+  block's insertion delay, so no SDC of the block is read. Referred to the clock pin, each budget
+  below moves by its clock's mean insertion delay at the corner, and the arcs already count
+  that delay.
 - A flat analysis reads the netlist ``tse.v`` with the SPEF of the corner and the hand-off SDC of
   the mode at that corner (``tse_func_slow.sdc`` with ``tse_slow.spef``, and so on), with the
   standard cells of the flow's platform and the kit's SRAM models. These files give every value
@@ -252,7 +252,7 @@ While ``clk`` is in reset, ``s_axis_tready`` is low and every APB access ends wi
 For scan shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n`` and ``presetn`` are held at 1, and
 both clocks run at 25 MHz. The chains are mux-scan, stitched by location, and no chain mixes the
 two clock domains. The longest chain needs 694 shift cycles, 27.8 us at 25 MHz. Lengths are from
-``scripts/scan_shift.sh`` on ``release-3``, which shifts a pattern through every chain.
+``scripts/scan_shift.sh`` on ``release-5``, which shifts a pattern through every chain.
 
 =========  =====  =======  ===========================
 Chain      Clock  Flops    Ports
@@ -262,7 +262,7 @@ Chain      Clock  Flops    Ports
 7          pclk   94       ``scan_in[7]``, ``scan_out[7]``
 =========  =====  =======  ===========================
 
-The shift mode meets setup on ``release-3``, by 0.479 ns at the slow corner.
+The shift mode meets setup on ``release-5``, by 0.479 ns at the slow corner.
 
 SRAM pins
 ---------

@@ -38,9 +38,10 @@ The tolerance is small against the 215 ps setup uncertainty of ``clk``, and view
 same parasitics and constraints are reproduced to 2 ps (table below). The block is timed without derates, as the views are
 written, and with the constraints' 5% OCV for the margin that the views do not carry.
 
-The table below is the driver's output for the views of ``release-3``, the block built by
-``make signoff`` from a clean checkout of commit ``03cf2a4``. These are the views committed in
-``handoff/``. Each cell holds the later of the rising and falling edge in ns, the larger
+The table below is the driver's output for the views of ``release-5``, the block built by
+``make signoff`` from a clean checkout of commit ``28f11fa``. These are the views committed in
+``handoff/``, and the output is the same as for the views of ``release-3`` (release 1.0), which
+were the same files. Each cell holds the later of the rising and falling edge in ns, the larger
 difference in ps, and the block's figure with OCV in ns.
 
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
@@ -81,7 +82,7 @@ the insertion delays agree to the 0.1 ps that the table prints.
 Each corner's every edge, with the load used, is written to ``liberty_check.txt`` in the work
 folder. The check was seen to fail on a typical view in which ``tests/cases/liberty_check/trig_setup.sed``
 raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs this first). On
-``release-3`` it reports::
+``release-5`` it reports::
 
   port             check          clock typ view  diff ps OCV
   trig[0]          setup          clk       0.500  1285.2 -0.676
@@ -162,10 +163,9 @@ database with the corner's SPEF, ``::clock_tree_built`` and the mode's constrain
 sign-off reads them, with the SPEF read again after the constraints. Both enable recovery,
 removal and clock gating checks. Each session gives the worst slack over every endpoint in each
 check class, and the check fails where a class differs by more than 1 ps or is timed in one session
-only, and where a session stops, prints an error or a warning other than the antenna diodes' and
-the missing common period of ``clk`` and ``pclk``. ``make sdc-check`` runs it with
-``NUM_CORES`` threads. On the routed database of ``release-3``, with the files that
-``make views`` wrote from it, it reports::
+only, and where a session stops, prints an error or a warning other than the missing common
+period of ``clk`` and ``pclk``. ``make sdc-check`` runs it with
+``NUM_CORES`` threads. On ``release-5`` it reports::
 
   mode  corner class        sta ns    block ns  diff ps
   func  slow   setup           0.2261    0.2261    0.00
@@ -175,7 +175,7 @@ the missing common period of ``clk`` and ``pclk``. ``make sdc-check`` runs it wi
   func  slow   recovery        0.6333    0.6333    0.00
   func  slow   removal         0.9014    0.9014    0.00
   func  fast   setup           2.2719    2.2719    0.00
-  func  fast   hold            0.0391    0.0401   -0.93
+  func  fast   hold            0.0401    0.0401    0.00
   func  fast   output_setup    2.6309    2.6309    0.00
   func  fast   output_hold     0.1568    0.1568    0.00
   func  fast   recovery        4.6408    4.6408    0.00
@@ -185,7 +185,7 @@ the missing common period of ``clk`` and ``pclk``. ``make sdc-check`` runs it wi
   shift slow   output_setup   17.0446   17.0446    0.00
   shift slow   output_hold     0.4488    0.4488    0.00
   shift fast   setup           4.6550    4.6550    0.00
-  shift fast   hold            0.0391    0.0401   -0.93
+  shift fast   hold            0.0401    0.0401    0.00
   shift fast   output_setup   18.0748   18.0748    0.00
   shift fast   output_hold     0.1568    0.1568    0.00
   sdc check: PASS
@@ -197,33 +197,32 @@ first)::
 
   fail: func slow: output_setup differs by -122.27 ps (dac_data[23] against scan_out[6])
 
-The table below sets the plain session's figures beside sign-off's own run of ``release-3``
-(commit ``03cf2a4``), which reports five significant digits. The differences of up to 0.36 ps
-outside the fast hold rows come from that rounding.
+The table below sets the plain session's figures beside sign-off's own run in ``release-5``,
+which reports five significant digits. The differences of up to 0.36 ps come from that rounding.
 
 =====  ======  ============  =============  ========  =========
 Mode   Corner  Class         Sign-off (ns)  sta (ns)  Diff (ps)
 =====  ======  ============  =============  ========  =========
-func   slow    setup         0.22614        0.22614   -0.00
-func   slow    hold          0.19071        0.19071   +0.00
-func   slow    output setup  1.6005         1.6005    +0.03
-func   slow    output hold   0.4487         0.4487    +0.00
-func   slow    recovery      0.63325        0.63325   +0.00
-func   slow    removal       0.90144        0.90144   -0.00
-func   fast    setup         2.2719         2.2719    -0.01
-func   fast    hold          0.040053       0.039123  -0.93
-func   fast    output setup  2.6309         2.6309    -0.03
-func   fast    output hold   0.15681        0.15681   -0.00
-func   fast    recovery      4.6408         4.6408    -0.04
-func   fast    removal       0.31044        0.31044   -0.00
-shift  slow    setup         0.47925        0.47925   -0.00
-shift  slow    hold          0.19078        0.19078   +0.00
-shift  slow    output setup  17.045         17.045    -0.36
-shift  slow    output hold   0.44876        0.44876   -0.00
-shift  fast    setup         4.655          4.655     +0.01
-shift  fast    hold          0.040053       0.039123  -0.93
-shift  fast    output setup  18.075         18.075    -0.22
-shift  fast    output hold   0.15681        0.15681   +0.00
+func   slow    setup         0.22614        0.226136  -0.00
+func   slow    hold          0.19071        0.190711  +0.00
+func   slow    output setup  1.6005         1.60053   +0.03
+func   slow    output hold   0.4487         0.448704  +0.00
+func   slow    recovery      0.63325        0.633251  +0.00
+func   slow    removal       0.90144        0.901438  -0.00
+func   fast    setup         2.2719         2.27189   -0.01
+func   fast    hold          0.040053       0.040053  +0.00
+func   fast    output setup  2.6309         2.63087   -0.03
+func   fast    output hold   0.15681        0.156807  -0.00
+func   fast    recovery      4.6408         4.64076   -0.04
+func   fast    removal       0.31044        0.310435  -0.00
+shift  slow    setup         0.47925        0.479246  -0.00
+shift  slow    hold          0.19078        0.190782  +0.00
+shift  slow    output setup  17.045         17.0446   -0.36
+shift  slow    output hold   0.44876        0.448759  -0.00
+shift  fast    setup         4.655          4.65501   +0.01
+shift  fast    hold          0.040053       0.040053  +0.00
+shift  fast    output setup  18.075         18.0748   -0.22
+shift  fast    output hold   0.15681        0.156811  +0.00
 =====  ======  ============  =============  ========  =========
 
 No SDC is written for the typical corner, whose SPEF is not among the views, and the check does
@@ -297,9 +296,8 @@ blocks ahead of each ``PORT``.
 - a TopMetal1 obstruction that keeps the tech LEF's TopMetal1 spacing clear of every strap pin and
   covers the rest of the L.
 
-The figures below come from the views of ``release-3``'s database (commit ``03cf2a4``), rewritten
-by this commit's ``flow/views.tcl``. This is the abstract in ``handoff/``. The check's output
-on it::
+The figures below come from the abstract of ``release-5``, which is the one in ``handoff/``. The
+check's output on it::
 
   lef build/tse/views/tse.lef
   outline 1337.28 x 1632.96 um, notch x 668.64 to 1337.28, y 0.0 to 816.48
@@ -360,8 +358,8 @@ moved to the west edge, an obstruction added on TopMetal2, the antenna lines of
 ``trig[0]`` given as a side area, a TopMetal1 obstruction over a VDD strap, one at 0.5 um from
 it, and the first TopMetal1 obstruction rectangle removed.
 
-The check does not run the chip's antenna check, and no chip-level grid or route has been built on
-this abstract. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
+The check builds no chip grid or route and runs no antenna check, which the integration trial
+below does. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
 shared by the database and its DEF would pass.
 
 Integration trial
@@ -408,15 +406,14 @@ The trial passes only when all of these hold:
 A session error, a missing report or figure, or a line of the antenna report that the driver
 cannot read is a failure.
 
-The trial was run on two abstracts of the same routed block. The first is written by ``make views``
-with ``flow/views.tcl`` giving the pins their antenna figures and cutting the TopMetal1 obstruction
-1.64 um clear of the supply straps (MD5 ``091d491ff75a6eaef1cf903907378da2``). The second is the
-abstract of ``release-3`` in ``handoff/``, which has neither. The netlist is that of
-``release-3``.
+The trial was run on two abstracts of the same routed block, with the netlist of ``release-5``.
+The first is the abstract of ``release-5``, which is the one in ``handoff/``, with its antenna
+figures and its TopMetal1 obstruction cut 1.64 um clear of the supply straps. The second is the
+abstract of release 1.0 (``release-3``), which has neither, run by hand with the same script.
 
 ==========================================  ===========================  ==========================
-Check                                       Abstract with antenna        ``release-3`` abstract
-                                            figures                      (``handoff/``)
+Check                                       ``release-5`` abstract       release 1.0 abstract
+                                            (``handoff/``)               (``release-3``)
 ==========================================  ===========================  ==========================
 Crossings joined by TopVia2, VDD            155 of 155                   155 of 155
 Crossings joined by TopVia2, VSS            120 of 120                   120 of 120

@@ -172,7 +172,16 @@ table give cause and fix.
      - 725,657 um2
      - closing.rst
    * - release-4
-     - ``make signoff`` from a clean checkout of ``42b7a25`` (``v1.0``), SIGNOFF PASS
+     - ``make signoff`` from a clean checkout of ``42b7a25`` (release 1.0), SIGNOFF PASS
+     - +0.226 (sign-off), equal to release-3
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - closing.rst
+   * - release-5
+     - ``make signoff`` from a clean checkout of ``28f11fa``, new hand-off views, SIGNOFF PASS
      - +0.226 (sign-off), equal to release-3
      - 0.00
      - +0.040 (sign-off)
@@ -193,6 +202,7 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-The loop report of the closing run (``release-3``) is in ``handoff/tse_loops.txt``, the project's
-own checks on it in ``own_checks.txt``, its sign-off lines in ``signoff_release-3.txt`` and its
-correlation with the flow in ``correlation_release-3.txt``.
+The loop report of the closing run (``release-5``) is in ``handoff/tse_loops.txt``, the project's
+own checks on it in ``own_checks.txt`` and its sign-off lines, with every note, in
+``signoff_release-5.txt``. Its routed block is that of ``release-3``, whose sign-off lines are in
+``signoff_release-3.txt`` and whose correlation with the flow is in ``correlation_release-3.txt``.

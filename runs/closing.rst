@@ -162,7 +162,7 @@ left the kit's extra rules out. The DRC of the ``make signoff`` run carries no s
 release-4
 ---------
 
-Commit ``42b7a25``, tagged ``v1.0``, 10 threads, 01:03 to 02:16 (views at 01:50). It differs from
+Commit ``42b7a25`` (release 1.0), 10 threads, 01:03 to 02:16 (views at 01:50). It differs from
 ``03cf2a4`` only in the README, ``doc/``, ``runs/``, ``handoff/README.rst`` and comments of
 ``flow/eco_incremental.tcl``.
 
@@ -175,3 +175,53 @@ Commit ``42b7a25``, tagged ``v1.0``, 10 threads, 01:03 to 02:16 (views at 01:50)
 Its recorded ``runs/signoff.csv``, its views and its loop report are byte for byte those of
 release-3, and the 97 figures of its sign-off report equal release-3's except the RTL simulation's
 run time (0.371 s against 0.370 s). The own checks passed 8 of 8.
+
+release-5
+---------
+
+Commit ``28f11fa``, 10 threads, 04:44 to 05:58 (views at 05:32, own checks to 05:41, sign-off
+from 05:41). It changes only the hand-off views and their checks against release 1.0: the
+abstract carries antenna figures and leaves the supply straps open on TopMetal1, the netlist keeps
+the antenna diodes, the constraints are resolved for each mode and corner, and the own checks add
+``make sdc-check`` and the integration trial (``make own-trial``).
+
+::
+
+  PASS  rebuilt      9 of 9 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 1030 s
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The routed block is that of release-3, compared file by file against release-3's build:
+
+==================================  =========================================================
+File                                Against release-3
+==================================  =========================================================
+``5_route_pre_eco.odb``             the same bytes (MD5)
+``6_final.def``, ``6_final.v``      the same bytes (MD5)
+``6_final.gds``                     the same shapes (``strmcmp``, exit 0); 1,542 bytes differ,
+                                    the dates of the library and structure records
+``6_final.spef``                    the same but for the date and the order of 16 filler cells
+                                    in the name map
+``6_final.odb``                     different bytes, from the same order of filler cells
+==================================  =========================================================
+
+``strmcmp`` was seen to report ``Layouts differ`` (exit 1) on the GDS of release-1. The 97 figures
+of the sign-off report equal release-3's except the RTL simulation's run time (0.536 s against
+0.370 s), ``runs/signoff.csv`` was written again with the same figures, and the loop report,
+Liberty views and the Liberty check's output are those of release-3. The views that this run
+wrote are the ones in ``handoff/``, which were first written from a copy of release-3's build and
+committed in ``28f11fa``; sign-off compared all nine (``rebuilt``). The ten own checks passed
+(``own_checks.txt``), and the hand-off SDCs gave every class of both modes at the slow and fast
+corners within 1 ps of the constraints on the block, and of sign-off's figures
+(doc/views.rst). ``make picture`` on this run's DEF gives ``layout.png`` again byte for byte.
+
+``signoff run signoff/tse.toml --release`` on release-5's build, in a folder of its own
+(06:02 to 06:08), ended:
+
+::
+
+  PASS  drc          3 of 3 items passed, 362 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tse: 30 passed; not applicable: lock, frozen, levels, faults

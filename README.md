@@ -13,40 +13,40 @@ and signed off: its closing run ends SIGNOFF PASS.
 
 ## Targets and results
 
-The closing run, `release-3`, is `make signoff SIGNOFF_ARGS=--record` (10 threads) from a clean
-checkout of commit `03cf2a4` with an empty `build/`. It rebuilds the block from the RTL to GDS,
-the timing ECO included, writes the views, passes the eight own checks and ends:
+The closing run, `release-5`, is `make signoff SIGNOFF_ARGS=--record` (10 threads) from a clean
+checkout of commit `28f11fa` with an empty `build/`. It rebuilds the block from the RTL to GDS,
+the timing ECO included, writes the views, passes the ten own checks and ends:
 
     SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-The lock check is not applicable in a clone outside the project's tree; CI runs it. The release
-commit, tagged `v1.0`, differs from `03cf2a4` only in this README, `doc/`, `runs/`,
-`handoff/README.rst` and comments of `flow/eco_incremental.tcl`. Every figure below comes from
-`release-3` (records in `runs/`, sign-off figures in `runs/signoff.csv`). `release-4`, the same
-`make signoff` from a clean checkout of the tagged commit `42b7a25`, ended SIGNOFF PASS with the
-same figures, views and loop report (`runs/closing.rst`). Later commits change only records and
-comments. The RTL is the frozen one of commit `4166b32`.
+The lock check is not applicable in a clone outside the project's tree; CI runs it. Every figure
+below comes from `release-5` (records in `runs/`, sign-off figures in `runs/signoff.csv`). Its
+routed block is the layout of `release-3`, which signed release 1.0: the same DEF and netlist
+byte for byte and the same GDS shapes, with the same 97 sign-off figures but a run time. Release
+1.0.1 changes only the hand-off views, their checks and the documents (doc/releases.rst lists each
+release by its commit). Commits after `28f11fa` change only records, documents and comments. The
+RTL is the frozen one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths (`runs/correlation_release-3.txt`) | release-3 |
-| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | release-3 |
-| slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 54.2 fF against 64 fF | release-3 |
-| antenna ratio | at most 200 | none over | release-3 |
-| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns (phase accumulator of tone 0), `handoff/tse_loops.txt` | release-3 |
-| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | release-3 (bench) |
-| segment interval, preloaded queue | at most 8 clocks | 8 clocks | release-3 (bench) |
-| outline (goal) | bounding box at most 2,183,725 um2 | 2,183,725 um2 (1337.28 x 1632.96 um) | release-3 |
-| starting utilization over the L | 54% | 54.2% placed (`scripts/check_floorplan.py`), 61.7% with the tree, repair buffers and ties | release-3 |
-| global route in the SRAM channels | no overflow | 0 | release-3 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | release-3 |
-| clock-pin slew at typical | at most 150 ps | 93 ps | release-3 |
-| static IR drop per rail | 3% | 0.25% (3.0 mV), at the chip straps' crossings | release-3 |
-| DRC and LVS | clean | 0 violations over the kit's KLayout decks, LVS clean (the SRAMs' insides are the kit's and not checked) | release-3 |
-| power on the workload run | (figure only) | 39.6 mW at the typical corner | release-3 |
-| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3); 44,213 cells from the flow's synthesis | synth-count, release-3 |
-| line and branch coverage | 90% | 100%, 100% | release-3 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | release-3 |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift; the flow's own timing equal to 0 ps on the 60 worst paths (`runs/correlation_release-3.txt`, the same block) | release-5 |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | release-5 |
+| slew, capacitance and fanout limits | none over | none over; every port buffered; SRAM outputs at most 54.2 fF against 64 fF | release-5 |
+| antenna ratio | at most 200 | none over | release-5 |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns (phase accumulator of tone 0), `handoff/tse_loops.txt` | release-5 |
+| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | release-5 (bench) |
+| segment interval, preloaded queue | at most 8 clocks | 8 clocks | release-5 (bench) |
+| outline (goal) | bounding box at most 2,183,725 um2 | 2,183,725 um2 (1337.28 x 1632.96 um) | release-5 |
+| starting utilization over the L | 54% | 54.2% placed (`scripts/check_floorplan.py`), 61.7% with the tree, repair buffers and ties | release-5 |
+| global route in the SRAM channels | no overflow | 0 | release-5 |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | release-5 |
+| clock-pin slew at typical | at most 150 ps | 93 ps | release-5 |
+| static IR drop per rail | 3% | 0.25% (3.0 mV), at the chip straps' crossings | release-5 |
+| DRC and LVS | clean | 0 violations over the kit's KLayout decks, LVS clean (the SRAMs' insides are the kit's and not checked) | release-5 |
+| power on the workload run | (figure only) | 39.6 mW at the typical corner | release-5 |
+| planned size | about 32,000 cells | 32,943 logic cells at 2 tones (49,755 at 3); 44,213 cells from the flow's synthesis | synth-count, release-5 |
+| line and branch coverage | 90% | 100%, 100% | release-5 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | release-5 |
 
 ## Status
 
@@ -57,8 +57,13 @@ mutants, the constraints of both modes, the L floorplan with its outline frozen 
 utilization by `scripts/check_floorplan.py`), placement with each tone's SRAM logic in its own
 bay, global routing without overflow, detailed routing, the incremental timing ECO as a stage of
 the chain, GDS, DRC, LVS, antenna and IR drop, the flow timed on sign-off's parasitics (0 ps apart
-on the 60 worst paths), the project's own checks, the hand-off views, compared by sign-off with
-the ones that `release-3` built, and `make ci`.
+on the 60 worst paths), the project's own checks, and `make ci`. The hand-off views read on
+their own: each mode's SDC is resolved at the slow and fast corners and gives sign-off's slacks in
+a plain OpenSTA session (`make sdc-check`), the abstract carries the antenna figures of every
+signal pin and leaves the supply straps open on TopMetal1 (`make lef-check`), and an integration
+trial places it on a chip of its own, joins 275 strap crossings, routes every pin and passes the
+router's DRC and the antenna check (`make own-trial`). Sign-off compared all nine committed views
+with the ones that `release-5` built.
 
 Open:
 - SRAM outputs drive up to 245 um of net (half-perimeter, 54.2 fF at the slow corner, under the
@@ -69,15 +74,20 @@ Open:
 - The ECO's jumper-only antenna rounds placed no jumper on this block, and its single diode round
   met no second diode call, which once crashed the tool (`runs/eco_incremental.rst`).
 - Metal density is not checked by sign-off's DRC, and the SRAMs' insides are the kit's.
+- Equivalence leaves 20 compare points of the queues' SEC-DED decoders to random cycles, and is
+  run with `scan_en` and `test_mode` at 0 only. doc/integration.rst lists every note of the
+  sign-off run with what covers it.
+- The integration trial routes short nets only and does not run the kit's DRC deck on the chip's
+  straps and vias. The abstract's metal areas are checked against the DEF of the same database.
 
-`signoff run signoff/tse.toml --release` on release-3's build passes too (record compared,
+`signoff run signoff/tse.toml --release` on release-5's build passes too (record compared,
 20 of 20):
 
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS tse: 30 passed; not applicable: lock, frozen, levels, faults
 
 That run left the kit's extra DRC rules out, by its own note, for a block of over 10,000 cells.
-The DRC of the `make signoff` run carries no such note and took 969 s against 386 s.
+The DRC of the `make signoff` run runs them and took 1030 s against 362 s.
 
 ## Using the repository
 
