@@ -144,7 +144,7 @@ Results
 -------
 
 Figures from the sign-off command's bench, coverage and mutant checks on the RTL of commit
-``0d1d752`` (runs ``build/lead/so`` and ``build/lead/mut2``):
+``0d1d752``, in two sign-off runs of that commit (one for the mutants):
 
 ==================================  ===========  ==========================================
 Figure                              Value        Bound

@@ -92,8 +92,8 @@ raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs th
 Constraints
 -----------
 
-``constraints/tse_func.sdc`` and ``constraints/tse_shift.sdc`` source the helper of the sign-off
-installation, read the flow variable ``::clock_tree_built`` and find the crossing nets with a
+``constraints/tse_func.sdc`` and ``constraints/tse_shift.sdc`` source the SDC procedures of the
+sign-off installation, read the flow variable ``::clock_tree_built`` and find the crossing nets with a
 procedure that queries cells, so a plain STA session cannot read them. ``make views`` resolves
 them on the routed database instead (``flow/views_sdc.tcl``), in one OpenROAD session for each
 mode and corner. The session reads the corner's libraries, the database and the corner's SPEF,
@@ -108,7 +108,8 @@ exceptions in the order of the source, taken from the comment above each excepti
 ``constraints/``.
 
 The port delays are referred to the register clock pin whose latency is nearest the mean of its
-clock's registers, and the helper chooses that pin from the corners loaded in the session.
+clock's registers, and the procedures of the sign-off installation choose that pin from the
+corners loaded in the session.
 Sign-off times each corner in a session of its own and so refers the fast corner's budgets to
 another pin, as the first table shows. Timed at the fast corner with the pins chosen at the slow
 corner, the functional constraints gave setup and output setup slacks 26.4 ps away from
