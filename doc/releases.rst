@@ -19,11 +19,12 @@ an empty ``build/``, and its records are in ``runs/``.
        the same figures, views and loop report. Both end SIGNOFF PASS with 29 passed.
      - First release: the routed block, its views and the loop report.
    * - 1.0.1
-     - the commit that records ``release-5``
+     - ``e79ab43``
      - ``release-5``, ``make signoff`` of ``28f11fa``, which differs from the release commit only
-       in records, documents and comments. SIGNOFF PASS with 29 passed and every figure of 1.0.
-       The routed block is release 1.0's layout (the same DEF, netlist and GDS shapes), and
-       sign-off compared all nine views with the committed ones.
+       in records and documents. SIGNOFF PASS with 29 passed and every figure of 1.0. The routed
+       block is release 1.0's layout (the same DEF, netlist and GDS shapes), and sign-off
+       compared all nine views with the committed ones. ``release-6``, ``make signoff`` of
+       ``e79ab43``, gave the same database, figures, views and loop report.
      - The hand-off views read on their own. Each mode's SDC is resolved at the slow and fast
        corners for a plain STA session, the abstract carries the antenna figures of every signal
        pin and leaves the supply straps open on TopMetal1, and the netlist keeps the antenna

@@ -189,6 +189,15 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - closing.rst
+   * - release-6
+     - ``make signoff`` from a clean checkout of ``e79ab43`` (release 1.0.1), SIGNOFF PASS
+     - +0.226 (sign-off), equal to release-5
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - closing.rst
    * - ci-1
      - placement, from a clean copy
      - 

@@ -225,3 +225,21 @@ corners within 1 ps of the constraints on the block, and of sign-off's figures
           note: density was not checked
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS tse: 30 passed; not applicable: lock, frozen, levels, faults
+
+release-6
+---------
+
+Commit ``e79ab43`` (release 1.0.1), 10 threads, 06:11 to 07:19. It differs from ``28f11fa``
+only in records and documents.
+
+::
+
+  PASS  rebuilt      9 of 9 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 913 s
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Its ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are release-5's byte for byte (MD5), and its
+GDS has the same shapes (``strmcmp``, exit 0). The views, the loop report, the SDC check's output
+and ``runs/signoff.csv`` are release-5's, and the 97 figures of the sign-off report equal
+release-5's except the RTL simulation's run time (0.429 s against 0.536 s). The own checks passed
+10 of 10.

@@ -23,9 +23,11 @@ The lock check is not applicable in a clone outside the project's tree; CI runs 
 below comes from `release-5` (records in `runs/`, sign-off figures in `runs/signoff.csv`). Its
 routed block is the layout of `release-3`, which signed release 1.0: the same DEF and netlist
 byte for byte and the same GDS shapes, with the same 97 sign-off figures but a run time. Release
-1.0.1 changes only the hand-off views, their checks and the documents (doc/releases.rst lists each
-release by its commit). Commits after `28f11fa` change only records, documents and comments. The
-RTL is the frozen one of commit `4166b32`.
+1.0.1 is commit `e79ab43` and changes only the hand-off views, their checks and the documents
+against release 1.0 (`42b7a25`); doc/releases.rst lists each release by its commit. `release-6`,
+the same `make signoff` from a clean checkout of `e79ab43`, ended SIGNOFF PASS with the same
+database, figures, views and loop report. Commits after `28f11fa` change only records and
+documents. The RTL is the frozen one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
