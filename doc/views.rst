@@ -288,7 +288,8 @@ blocks ahead of each ``PORT``.
   cell's figures taken from the kit's cell LEF;
 - every partial area on a layer where the kit's antenna rules count that kind of area, above 0,
   and equal to the area of the pin's net on that layer as the check itself rebuilds it from the
-  DEF's routing and the tech LEF's vias;
+  DEF's routing and the tech LEF's vias, merged by KLayout rather than by the sweep that
+  ``flow/abstract_antenna.py`` uses;
 - ``VDD`` and ``VSS`` pins of their use, only north-south TopMetal1 straps of the grid's width,
   inside the L, each crossed at least once by a chip TopMetal2 strap of its own net (pairs every
   150 um, VDD at 37.5 um and VSS at 112.5 um, as in ``signoff/tse.toml``);
@@ -361,7 +362,9 @@ it, and the first TopMetal1 obstruction rectangle removed.
 
 The check builds no chip grid or route and runs no antenna check, which the integration trial
 below does. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
-shared by the database and its DEF would pass.
+shared by the database and its DEF would pass. The KLayout merge replaced a copy of the writer's
+own sweep after ``release-6``. ``make lef-check`` with it passes on the views of release-5's
+database and fails on the same nine edits.
 
 Integration trial
 -----------------

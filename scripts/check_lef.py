@@ -311,6 +311,17 @@ def union_area(boxes, region):
     return area
 
 
+# The net's area is merged by KLayout rather than by union_area, whose sweep the abstract's
+# writer shares, so that a fault of that sweep cannot pass in both.
+def merged_area(boxes):
+    import klayout.db
+
+    region = klayout.db.Region()
+    for left, bottom, right, top in boxes:
+        region.insert(klayout.db.Box(int(left), int(bottom), int(right), int(top)))
+    return region.merged().area()
+
+
 def port_key(name):
     match = re.match(r"^(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, 0)
@@ -492,7 +503,7 @@ def main():
             shapes.setdefault(layer, []).append(tuple(round(v * def_unit) for v in box))
         for layer in sorted(shapes, key=lambda text: list(tech).index(text) if text in tech else -1):
             keyword = {"ROUTING": "ANTENNAPARTIALMETALAREA", "CUT": "ANTENNAPARTIALCUTAREA"}.get(tech.get(layer, {}).get("type"))
-            area = union_area(shapes[layer], (-1e12, -1e12, 1e12, 1e12)) / def_unit / def_unit
+            area = merged_area(shapes[layer]) / def_unit / def_unit
             given = entries.get((keyword, layer))
             if given is None:
                 problems.append(f"pin {name}: no {keyword} on {layer}, its routed net in the DEF gives {area:.4f} um2")
