@@ -27,7 +27,8 @@ byte for byte and the same GDS shapes, with the same 97 sign-off figures but a r
 against release 1.0 (`42b7a25`); doc/releases.rst lists each release by its commit. `release-6`,
 the same `make signoff` from a clean checkout of `e79ab43`, ended SIGNOFF PASS with the same
 database, figures, views and loop report. Commits after `28f11fa` change only records and
-documents. The RTL is the frozen one of commit `4166b32`.
+documents, except that `scripts/check_lef.py` merges the abstract's metal areas with KLayout
+since `025ab59` (doc/views.rst). The RTL is the frozen one of commit `4166b32`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
