@@ -210,7 +210,7 @@ endif
 # the README's picture of the routed block, with the SRAMs named and the notch marked
 IMAGE_ARGS = --map $(PLATFORM_DIR)/sg13g2.map --lyp $(PLATFORM_DIR)/sg13g2.lyp \
   $(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(wildcard $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef),--lef $(lef))
+    $(wildcard $(SRAMS:%=$(SRAM_LEF)/%.lef)),--lef $(lef))
 .PHONY: picture
 picture: final
 	$(PYTHON) flow/image.py --def $(RESULTS)/6_final.def $(IMAGE_ARGS) --labels --width 800 --out $(REPORTS)/layout.png
