@@ -8,9 +8,15 @@ clock. Each tone's conversion lane turns two phases a clock into two samples, an
 the tones and saturates them into two 16-bit samples a clock, 280 MS/s at the 140 MHz sample clock.
 The block is closed flat in IHP SG13G2, with every accumulator loop in one cycle.
 
-Ports and registers are given in the interface description (doc/interface.rst). This document
-defines the formats, the arithmetic, the timing of every decision and the reset behaviour. The
-Python model in ``model/`` follows it bit for bit.
+Two blocks are built from the one RTL tree. ``tse`` is the released block at two tones, with four
+SRAMs. ``tse3`` is the three-tone derivative, with six SRAMs: its top module instantiates ``tse``
+with ``TONES`` = 3, so every instance name in it starts with ``u_tse.``. Both have the same
+formats, arithmetic, timing and targets, and the same ports except ``trig``, which has one bit a
+tone. Each has its own outline (Outline).
+
+Ports and registers are given in the interface description. This document defines the formats,
+the arithmetic, the timing of every decision and the reset behaviour. The Python model in
+``model/`` follows it bit for bit.
 
 Units
 -----
@@ -115,7 +121,9 @@ Data ``d[56:0]``           Codeword ``c[63:0]``      Note
 =========================  ========================  ==========================================
 
 The sequencer encodes every word. The queue stores codewords unchanged and the reader decodes
-them, so errors on the long wires from the sequencer are covered too.
+them, so errors on the ``s_axis_tdata`` wires from the sequencer are covered too.
+``s_axis_tdest`` and ``s_axis_tlast`` are not coded. Errors on them are left to the destination
+and framing checks (Coefficient stream).
 
 Coefficient stream
 ------------------
@@ -125,14 +133,23 @@ marks word 7 of a segment. The stream input has a two-entry skid buffer, so ``s_
 register output. The head word of the skid buffer moves to its tone's write register when that
 register is empty and the queue has room for the word. The stream is kept in order: a word for a
 tone whose write register is occupied, or whose queue is full, holds the whole stream until it
-moves. A word whose ``s_axis_tdest`` is ``TONES`` or more is taken and discarded, and sets the
-``BAD_DEST`` flag.
+moves. A word whose ``s_axis_tdest`` is ``TONES`` or more (2 and 3 in ``tse``, 3 in ``tse3``) has
+no queue. It leaves the skid buffer in the clock in which it reaches the head, is discarded and
+sets the ``BAD_DEST`` flag, so it never holds the stream. It has no count.
 
 Each tone counts the words of the segment being received. A word with TLAST that is not word 7
 (early TLAST), or a word 7 without TLAST (missing TLAST), discards every word of the segment
 received so far, including itself, and sets the tone's ``FRAMING`` flag. The next word is word 0
 of a new segment. A segment is committed, and becomes visible to the reader, when its word 7 with
 TLAST is written.
+
+A single error on ``s_axis_tdest`` or ``s_axis_tlast`` is caught by these two checks while the
+sequencer sends the eight words of each segment together. A word that a wrong TDEST sends to no
+queue leaves its own tone's segment short, so that segment is discarded, and the next one as well
+when the lost word was word 7. A word that it sends to another tone shifts that tone's
+word count, so the next TLAST there is early or missing. When segments of several tones are
+interleaved word by word, one case escapes: a misdirected word 7 that arrives while the other tone
+waits for its own word 7 completes that tone's segment with the wrong last word.
 
 Tone queue
 ----------
@@ -323,8 +340,18 @@ Edge    Control and phase path                                 Amplitude path
 
 The trigger latency, from the edge that samples ``trig[t]`` high to the edge after which
 ``dac_data`` carries the new segment's first sample, is therefore 11 clocks for every tone and
-every flag combination. The target is 14 at most; the 3 clocks left are a reserve for registers on
-long wires.
+every flag combination. The target is 14 at most, and the 3 clocks left are a reserve for
+registers on long wires.
+
+The pipeline is the same at three tones. Each tone has its own trigger register, controller,
+cascades, phase accumulator, calibration and lanes. Two paths join tones: the rotation sums, which
+take one more 32-bit term for each tone and are still registered at edge 1, and the tone sum. The
+sum adds the lane samples of every tone, registered at edge 9, into one 18-bit register at edge 10,
+and edge 11 saturates it into ``dac_data``. Every tone's samples therefore pass through the same
+two registers after their lanes, and the latency is 11 clocks for every tone in ``tse`` and in
+``tse3``. The testbench measures it on every triggered start of every run in both configurations,
+and the spread between the least and the greatest latency must be 0. On ``tse`` the bench measures
+11 (verification, Results). The bench has not yet been run on ``tse3``.
 
 Clocks and resets
 -----------------
@@ -371,7 +398,10 @@ Minimum reset lengths:
 - ``presetn`` low for at least 4 ``pclk`` periods: 3 edges to enter reset and one to drop the
   request.
 
-As built (closing run ``release-3``, commit ``03cf2a4``), the ``clk`` tree reaches its 4,852
+Nothing in the resets, the synchronizers or the handshake depends on ``TONES``, so these rules and
+lengths hold for ``tse3`` as they stand.
+
+As built in ``tse`` (closing run ``release-3``, commit ``03cf2a4``), the ``clk`` tree reaches its 4,852
 register clock pins 2.34 to 2.80 ns after the port at the slow corner (mean 2.61 ns), and the four
 SRAM clock pins at most 0.83 ns after it, so the SRAMs lead the register mean by 1.78 ns against
 the 1.0 ns that the queue's data-in hold needs (review row DR11). The ``pclk`` tree reaches its 94
@@ -381,8 +411,9 @@ registers in 1.14 to 1.19 ns. At the fast corner the same spans are 0.93 to 1.16
 Size
 ----
 
-``TONES`` is set by the first synthesis of the full RTL, counting logic cells (buffers, ties and
-SRAMs aside) at both accepted sizes against the planned 32,000 cells.
+``TONES`` of ``tse`` was set by the first synthesis of the full RTL (commit ``88949d6``), counting
+logic cells (buffers, ties and SRAMs aside) at both accepted sizes against the planned 32,000
+cells.
 
 =======  ==================  =====================  =========================================
 TONES    Logic cells (flow)  Logic cells (generic)  Note
@@ -392,24 +423,107 @@ TONES    Logic cells (flow)  Logic cells (generic)  Note
 =======  ==================  =====================  =========================================
 
 The first column comes from the project's synthesis script (``make synth``, delay-oriented ABC
-mapping); the second from a plain Yosys ``synth`` with ABC on the slow library. Both put 2 tones
-nearer 32,000, so ``TONES`` is 2, with two bays and four SRAMs in the west arm. Per-tone
-throughput and every rule above are the same at both sizes, and the RTL still builds at 3.
+mapping), the second from a plain Yosys ``synth`` with ABC on the slow library. Both put 2 tones
+nearer 32,000, so ``tse`` holds 2 tones, with two bays and four SRAMs in the west arm. ``tse3``
+holds the planned 3 tones, with three bays and six SRAMs. Per-tone throughput and every rule above
+are the same at both sizes.
 
-As built (``release-3``), the block holds 44,213 cells from synthesis, 36,258 of them logic,
-and 4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
+The RTL as frozen for ``tse`` (commit ``4166b32``) was then synthesized for both blocks by
+``make synth``, in the working tree of commit ``38e43e5`` with the ``tse3`` top added, and counted
+in the same way from each block's synthesis report.
+
+========  =====  ===========  ========  ==========  =====
+Block     TONES  Logic cells  Buffers   Flip-flops  SRAMs
+========  =====  ===========  ========  ==========  =====
+``tse3``  3      53,158       56,428    7,250       6
+``tse``   2      36,262       7,949     4,946       4
+========  =====  ===========  ========  ==========  =====
+
+Each tone adds 16,896 logic cells and 2,304 flip-flops, and about 2,470 cells are shared. The
+three-tone count is 6.8% above that of the first synthesis, and the two-tone count is four cells
+above that of ``release-3`` below. The buffers are ABC's, which the flow removes, so they enter
+neither the count nor the outline. ABC inserts seven times as many at three tones as at two, and
+the cause has not been looked into. The specification's cell limit is 64,000 for ``tse`` and
+100,000 for ``tse3``, twice each block's planned size.
+
+As built (``release-3``), ``tse`` holds 44,213 cells from synthesis, 36,258 of them logic, and
+4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
 285,338 um2 of SRAM), and the tree, repair and ties take the routed block to 61.7%.
+
+Outline
+-------
+
+Each block's outline is an L: its bounding box W x H, with the origin at the southwest corner,
+less the southeast quarter, which is left for the DAC interface macro. The north bar is W x H/2 and
+the west arm W/2 x H/2. Each block has its own bounding box, so the notch, and the DAC interface
+macro that fills it, differ between ``tse`` and ``tse3``.
+
+H holds the queue SRAM column in the arm. H/2 is 7.56 um of core margin, 784.48 um of SRAM,
+6.00 um of halos and 18.00 um of headroom, 816.04 um in all, rounded up to 216 rows of 3.78 um, so
+H = 1632.96 um in both blocks. W gives a starting utilization of 54% over the L:
+
+``W = 4/3 x (cell area with scan + macro area) / 0.54 / H``
+
+rounded up to a pair of 0.48 um sites, so that the notch's edge at W/2 stands on the site grid. The
+cell area is that of the synthesized netlist without ABC's buffers, with every flip-flop counted at
+the area of its scan twin (14.5 um2 more). ``flow/outline.py`` computes W and H from the netlist. On
+the first synthesis of ``tse3`` above it printed 777,510 um2 of cells, 882,746 um2 with scan and
+428,007 um2 for the six SRAMs, so W = 4/3 x 1,310,753 / 0.54 / 1632.96 = 1981.94 um, which becomes
+1982.40 um. The ``tse`` figures are those of its frozen outline.
+
+=================================  =========================  =========================
+Figure                             ``tse``                    ``tse3``
+=================================  =========================  =========================
+Cell area with scan                598,596 um2                882,746 um2
+SRAM area                          285,338 um2                428,007 um2
+W x H                              1337.28 x 1632.96 um       1982.40 x 1632.96 um
+Bounding box                       2,183,725 um2              3,237,180 um2
+Area of the L                      1,637,794 um2              2,427,885 um2
+Starting utilization over the L    53.97%                     53.99%
+Notch (x from W/2, y up to H/2)    668.64 x 816.48 um         991.20 x 816.48 um
+Arm width between margins          653.28 um                  975.84 um
+Channel                            84.00 um                   80.64 um
+=================================  =========================  =========================
+
+The arm holds one bay a tone, tone 0 westmost. A bay is the tone's queue SRAM (118.78 um wide once
+rotated, pins east), a channel, and its calibration SRAM (118.78 um, pins west), and the backs of
+neighbouring bays are 10 um apart. The arm runs from the core margin at the west edge to 7.68 um
+short of the notch, so it is W/2 - 15.36 um wide. The channels share what the SRAMs and gaps leave,
+floored to the 0.48 um site:
+
+``channel = floor((W/2 - 15.36 - 237.56 x TONES - 10 x (TONES - 1)) / TONES / 0.48) x 0.48``
+
+A channel must be at least 64.32 um wide. The channel beside a calibration SRAM needs 160
+north-south tracks on Metal2 and Metal4 at 0.48 um, of which the router keeps 60%, so
+160 x 0.48 / (2 x 0.6) = 64.0 um, or 64.32 um on the site grid. The floorplan stops with an error
+below that. In ``tse3`` the SRAMs and gaps take 732.68 um of the 975.84 um arm, each channel gets
+81.05 um, floored to 80.64 um (16.32 um above the least), and 1.24 um stays free at the arm's east
+end. The floorplan stage of the first ``tse3`` build printed the same channel and arm and placed
+the SRAMs at these x ranges:
+
+====  ==================  =======================
+Tone  Queue SRAM (um)     Calibration SRAM (um)
+====  ==================  =======================
+0     7.68 to 126.46      207.10 to 325.88
+1     335.88 to 454.66    535.30 to 654.08
+2     664.08 to 782.86    863.50 to 982.28
+====  ==================  =======================
+
+All six stand on the core margin at y = 7.56 um. The queue SRAMs reach y = 792.04 um and the
+calibration SRAMs y = 424.20 um, so above each calibration SRAM its column is free for cells and
+the channel widens to 199.42 um in ``tse3``.
 
 Freeze
 ------
 
-The RTL is frozen at commit ``4166b32``, the last commit that changed ``rtl/``. Any later RTL
-change needs a reason from a report, a review row or a failing test, given in its commit message.
+The RTL of ``tse`` is frozen at commit ``4166b32``, the last commit that changed one of its
+files. Any later RTL change needs a reason from a report, a review row or a failing test, given in
+its commit message.
+The outline of ``tse`` is frozen with it, at the figures above.
 
-The outline is frozen with it. The L's bounding box is 1337.28 x 1632.96 um (2,183,725 um2), and
-the L covers 1,637,794 um2. The width comes from the 54% starting utilization over the L, with
-598,596 um2 of cells (flops counted as their scan twins, synthesis buffers left out) and
-285,338 um2 of SRAM; the height holds the queue SRAM column.
+``tse3`` builds the same RTL through its own top module. Neither its RTL nor its outline is frozen
+yet. Its outline joins the specification's limits for ``tse3`` when it is frozen, and never grows
+after that.
 
 Test
 ----
@@ -418,4 +532,5 @@ Full scan uses mux-scan flip-flops in 8 chains: 7 in the ``clk`` domain and 1 in
 domain. No chain mixes domains and none ends on a synchronizer's first stage. Clock gates
 (``tse_clock_gate`` on ``sg13g2_slgcp_1``) take ``scan_en`` on their test enable. While
 ``scan_en`` is high the SRAM enables are low. The scan ports stand in the RTL with ``scan_out``
-tied low; the flow stitches the chains.
+tied low, and the flow stitches the chains. ``tse3`` has the same chains and scan ports, and its
+``clk`` chains hold about 1,020 flip-flops each, against about 690 in ``tse``.
