@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan,
-and again after the changes listed under the second and third rounds. Each row gives the failing
-case, its severity, the fix in the specification or the reason for none, and the test or run that
-covers it with its outcome. Outcomes name the run that produced them; "not run" means exactly
-that.
+and again after the changes listed under the second and third rounds. The three-tone derivative
+``tse3`` had a review of its own. Each row gives the failing case, its severity, the fix in the
+specification or the reason for none, and the test or run that covers it with its outcome.
+Outcomes name the run that produced them, and "open" marks a test or run that has not been made.
 
 First round
 -----------
@@ -101,7 +101,7 @@ First round
        product register and global route overflowed by 526, so it stays in the bar. Up to
        ``route-5`` the capture register stood in the bar under its synthesized name, and a
        calibration SRAM output carried 68.5 fF against 64 fF in ``route-4``. Pass from the
-       closing run (``runs/closing.rst``).
+       closing run (Closing runs).
    * - DR11
      - With a 0.8 ns SRAM clock lead, queue data-in hold misses by 0.03 to 0.09 ns at the slow
        corner.
@@ -253,3 +253,76 @@ only the requirements and those two documents.
      - low
      - Each outcome stated once in the interface description.
      - bench run ``registers``. Pass.
+
+Three-tone derivative
+---------------------
+
+The derivative's plan, which is the specification of ``tse`` with the section on ``tse3``, was
+reviewed in one pass by readers who had only the requirements and that plan. They recomputed the
+outline, the bays, the channel track count, the long wires between tones and to the tone sum, the
+trigger latency, SRAM hold and the scan chain lengths, and found them to hold. Their four findings
+were checked against the plan and the specification of ``tse``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - DR14
+     - The notch is the southeast quarter of the derivative's own bounding box, 991.20 x
+       816.48 um against 668.64 x 816.48 um in ``tse``. With the DAC interface macro of ``tse``
+       in it, a strip 322.56 um wide would stand between ``dac_data`` and the macro, and the
+       2.5 ns output budget would rest on nothing.
+     - medium
+     - Each block keeps the rule that its DAC interface macro fills the southeast quarter of its
+       own bounding box, so ``tse3`` wraps a larger macro, and the integration notes and the
+       abstract give each block's notch. Keeping the outline of ``tse`` was rejected. Its
+       653.28 um arm cannot hold three bays, which need 925.64 um with channels at their least
+       width, and a notch smaller than the quarter breaks the required floorplan.
+     - floorplan check of ``tse3`` (``scripts/check_floorplan.py``): notch equal to the southeast
+       quarter, ``dac_data`` pins on its inner edge; notch of each block in the integration notes
+       (Outline). Open.
+   * - DR15
+     - At three tones an upset on ``s_axis_tdest[0]`` of a tone 2 word gives TDEST = 3, which
+       has no queue. Treated like a full queue, the word would hold the in-order stream for good
+       and every tone would underrun. The plan also claimed that SEC-DED covers the wires from
+       the sequencer, but TDEST and TLAST are not coded.
+     - medium
+     - A word whose TDEST is ``TONES`` or more is taken at once, discarded and flagged
+       (``BAD_DEST``), as the specification of ``tse`` already stated. The coverage claim is
+       limited to TDATA, and the specification (Coefficient stream) gives what the framing check
+       catches of TDEST and TLAST errors, and the one case that escapes.
+     - bench runs ``registers`` (a TDEST 3 word, an early TLAST on tone 0 and a missing TLAST on
+       tone 1, in mid-traffic) and ``secded`` (words for TDEST without a queue between tone 1's
+       segments, 2 and 3 in ``tse``, 3 in ``tse3``) on both blocks, the stream flowing on and
+       flags and counts against the model. ``tse``: pass (12 of 12 bench runs on the RTL of
+       commit ``0d1d752``). ``tse3``: open.
+   * - DR16
+     - The plan gave ``s_axis_tready`` a synchronous reset beside an asynchronously cleared skid
+       buffer. ``rst_n`` falling 2 ns after an edge with TVALID high would clear the buffer while
+       TREADY stayed 1 until the next edge, so a port whose logic is in reset would accept a
+       word.
+     - medium
+     - The plan now states what the specification of ``tse`` already does (Clocks and resets).
+       Both resets are synchronized in assertion too, and ``s_axis_tready`` falls one edge
+       before the stream logic enters reset. Nothing in that path depends on ``TONES``.
+     - bench runs ``clk_reset`` (``rst_n`` at 7 phases of stream and calibration traffic, at its
+       minimum length and from a random state) and ``states`` on both blocks. ``tse``: pass
+       (same runs). ``tse3``: open.
+   * - DR17
+     - The first synthesis counted 49,755 logic cells at three tones against about 32,000 in the
+       requirements, and the cell limit of 100,000 cannot bind before the frozen outline
+       overflows.
+     - rejected
+     - The requirements' cell count is an estimate. At the planned three tones the planned size
+       follows the count, and the function is neither cut nor padded. The limit is twice the
+       planned size, as in ``tse``, and the outline, set at 54% starting utilization and frozen
+       with the RTL, bounds the area.
+     - first synthesis counts (specification, Size): 49,755 logic cells and 7,245 flip-flops at
+       commit ``88949d6`` (run record Synthesis count and the tone count), and 53,158 and 7,250
+       for the RTL of commit ``4166b32``, which set the outline at 1982.40 x 1632.96 um. Area
+       recovery: open.
