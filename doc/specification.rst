@@ -9,10 +9,10 @@ the tones and saturates them into two 16-bit samples a clock, 280 MS/s at the 14
 The block is closed flat in IHP SG13G2, with every accumulator loop in one cycle.
 
 Two blocks are built from the one RTL tree. ``tse`` is the released block at two tones, with four
-SRAMs. ``tse3`` is the three-tone derivative, with six SRAMs: its top module instantiates ``tse``
+SRAMs. ``tse3`` is the three-tone derivative, with six SRAMs. Its top module instantiates ``tse``
 with ``TONES`` = 3, so every instance name in it starts with ``u_tse.``. Both have the same
-formats, arithmetic, timing and targets, and the same ports except ``trig``, which has one bit a
-tone. Each has its own outline (Outline).
+formats, arithmetic, timing and targets apart from the cell limit (Size), and the same ports
+except ``trig``, which has one bit a tone. Each has its own outline (Outline).
 
 Ports and registers are given in the interface description. This document defines the formats,
 the arithmetic, the timing of every decision and the reset behaviour. The Python model in
@@ -443,8 +443,8 @@ Each tone adds 16,896 logic cells and 2,304 flip-flops, and about 2,470 cells ar
 three-tone count is 6.8% above that of the first synthesis, and the two-tone count is four cells
 above that of ``release-3`` below. The buffers are ABC's, which the flow removes, so they enter
 neither the count nor the outline. ABC inserts seven times as many at three tones as at two, and
-the cause has not been looked into. The specification's cell limit is 64,000 for ``tse`` and
-100,000 for ``tse3``, twice each block's planned size.
+the cause has not been looked into. This specification limits ``tse`` to 64,000 cells and
+``tse3`` to 100,000, twice each block's planned size.
 
 As built (``release-3``), ``tse`` holds 44,213 cells from synthesis, 36,258 of them logic, and
 4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
@@ -467,7 +467,7 @@ H = 1632.96 um in both blocks. W gives a starting utilization of 54% over the L:
 rounded up to a pair of 0.48 um sites, so that the notch's edge at W/2 stands on the site grid. The
 cell area is that of the synthesized netlist without ABC's buffers, with every flip-flop counted at
 the area of its scan twin (14.5 um2 more). ``flow/outline.py`` computes W and H from the netlist. On
-the first synthesis of ``tse3`` above it printed 777,510 um2 of cells, 882,746 um2 with scan and
+the synthesis of ``tse3`` above it printed 777,510 um2 of cells, 882,746 um2 with scan and
 428,007 um2 for the six SRAMs, so W = 4/3 x 1,310,753 / 0.54 / 1632.96 = 1981.94 um, which becomes
 1982.40 um. The ``tse`` figures are those of its frozen outline.
 
@@ -518,12 +518,10 @@ Freeze
 
 The RTL of ``tse`` is frozen at commit ``4166b32``, the last commit that changed one of its
 files. Any later RTL change needs a reason from a report, a review row or a failing test, given in
-its commit message.
-The outline of ``tse`` is frozen with it, at the figures above.
+its commit message. The outline of ``tse`` is frozen with it, at the figures above.
 
 ``tse3`` builds the same RTL through its own top module. Neither its RTL nor its outline is frozen
-yet. Its outline joins the specification's limits for ``tse3`` when it is frozen, and never grows
-after that.
+yet. Its outline joins the limits of ``tse3`` when it is frozen, and never grows after that.
 
 Test
 ----
