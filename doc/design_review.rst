@@ -283,9 +283,9 @@ were checked against the plan and the specification of ``tse``.
        abstract give each block's notch. Keeping the outline of ``tse`` was rejected. Its
        653.28 um arm cannot hold three bays, which need 925.64 um with channels at their least
        width, and a notch smaller than the quarter breaks the required floorplan.
-     - floorplan check of ``tse3`` (``scripts/check_floorplan.py``): notch equal to the southeast
-       quarter, ``dac_data`` pins on its inner edge; notch of each block in the integration notes
-       (Outline). Open.
+     - floorplan check of ``tse3`` (``scripts/check_floorplan.py``), with the notch equal to the
+       southeast quarter and the ``dac_data`` pins on its inner edge, and the notch of each block
+       in the integration notes (Outline). Open.
    * - DR15
      - At three tones an upset on ``s_axis_tdest[0]`` of a tone 2 word gives TDEST = 3, which
        has no queue. Treated like a full queue, the word would hold the in-order stream for good

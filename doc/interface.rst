@@ -78,8 +78,8 @@ Address                  Name                Access  Reset     Contents
 =======================  ==================  ======  ========  =================================================
 ``0x000``                ``ID``              RO      see text  ``0x54534500 + TONES``
 ``0x004``                ``CTRL``            RW      0         bit ``t``: tone ``t`` enabled
-``0x008``                ``BEAM``            RW      see text  bits ``2t+1:2t``: beam (0 to 3) of tone ``t``;
-                                                               reset puts tone ``t`` on beam ``t``
+``0x008``                ``BEAM``            RW      see text  bits ``2t+1:2t``: beam (0 to 3) of tone ``t``,
+                                                               and reset puts tone ``t`` on beam ``t``
 ``0x00C``                ``STATUS``          RO,     0         bit ``t``: tone ``t`` in ``RUN`` or ``HOLD`` (RO);
                                              W1C               sticky flags, cleared by writing 1:
                                                                bit ``8+t`` ``UNDERRUN``, bit ``12+t``
