@@ -1,6 +1,16 @@
+`ifndef TSE_TONES
+`define TSE_TONES 2
+`endif
+
+// the design file's tone count picks the top, tse at 2 and tse3 at 3
+`define TSE_TOP_2 tse
+`define TSE_TOP_3 tse3
+`define TSE_TOP(count) `TSE_TOP_``count
+
 module tse_tb;
 
-  localparam int TONES = 2;
+  localparam int TONES = `TSE_TONES;
+  localparam string CASES = TONES == 3 ? "tests/cases/tse3/" : "tests/cases/";
   localparam int MAX_EDGES = 65536;
   localparam int MAX_EVENTS = 32768;
   localparam int MAX_OPS = 8192;
@@ -61,7 +71,7 @@ module tse_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  tse dut (
+  `TSE_TOP(`TSE_TONES) dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -131,9 +141,9 @@ module tse_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", period)) period = 7.142;
-    $readmemh({"tests/cases/", test_name, ".clk.hex"}, events);
-    $readmemh({"tests/cases/", test_name, ".dac.hex"}, expected);
-    $readmemh({"tests/cases/", test_name, ".apb.hex"}, ops);
+    $readmemh({CASES, test_name, ".clk.hex"}, events);
+    $readmemh({CASES, test_name, ".dac.hex"}, expected);
+    $readmemh({CASES, test_name, ".apb.hex"}, ops);
     end_edge = -1;
     for (int i = 0; i < MAX_EVENTS; i++) begin
       if (events[i][95:88] == EV_END) begin
