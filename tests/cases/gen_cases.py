@@ -147,7 +147,8 @@ class Case:
     def event(self, edge, code, a1=0, a2=0, data=0):
         self.events.append((edge, len(self.events), code, a1, a2, data))
 
-    def segment(self, tone, segment, at, errors=None, framing=None, words=None):
+    def segment(self, tone, segment, at, errors=None, framing=None, words=None, dest_upset=None, last_upset=None):
+        """dest_upset (word, dest) sends one word elsewhere, and last_upset inverts the TLAST of one word."""
         codes = segment.codewords(errors)
         lasts = [w == 7 for w in range(8)]
         if framing == "missing":
@@ -155,8 +156,11 @@ class Case:
         elif framing is not None:
             codes = codes[:framing + 1]
             lasts = [w == framing for w in range(framing + 1)]
-        for code, last in zip(codes, lasts):
-            self.word(tone, code, last, at)
+        if last_upset is not None:
+            lasts[last_upset] = not lasts[last_upset]
+        for w, (code, last) in enumerate(zip(codes, lasts)):
+            dest = dest_upset[1] if dest_upset and dest_upset[0] == w else tone
+            self.word(dest, code, last, at)
 
     def word(self, dest, code, last, at):
         self.pushes.append((at, dest, last, code))
@@ -835,7 +839,7 @@ def secded():
 def stall():
     case = Case("stall")
     tables = level_tables()
-    ready = setup(case, tables, ctrl=0x3)
+    ready = setup(case, tables, ctrl=ALL)
     start = max(ready + 100, 800)
 
     # tone 0: 32 preloaded 8-clock segments and a long one
@@ -863,6 +867,38 @@ def stall():
     end = start + 700
     for t in range(2):
         case.read(end, count_address(t))
+    case.read(case.apb_free, STATUS)
+
+    # upsets on the uncoded TDEST and TLAST while every tone plays: a word sent to a tone past the last
+    # one (2 and 3 at two tones, 3 at three), a lost TLAST and an extra one. Each costs its segment only.
+    begin = case.apb_free + 60
+    for t in range(TONES):
+        case.segment(t, level(t % 3, duration=800, wait=True), begin)
+        case.pulse(t, begin + 100 + 3 * t)
+    traffic = begin + 150
+    for t in range(TONES):
+        case.segment(t, level((t + 2) % 3), traffic, dest_upset=(3 + t, TONES + t % (4 - TONES)))
+    for t in range(TONES):
+        case.segment(t, level(t % 3), traffic, last_upset=7)
+    for t in range(TONES):
+        case.segment(t, level((t + 1) % 3, duration=24, wait=True), traffic)
+    for t in range(TONES):
+        case.segment(t, level((t + 2) % 3), traffic, last_upset=2 + 2 * t)
+        case.word(TONES + t % (4 - TONES), tm.encode(0x0F0F0F0F0F0F0F0 >> t), t % 2 == 1, traffic)
+    for t in range(TONES):
+        case.segment(t, level((t + 2) % 3, duration=24), traffic)
+
+    # the slow stream variant takes a word every third clock, so the reads wait for it
+    check = traffic + 3 * 8 * 5 * TONES + 60
+    case.read(check, STATUS)
+    for t in range(TONES):
+        case.read(case.apb_free, queue_address(t))
+    play = case.apb_free + 20
+    for t in range(TONES):
+        case.pulse(t, play + 3 * t)
+        case.latency(t, play + 3 * t, LEVEL_MASKS[t])
+    for t in range(TONES):
+        case.read(play + 100, count_address(t))
     case.read(case.apb_free, STATUS)
     case.finish(case.apb_free + 60)
     return case
