@@ -1261,6 +1261,12 @@ def clk_reset():
     time = reset_in_traffic(case, time, [-40000, 0, 25000, 45000])
     for seed in RANDOM_RST_N_SEEDS:
         time = rst_n_random(case, time, seed)
+
+    # rst_n in every phase of a stream transfer, at 24 points across the clock period
+    time = max(time, case.apb_free + 40)
+    for step in range(24):
+        kind = STREAM_PHASES[step % 3]
+        time = reset_in_stream(case, time, step, kind, 250 + step * 6640 // 23, 1 + step % 4)
     case.finish(max(time, case.apb_free) + 60)
     return case
 
@@ -1343,7 +1349,24 @@ def states():
     for t in range(TONES):
         case.read(end, count_address(t))
     case.read(case.apb_free, STATUS)
-    case.finish(case.apb_free + 60)
+
+    # rst_n in each phase of a stream transfer with every tone stopped, silent, running and holding
+    rng = random.Random(22)
+    time = case.apb_free + 40
+    for step in range(12):
+        state = ("STOPPED", "SILENT", "RUN", "HOLD")[step // 3]
+        case.write(time, CTRL, 0 if state == "STOPPED" else ALL)
+        if state in ("RUN", "HOLD"):
+            for t in range(TONES):
+                case.segment(t, chirp(rng, 800 if state == "RUN" else 16, wait=True, clear=True), time)
+                if state == "HOLD":
+                    case.segment(t, level(t % 3, wait=True), time)
+                case.pulse(t, time + 150 + 3 * t)
+            time += 200
+        case.read(time, STATUS)
+        time = reset_in_stream(case, case.apb_free + 10, 100 + step, STREAM_PHASES[step % 3],
+                               250 + step * 6640 // 11, 1 + step % 4)
+    case.finish(max(time, case.apb_free) + 60)
     return case
 
 
@@ -1602,6 +1625,52 @@ def rst_n_random(case, time, seed):
     for t in range(TONES):
         case.read(go + 60, queue_address(t))
     return go + 100
+
+
+STREAM_PHASES = ("flowing", "held", "presented")
+
+
+def reset_in_stream(case, time, step, kind, offset_ps, hold):
+    """rst_n at its minimum length, falling offset_ps into a clock, in one phase of a stream transfer: words
+    flowing, words held back by a full queue, or a word first presented in the clock of the fall. The
+    bench keeps offering them for hold edges of the reset and then offers a new segment for every tone,
+    held valid until the port takes it after the release."""
+    rng = random.Random(60 + step)
+    if kind == "flowing":
+        for _ in range(4):
+            for t in range(TONES):
+                case.segment(t, level(rng.randrange(3), duration=16, wait=True), time)
+        low = time + 8 + 5 * step % 24
+    elif kind == "held":
+        # 32 segments fill a queue and 2 more its buffers, so the words after them wait on the port
+        for i in range(36):
+            case.segment(0, level(i % 3, wait=True), time)
+        for t in range(1, TONES):
+            case.segment(t, level(t, wait=True), time)
+        low = time + 300 + step % 8
+    else:
+        low = time + 40
+        case.segment(step % TONES, level(step % 3, wait=True), low)
+
+    # a word taken at the first three edges of the reset is lost with the queue, so the new segment waits
+    # for the edge at which the stream logic enters reset
+    fall, first, after = place_reset(case, RST_N, edge_ps(low - 1) + offset_ps, RST_N_MIN_PS)
+    case.flush(first + hold)
+    fresh = [chirp(rng, 40, wait=True, clear=True) for _ in range(TONES)]
+    for t in range(TONES):
+        case.segment(t, fresh[t], first + max(hold, 3))
+
+    # nothing from before the reset is left, and exactly the new segments play
+    check = max(case.apb_free, after + 150)
+    case.read(check, STATUS)
+    for t in range(TONES):
+        case.read(case.apb_free, queue_address(t))
+    case.write(case.apb_free, CTRL, ALL)
+    go = case.apb_free + 40
+    for t in range(TONES):
+        case.pulse(t, go + 3 * t)
+        case.latency(t, go + 3 * t, optional=t > 0)
+    return go + 80
 
 
 def presetn_traffic(case, time):
