@@ -736,15 +736,38 @@ def clear():
     for t in range(TONES):
         case.read(end, count_address(t))
     case.read(case.apb_free, STATUS)
-    case.finish(case.apb_free + 60)
+
+    # one unit of each of the 16 low frequency bits moves the output, on every tone in turn
+    time = case.apb_free + 40
+    for t in range(TONES):
+        for bit in range(16):
+            case.segment(t, low_frequency_segment(rng, bit, tables, t), time)
+    play = time + 3 * 8 * 16 * TONES + 60
+    for t in range(TONES):
+        for bit in range(16):
+            case.pulse(t, play + 20 * (16 * t + bit))
+    case.finish(play + 20 * 16 * TONES + 60)
     return case
 
 
-def visible_bit(segment, bit, tables):
+def low_frequency_segment(rng, bit, tables, tone):
+    """A cleared segment of constant frequency F in which F less one unit of the given bit (below 16) moves
+    the output. Its second clock has 3 F + (P << 16) equal to that unit modulo 2**29, so taking the unit
+    away borrows from the lowest phase bit that reaches the sine."""
+    low = pow(3, -1, 1 << (16 - bit)) << bit
+    while True:
+        f = (rng.randrange(1 << 32) << 16) | low
+        p = (rng.randrange(1 << 19) << 13) | (((1 << bit) - 3 * f) % (1 << 29) >> 16)
+        segment = Segment(f=(f, 0, 0, 0), a=(106 << 20, 0, 0, 0), p=(p, 0, 0, 0), duration=8, wait=True, clear=True)
+        if visible_bit(segment, bit, tables, tone):
+            return segment
+
+
+def visible_bit(segment, bit, tables, tone=0):
     """True when flipping one segment bit changes the tone's output."""
     def play(seg):
         engine = Engine(tones=1)
-        engine.cal[0] = [tables[0].get(k) for k in range(256)]
+        engine.cal[0] = [tables[tone].get(k) for k in range(256)]
         engine.ctrl = 1
         seg.wait = True
         for code in seg.codewords():
