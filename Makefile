@@ -191,6 +191,17 @@ own-reset:
 
 own-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_ODB) $(CI_SETTINGS)
+	@mkdir -p $(OWN_OUT)
+	@for case in sram_output:TSE_SRAM_OUTPUT_NET_MAX:outputs write_mouth:TSE_WRITE_MOUTH_TOLERANCE:mouths; do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  if ! $(PYTHON) scripts/block_config.py $(BLOCK) setting $$2 > /dev/null 2>&1; then \
+	    echo "floorplan_$$1: $(BLOCK) sets no $$2"; continue; fi; \
+	  PLACED_DB=$(FINAL_ODB) CASE_DB=$(OWN_OUT)/$$1.odb \
+	    openroad -no_init -exit tests/cases/floorplan_$$1.tcl > $(OWN_OUT)/$$1.log 2>&1 || { tail -5 $(OWN_OUT)/$$1.log; exit 1; }; \
+	  if openroad -python -exit scripts/check_floorplan.py --odb $(OWN_OUT)/$$1.odb $(CI_SETTINGS) \
+	    > $(OWN_OUT)/$$1_check.log 2>&1; then echo "check_floorplan passed tests/cases/floorplan_$$1.tcl"; exit 1; fi; \
+	  grep "^FAIL $$3" -A1 $(OWN_OUT)/$$1_check.log || exit 1; \
+	done
 
 STAGE ?= 5_1_grt
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

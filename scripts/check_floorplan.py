@@ -6,6 +6,8 @@ import sys
 
 import odb
 
+from block_config import read_settings, tone_count
+
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
 EDGE_TOLERANCE_UM = 1.0
@@ -36,28 +38,11 @@ def report(name, failures, summary):
         print("    ... %d more" % (len(failures) - 20))
 
 
-# flow settings
-def read_settings(paths):
-    values = {}
-    pattern = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$")
-    for path in paths:
-        with open(path) as handle:
-            for line in handle:
-                line = line.split("#", 1)[0]
-                match = pattern.match(line)
-                if not match:
-                    continue
-                name, operator, value = match.groups()
-                if operator == "?=" and name in values:
-                    continue
-                values[name] = value
-    for _ in range(5):
-        for name, value in values.items():
-            values[name] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)), value)
-    return values
-
-
-settings = read_settings(arguments.settings)
+try:
+    settings = read_settings(arguments.settings)
+    tones = tone_count(settings)
+except (OSError, ValueError) as error:
+    raise SystemExit("check_floorplan: %s" % error)
 
 
 def setting(name):
@@ -168,13 +153,24 @@ for bterm in block.getBTerms():
         for box in pin.getBoxes():
             if overlaps(um(box), notch):
                 failures.append("pin %s at %s" % (bterm.getName(), um(box)))
+
+# Rows end one core margin short of the notch, so a wider gap leaves a notch larger than the quarter.
+site_width = max((row.getSite().getWidth() / unit for row in block.getRows()), default=0.0)
+row_height = max((row.getSite().getHeight() / unit for row in block.getRows()), default=0.0)
+arm_rows = [um(row.getBBox()) for row in block.getRows() if um(row.getBBox())[3] <= notch[3]]
+bar_rows = [um(row.getBBox()) for row in block.getRows() if um(row.getBBox())[2] > notch[0]]
+arm_end = max((box[2] for box in arm_rows), default=0.0)
+bar_start = min((box[1] for box in bar_rows), default=height)
+if notch[0] - arm_end > float(setting("TSE_MARGIN_X")) + site_width + 0.005:
+    failures.append("the arm's rows end at x = %.2f, short of the notch's west edge at %.2f" % (arm_end, notch[0]))
+if bar_start - notch[3] > float(setting("TSE_MARGIN_Y")) + row_height + 0.005:
+    failures.append("the bar's rows start at y = %.2f, short of the notch's north edge at %.2f" % (bar_start, notch[3]))
 report("notch", failures, "no instance, row, wire or pin in the southeast quarter (%d wire shapes read)" % wire_shapes)
 
 # macros: legal, in the west arm, pins toward their channel
 grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
 queue_master = setting("TSE_QUEUE_MASTER")
 cal_master = setting("TSE_CAL_MASTER")
-tones = int(re.search(r"TONES\s+(\d+)", setting("VERILOG_TOP_PARAMS")).group(1))
 failures = []
 faces = []
 for inst in macros:
@@ -211,6 +207,31 @@ for inst in macros:
     count[inst.getMaster().getName()] = count.get(inst.getMaster().getName(), 0) + 1
 if count[queue_master] != tones or count[cal_master] != tones:
     failures.append("%d queue and %d calibration SRAMs for %d tones" % (count[queue_master], count[cal_master], tones))
+
+# bays from west to east in tone order, each a queue SRAM, its channel and its calibration SRAM
+columns = {}
+for inst in macros:
+    tone = re.search(r"tone\D{0,3}(\d+)", inst.getName())
+    kind = {queue_master: "queue", cal_master: "calibration"}.get(inst.getMaster().getName())
+    if tone is None or kind is None:
+        failures.append("%s belongs to no bay" % inst.getName())
+        continue
+    if kind in columns.setdefault(int(tone.group(1)), {}):
+        failures.append("tone %s has two %s SRAMs" % (tone.group(1), kind))
+    columns[int(tone.group(1))][kind] = um(inst.getBBox())
+if sorted(columns) != list(range(tones)) or any(len(bay) != 2 for bay in columns.values()):
+    failures.append("bays %s, planned one of each SRAM for tones 0 to %d" % (
+        " ".join("%d:%s" % (tone, "+".join(sorted(columns[tone]))) for tone in sorted(columns)), tones - 1))
+else:
+    east = 0.0
+    for tone in range(tones):
+        queue, calibration = columns[tone]["queue"], columns[tone]["calibration"]
+        if queue[0] < east:
+            failures.append("tone %d's bay starts at x = %.2f, west of tone %d's bay" % (tone, queue[0], tone - 1))
+        if calibration[0] <= queue[2]:
+            failures.append("tone %d's calibration SRAM stands west of its queue SRAM, leaving no channel" % tone)
+        east = calibration[2]
+
 report("macros", failures, "%d SRAMs fixed in the west arm: %s" % (len(macros), ", ".join(sorted(faces))))
 
 # placement
@@ -349,6 +370,82 @@ if loose:
 if domains != {"clk": clk_chains, "pclk": pclk_chains}:
     failures.append("chains by clock %s, planned clk %d and pclk %d" % (domains, clk_chains, pclk_chains))
 report("chains", failures, "%d chains, %d scan flops: %s" % (len(lengths), len(chained), " ".join(lengths)))
+
+# SRAM outputs, captured beside their pins where the block's settings limit the net
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+if "TSE_SRAM_OUTPUT_NET_MAX" in settings:
+    limit = float(setting("TSE_SRAM_OUTPUT_NET_MAX"))
+    failures = []
+    lengths = []
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
+                continue
+            net = iterm.getNet()
+            points = [centre(um(other.getBBox())) for other in net.getITerms()]
+            points += [centre(um(box)) for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
+            length = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+            lengths.append((length, "%s/%s" % (inst.getName(), iterm.getMTerm().getName())))
+    for length, pin in sorted(lengths, reverse=True):
+        if length > limit:
+            failures.append("%s: %.1f um" % (pin, length))
+    if not lengths:
+        failures.append("no SRAM output pin is on a net")
+    longest = max(lengths) if lengths else (0.0, "none")
+    report("outputs", failures, "%d SRAM output nets (A_DOUT), the longest %.1f um of half-perimeter (%s), limit %.0f um" % (
+        len(lengths), longest[0], longest[1], limit))
+
+# Each queue's write register and its muxes stand at their bay's mouth, where the
+# channel between the queue and calibration columns opens north into the bar. Its
+# muxes are the cells that synthesis names after the register and the first logic
+# cell on each flop's data input.
+def data_source(flop):
+    iterm = flop.findITerm("D")
+    net = iterm.getNet() if iterm is not None else None
+    for _ in range(10):
+        driver = next((other for other in net.getITerms() if other.isOutputSignal()), None) if net else None
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not passes_through(inst):
+            return None if inst.getMaster().findMTerm("CLK") else inst
+        source = inst.findITerm("A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
+if "TSE_WRITE_MOUTH_TOLERANCE" in settings:
+    tolerance = float(setting("TSE_WRITE_MOUTH_TOLERANCE"))
+    pattern = re.compile(r"u_tone\[(\d+)\]\.u_tone\.u_queue\.write_q\[")
+    registers = {}
+    for inst in cells:
+        match = pattern.search(inst.getName().replace("\\", ""))
+        if match:
+            registers.setdefault(int(match.group(1)), set()).add(inst)
+    failures = []
+    summary = []
+    for tone in range(tones):
+        bay = columns.get(tone, {})
+        flops = [inst for inst in registers.get(tone, ()) if inst.getMaster().findMTerm("CLK")]
+        if "queue" not in bay or "calibration" not in bay or not flops:
+            failures.append("tone %d: %d write register flops, bay %s" % (tone, len(flops), "+".join(sorted(bay)) or "missing"))
+            continue
+        mouth = ((bay["queue"][2] + bay["calibration"][0]) / 2, bay["queue"][3])
+        group = registers[tone] | {source for source in map(data_source, flops) if source is not None}
+        distances = []
+        for inst in group:
+            x, y = centre(um(inst.getBBox()))
+            distances.append((max(abs(x - mouth[0]), abs(y - mouth[1])), inst.getName(), x, y))
+        for distance, name, x, y in sorted(distances, reverse=True):
+            if distance > tolerance:
+                failures.append("tone %d: %s at (%.1f, %.1f) is %.1f um from the mouth at (%.1f, %.1f)" % (
+                    tone, name, x, y, distance, mouth[0], mouth[1]))
+        summary.append("tone %d %d flops and %d muxes, mouth (%.1f, %.1f), farthest %.1f um" % (
+            tone, len(flops), len(group) - len(flops), mouth[0], mouth[1], max(distances)[0]))
+    report("mouths", failures, "write registers within %.0f um of their bay's mouth in x and y: %s" % (tolerance, "; ".join(summary)))
 
 # routing layers
 failures = []
