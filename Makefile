@@ -167,7 +167,7 @@ own-checks:
 
 own-loops: $(FINAL_SPEF)
 	@mkdir -p $(OWN_OUT)
-	$(PYTHON) scripts/loop_report.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	$(PYTHON) scripts/loop_report.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
 	  --log $(OWN_OUT)/loop_report.log > $(OWN_OUT)/loop_report.txt; status=$$?; \
 	  cat $(OWN_OUT)/loop_report.txt; exit $$status
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
+import statistics
 import subprocess
 import sys
+
+from block_config import design, flow_config, read_settings, tone_count
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM_LIB = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -15,22 +17,36 @@ CASCADE_TERMS = ("x", "d1", "d2")
 CASCADES_PER_TONE = 3
 
 
-def rtl_tones():
-    match = re.search(r"parameter\s+int\s+TONES\s*=\s*(\d+)", open(os.path.join(ROOT, "rtl", "tse.sv")).read())
-    if not match:
-        sys.exit("loop_report: no TONES parameter in rtl/tse.sv")
-    return int(match.group(1))
-
-
-def slow_libraries():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        macros = json.load(handle).get("macros", [])
+def slow_libraries(block):
+    macros = design(block).get("macros", [])
     return [os.path.expandvars(PLATFORM_LIB)] + [os.path.expandvars(SRAM_LIB.format(m)) for m in macros]
+
+
+# what keeps a loop's registers apart: a few strays from a compact group, or the whole group
+def spread_cause(flops, limit, die):
+    middle = (statistics.median(x for _, x, _ in flops), statistics.median(y for _, _, y in flops))
+    strays = [flop for flop in flops if max(abs(flop[1] - middle[0]), abs(flop[2] - middle[1])) > limit / 2]
+    rest = [flop for flop in flops if flop not in strays]
+    arm = [flop for flop in flops if flop[1] < die[0] / 2 and flop[2] < die[1] / 2]
+    if strays and len(strays) <= len(flops) / 4 and \
+            max(x for _, x, _ in rest) - min(x for _, x, _ in rest) <= limit and \
+            max(y for _, _, y in rest) - min(y for _, _, y in rest) <= limit:
+        name, x, y = max(strays, key=lambda flop: max(abs(flop[1] - middle[0]), abs(flop[2] - middle[1])))
+        cause = f"{len(strays)} of {len(flops)} registers stray from the rest, farthest {name} at ({x:.0f}, {y:.0f}) um"
+    else:
+        quartiles = [statistics.quantiles([flop[axis] for flop in flops], n=4) for axis in (1, 2)]
+        cause = (f"the group itself is spread, its middle half over {quartiles[0][2] - quartiles[0][0]:.0f}"
+                 f" x {quartiles[1][2] - quartiles[1][0]:.0f} um")
+    if arm:
+        cause += f"; {len(arm)} in the west arm"
+    return cause
 
 
 def main():
     parser = argparse.ArgumentParser(description="setup slack, depth and spread of every accumulator loop")
-    parser.add_argument("--odb", default="build/tse/results/ihp-sg13g2/tse/base/6_final.odb")
+    parser.add_argument("--block", default="tse", help="block, whose flow settings give the tone count and"
+                        " any spread limit (TSE_LOOP_SPREAD_MAX)")
+    parser.add_argument("--odb", help="default: the block's routed database in build/BLOCK")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--spef", help="parasitics of the routed database")
     source.add_argument("--estimate", action="store_true",
@@ -38,9 +54,8 @@ def main():
     parser.add_argument("--sdc", action="append", help="constraints, read in order"
                         " (default constraints/tse_func.sdc)")
     parser.add_argument("--lib", action="append", help="Liberty files (default: the slow corner"
-                        " of the cells and of design.json's macros)")
-    parser.add_argument("--tones", type=int, default=rtl_tones(),
-                        help="tone count (default: the TONES parameter of rtl/tse.sv)")
+                        " of the cells and of the design file's macros)")
+    parser.add_argument("--tones", type=int, help="tone count (default: the block's TONES)")
     parser.add_argument("--names", default=DEFAULT_NAMES,
                         help="register names of each role, alternatives separated by |")
     parser.add_argument("--tone-pattern", default=r"tone\D{0,3}(\d+)",
@@ -50,6 +65,15 @@ def main():
     parser.add_argument("--log", help="keep the openroad log here")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    args.odb = args.odb or f"build/{args.block}/results/ihp-sg13g2/{args.block}/base/6_final.odb"
+    try:
+        settings = read_settings([flow_config(args.block)])
+        args.tones = args.tones or tone_count(settings)
+        libraries = args.lib or slow_libraries(args.block)
+    except (OSError, ValueError) as error:
+        print(f"error: {error}")
+        return 2
+    spread_limit = float(settings["TSE_LOOP_SPREAD_MAX"]) if "TSE_LOOP_SPREAD_MAX" in settings else None
 
     # sign-off times the slow corner with the extracted capacitance scaled by 1.12, written
     # into the SPEF's capacitance unit
@@ -77,7 +101,7 @@ def main():
         "LOOP_ODB": os.path.abspath(args.odb),
         "LOOP_SPEF": "estimate" if args.estimate else os.path.abspath(args.spef),
         "LOOP_SDC": " ".join(os.path.abspath(p) for p in (args.sdc or ["constraints/tse_func.sdc"])),
-        "LOOP_LIBS": " ".join(args.lib or slow_libraries()),
+        "LOOP_LIBS": " ".join(libraries),
         "LOOP_NAMES": " ".join(f"{role} {name}" for role, name in names.items()),
         "LOOP_TONE_PATTERN": args.tone_pattern,
     })
@@ -96,9 +120,15 @@ def main():
 
     problems = []
     loops = []
+    flops = {}
+    die = None
     for line in log.splitlines():
         fields = line.split("\t")
-        if fields[0] == "loop error":
+        if fields[0] == "loop flop" and len(fields) == 6:
+            flops.setdefault((fields[1], fields[2]), []).append((fields[3], float(fields[4]), float(fields[5])))
+        elif fields[0] == "loop die" and len(fields) == 3:
+            die = (float(fields[1]), float(fields[2]))
+        elif fields[0] == "loop error":
             problems.append(fields[1])
         elif fields[0] == "loop stray":
             problems.append(f"registers named as loop registers outside a tone: {fields[1]} ({fields[2]})")
@@ -160,12 +190,30 @@ def main():
     for loop in loops:
         if loop["slack"] <= 0:
             problems.append(f"{loop['scope']} {loop['term']} has slack {loop['slack']:.3f} ns")
+
+    # Flops spread beyond the floorplan's aim are listed as misses, which leave the verdict to slack.
+    if spread_limit is not None and loops:
+        print()
+        print(f"spread limit {spread_limit:.0f} um in x and in y (TSE_LOOP_SPREAD_MAX)")
+        misses = 0
+        for loop in sorted(loops, key=lambda item: (item["tone"], item["scope"], item["term"])):
+            if loop["width"] <= spread_limit and loop["height"] <= spread_limit:
+                continue
+            misses += 1
+            group = flops.get((loop["scope"], loop["term"]), [])
+            if len(group) != loop["registers"] or die is None:
+                problems.append(f"{loop['scope']} {loop['term']}: {len(group)} register positions read,"
+                                f" {loop['registers']} expected")
+                continue
+            print(f"MISS {loop['scope']} {loop['term']}: {loop['width']:.1f} x {loop['height']:.1f} um,"
+                  f" {spread_cause(group, spread_limit, die)}")
+        print(f"spread misses: {misses} of {len(loops)} loops over {spread_limit:.0f} um")
     for problem in problems:
         print(f"fail: {problem}")
     print(f"loop report: {'FAIL' if problems else 'PASS'} ({len(loops)} loops)")
     if problems and not args.log:
         print("last lines of the openroad log:")
-        for line in [line for line in log.splitlines() if not line.startswith("loop\t")][-15:]:
+        for line in [line for line in log.splitlines() if not line.startswith(("loop\t", "loop flop\t"))][-15:]:
             print(f"  {line}")
     return 1 if problems else 0
 

@@ -78,6 +78,8 @@ set terms {
     acc {acc}
 }
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+puts [join [list "loop die" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] "\t"]
 dict for {scope roles} $registers {
     if {![regexp -- $tone_pattern $scope -> tone]} {
         puts "loop stray\t$scope\t[lsort -unique [dict keys $roles]]"
@@ -118,6 +120,7 @@ dict for {scope roles} $registers {
         foreach cell [lsort -unique $from] {
             set box [[sta::sta_to_db_inst $cell] getBBox]
             lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            puts [join [list "loop flop" $scope $term [get_full_name $cell] {*}[lmap value [lindex $centres end] {format %.1f $value}]] "\t"]
         }
         set xs [lmap centre $centres {lindex $centre 0}]
         set ys [lmap centre $centres {lindex $centre 1}]
