@@ -184,10 +184,10 @@ own-gds:
 	  cat $(OWN_OUT)/gds_layers.txt; exit $$status
 
 own-scan:
-	scripts/scan_shift.sh --odb $(FINAL_ODB)
+	scripts/scan_shift.sh --block $(BLOCK) --odb $(FINAL_ODB) --out $(OWN_OUT)/scan_shift
 
 own-reset:
-	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --block $(BLOCK) --out $(OWN_OUT)/reset_x
 
 own-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_ODB) $(CI_SETTINGS)

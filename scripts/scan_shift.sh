@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh [--odb FILE] [--flow-log FILE] [--mutate SED_SCRIPT]
+# usage: scripts/scan_shift.sh [--block NAME] [--odb FILE] [--out FOLDER] [--flow-log FILE] [--mutate SED_SCRIPT]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/scan_shift
-mkdir -p "$out"
 
 fail() {
   echo "scan_shift: $*"
@@ -13,17 +11,23 @@ fail() {
   exit 1
 }
 
-odb=build/tse/results/ihp-sg13g2/tse/base/3_place.odb
+block=tse
+odb=
+out=build/scan_shift
 flow_log=
 mutation=
 while [ $# -gt 0 ]; do
   case $1 in
+    --block) block=${2:-}; shift 2 || fail "--block needs a name" ;;
     --odb) odb=${2:-}; shift 2 || fail "--odb needs a file" ;;
+    --out) out=${2:-}; shift 2 || fail "--out needs a folder" ;;
     --flow-log) flow_log=${2:-}; shift 2 || fail "--flow-log needs a file" ;;
     --mutate) mutation=${2:-}; shift 2 || fail "--mutate needs a sed script" ;;
     *) fail "unknown argument $1" ;;
   esac
 done
+[ -n "$odb" ] || odb=build/$block/results/ihp-sg13g2/$block/base/3_place.odb
+mkdir -p "$out" || fail "cannot make $out"
 
 for tool in openroad yosys verilator python3; do
   command -v $tool >/dev/null || fail "$tool not found"
@@ -40,7 +44,7 @@ done
 
 # netlist from a copy of the database, which the flow may rewrite meanwhile
 cp "$odb" "$out/design.odb" || fail "cannot copy $odb"
-netlist=$out/tse_scan.v
+netlist=$out/${block}_scan.v
 rm -f "$netlist"
 SCAN_SHIFT_ODB=$out/design.odb SCAN_SHIFT_NETLIST=$netlist \
   openroad -no_splash -no_init -exit -threads 3 tests/scan_shift/write_netlist.tcl > "$out/netlist.log" 2>&1
@@ -50,11 +54,11 @@ grep 'write_netlist' "$out/netlist.log"
 echo "scan_shift: netlist of $odb"
 
 if [ -n "$mutation" ]; then
-  sed -f "$mutation" "$netlist" > "$out/tse_scan_mutant.v" || fail "sed failed"
-  cmp -s "$netlist" "$out/tse_scan_mutant.v" && fail "$mutation changes nothing"
-  netlist=$out/tse_scan_mutant.v
+  sed -f "$mutation" "$netlist" > "$out/${block}_scan_mutant.v" || fail "sed failed"
+  cmp -s "$netlist" "$out/${block}_scan_mutant.v" && fail "$mutation changes nothing"
+  netlist=$out/${block}_scan_mutant.v
   echo "scan_shift: netlist changed by $mutation"
-  diff "$out/tse_scan.v" "$netlist" | sed 's/^/  /'
+  diff "$out/${block}_scan.v" "$netlist" | sed 's/^/  /'
 fi
 
 # cell models from the slow liberty; the clock gate's is written by hand
@@ -72,7 +76,7 @@ done
 # chains
 flow_check=
 [ -n "$flow_log" ] && flow_check="--flow-log $flow_log"
-python3 tests/scan_shift/trace_chains.py "$netlist" --out "$out/chains.txt" $flow_check \
+python3 tests/scan_shift/trace_chains.py "$netlist" --top "$block" --out "$out/chains.txt" $flow_check \
   || fail "chains cannot be traced in $netlist"
 [ "$(wc -l < "$out/chains.txt")" -eq 8 ] || fail "trace gave no 8 chains"
 arguments=$(awk '{printf "+length%s=%s +pclk%s=%d +inverted%s=%s ", $1, $3, $1, ($2 == "pclk"), $1, $4}' "$out/chains.txt")
@@ -81,7 +85,7 @@ arguments=$(awk '{printf "+length%s=%s +pclk%s=%d +inverted%s=%s ", $1, $3, $1, 
 rm -rf "$out/obj"
 # the sram models need FUNCTIONAL, else they carry timing checks only
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
-  -DFUNCTIONAL --top-module tse_scan_tb -j 3 --build-jobs 3 -Mdir "$out/obj" -CFLAGS -O1 \
+  -DFUNCTIONAL -DTSE_TOP="$block" --top-module tse_scan_tb -j 3 --build-jobs 3 -Mdir "$out/obj" -CFLAGS -O1 \
   tests/scan_shift/tse_scan_tb.sv "$netlist" "$out/cells.v" tests/scan_shift/sg13g2_slgcp_1.v $srams \
   > "$out/build.log" 2>&1
 [ $? -eq 0 ] && [ -x "$out/obj/Vtse_scan_tb" ] || fail "verilator build failed, see $out/build.log"

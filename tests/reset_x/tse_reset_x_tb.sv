@@ -1,8 +1,15 @@
 `timescale 1ns/1ps
 
+`ifndef TSE_TOP
+`define TSE_TOP tse
+`endif
+`ifndef TSE_TONES
+`define TSE_TONES 2
+`endif
+
 module tse_reset_x_tb;
 
-  localparam int TONES = 2;
+  localparam int TONES = `TSE_TONES;
   localparam real CLK_PERIOD = 7.142;
   localparam real PCLK_PERIOD = 20.0;
 
@@ -42,7 +49,7 @@ module tse_reset_x_tb;
   logic [7:0]          scan_in = 8'd0;
   logic [7:0]          scan_out;
 
-  tse #(.TONES(TONES)) dut (
+  `TSE_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),

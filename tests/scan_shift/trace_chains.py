@@ -24,12 +24,12 @@ def is_inverter(cell):
     return re.match(r"sg13g2_inv_", cell) is not None
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     with open(path) as handle:
         text = handle.read()
-    body = re.search(r"\bmodule\s+tse\b(.*?)\bendmodule\b", text, re.S)
+    body = re.search(rf"\bmodule\s+{top}\b(.*?)\bendmodule\b", text, re.S)
     if not body:
-        sys.exit(f"trace: no module tse in {path}")
+        sys.exit(f"trace: no module {top} in {path}")
 
     instances = {}
     loads = defaultdict(list)
@@ -104,11 +104,12 @@ def clock_root(net, instances, drivers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--top", default="tse")
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-log", help="flow log with the stitcher's chain lines, to compare")
     args = parser.parse_args()
 
-    instances, loads, drivers = read_netlist(args.netlist)
+    instances, loads, drivers = read_netlist(args.netlist, args.top)
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
     if not scan_flops:
         sys.exit("trace: no scan flop in the netlist")

@@ -1,9 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef TSE_TOP
+`define TSE_TOP tse
+`endif
+
 module tse_scan_tb;
 
   localparam int CHAINS = 8;
-  localparam int TONES = 2;
   localparam real PERIOD = 40.0;
 
   // pattern: a walking one, a run of ones, a run of zeros, then random bits
@@ -26,7 +29,7 @@ module tse_scan_tb;
   logic [7:0]          scan_out;
 
   // shift conditions: both resets released, scan_en and test_mode high
-  tse dut (
+  `TSE_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .pclk          (pclk),
@@ -37,7 +40,7 @@ module tse_scan_tb;
     .s_axis_tdata  (64'd0),
     .s_axis_tlast  (1'b0),
     .s_axis_tdest  (2'd0),
-    .trig          ({TONES{1'b0}}),
+    .trig          ('0),
     .paddr         (12'd0),
     .psel          (1'b0),
     .penable       (1'b0),
