@@ -901,6 +901,10 @@ def stall():
     traffic = begin + 150
     for t in range(TONES):
         case.segment(t, level((t + 2) % 3), traffic, dest_upset=(3 + t, TONES + t % (4 - TONES)))
+
+    # tone 0's TDEST bit 0 inverted gives tone 1, which then loses the segment that the word runs into
+    case.segment(0, level(1), traffic, dest_upset=(5, 1))
+    case.segment(1, level(0), traffic)
     for t in range(TONES):
         case.segment(t, level(t % 3), traffic, last_upset=7)
     for t in range(TONES):
