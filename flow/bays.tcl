@@ -7,6 +7,11 @@
 # combinational cell takes the majority label of the cells on its nets of low fanout
 proc tse_region_label {name} {
   set name [string map {\\ {}} $name]
+  if {[info exists ::env(TSE_HIER_PREFIX)]} {
+    set prefix $::env(TSE_HIER_PREFIX)
+    if {[string first $prefix $name] != 0} { return "" }
+    set name [string range $name [string length $prefix] end]
+  }
   set bay {write_q|held_q|used_q|write_address_q|write_last_q|entry_address_q|segment_address_q|segment_count_q|men_q|wen_q|ren_q|address_q|capture_q|read_data|read_bad|read_index|read_valid|index_[a-d]_q|valid_[a-d]_q|corrected_event|u_queue_ram|u_decode}
   if {[regexp "^u_tone\\\[(\\d+)\\\]\\.u_tone\\.u_queue\\.($bay)\[.\\\[\$\]" $name -> tone]} {
     return q$tone

@@ -1,22 +1,38 @@
-# ci: sign-off of the sources, the flow through placement, the early sign-off run and the
-# floorplan check
-CI_OUT ?= build/ci
+# ci: for each level, sign-off of the sources, the flow through placement, the early sign-off
+# run and the floorplan check; the levels run side by side, each with its own log
+CI_LEVELS ?= tse tse3
+CI_CORES ?= 7
+CI_ROOT ?= build/ci
+CI_OUT ?= $(CI_ROOT)/$(BLOCK)
 CI_PLACED = $(RESULTS)/3_place.odb
 CI_SETTINGS = --settings flow/$(BLOCK)/config.mk --settings $(WORK)/outline.mk
 CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-level $(CI_STEPS)
 
 ci:
-	$(call run_each,$(CI_STEPS),ci)
+	@mkdir -p $(CI_ROOT)
+	@pids=""; \
+	for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-level BLOCK=$$level NUM_CORES=$(CI_CORES) > $(CI_ROOT)/$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(CI_LEVELS); do echo "== $$level"; cat $(CI_ROOT)/$$level.log; done; \
+	for level in $(CI_LEVELS); do tail -1 $(CI_ROOT)/$$level.log | sed "s/^/$$level /"; done; \
+	exit $$status
+
+ci-level:
+	$(call run_each,$(CI_STEPS),ci $(BLOCK))
 
 ci-signoff:
-	signoff run signoff/tse.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff
 
 ci-place: place
 
 ci-early:
-	signoff run signoff/tse.toml --early $(CI_PLACED) --out $(CI_OUT)/early
+	signoff run signoff/$(BLOCK).toml --early $(CI_PLACED) --out $(CI_OUT)/early
 
 ci-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(CI_PLACED) $(CI_SETTINGS)

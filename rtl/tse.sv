@@ -1,5 +1,6 @@
 module tse #(
-  parameter int TONES = 2
+  parameter int TONES = 2,
+  parameter bit ROTATION_PRESUM = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -171,12 +172,18 @@ module tse #(
   );
 
   // tones
-  logic [32*TONES-1:0] rot_all;
+  // With the presum, rot_all holds each tone's 33-bit request, then what every tone reads:
+  // the select bits and the table of subset sums. Both uses share one vector, so that the
+  // block without it elaborates exactly as before.
+  localparam int REQUEST_WIDTH = ROTATION_PRESUM ? 33 : 32;
+  localparam int TABLE_BASE = ROTATION_PRESUM ? 33*TONES : 0;
+  localparam int TABLE_WIDTH = ROTATION_PRESUM ? 32*(2**TONES) + TONES : 32*TONES;
+  logic [TABLE_BASE+TABLE_WIDTH-1:0] rot_all;
   logic [16*TONES-1:0] sample0_all;
   logic [16*TONES-1:0] sample1_all;
 
   for (genvar t = 0; t < TONES; t++) begin : u_tone
-    tse_tone #(.TONES(TONES), .TONE(t)) u_tone (
+    tse_tone #(.TONES(TONES), .TONE(t), .ROTATION_PRESUM(ROTATION_PRESUM)) u_tone (
       .clk                 (clk),
       .rst_n               (clk_reset_n),
       .scan_en             (scan_en),
@@ -193,8 +200,8 @@ module tse #(
       .cal_take            (cal_take[t]),
       .cal_rvalid          (cal_rvalid[t]),
       .cal_rdata           (cal_rdata[32*t +: 32]),
-      .rot_req             (rot_all[32*t +: 32]),
-      .rot_all             (rot_all),
+      .rot_req             (rot_all[REQUEST_WIDTH*t +: REQUEST_WIDTH]),
+      .rot_all             (rot_all[TABLE_BASE +: TABLE_WIDTH]),
       .beam_all            (beam),
       .sample0             (sample0_all[16*t +: 16]),
       .sample1             (sample1_all[16*t +: 16]),
@@ -207,6 +214,35 @@ module tse #(
       .uncorrectable_event (uncorrectable_event[t]),
       .corrected_event     (corrected_event[t])
     );
+  end
+
+  // frame rotation sums of every subset of the tones, registered a clock ahead of the start
+  if (ROTATION_PRESUM) begin : g_rotation
+    for (genvar u = 0; u < TONES; u++) begin : g_select
+      assign rot_all[TABLE_BASE + u] = rot_all[REQUEST_WIDTH*u + 32];
+    end
+
+    assign rot_all[TABLE_BASE + TONES +: 32] = '0;
+
+    for (genvar s = 1; s < 2**TONES; s++) begin : g_subset
+      logic [31:0] total;
+      logic [31:0] total_q;
+
+      always_comb begin
+        total = '0;
+        for (int u = 0; u < TONES; u++) begin
+          if (s[u]) begin
+            total = total + rot_all[REQUEST_WIDTH*u +: 32];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        total_q <= total;
+      end
+
+      assign rot_all[TABLE_BASE + TONES + 32*s +: 32] = total_q;
+    end
   end
 
   tse_sum #(.TONES(TONES)) u_sum (

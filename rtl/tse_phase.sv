@@ -1,6 +1,7 @@
 module tse_phase #(
   parameter int TONES = 3,
-  parameter int TONE = 0
+  parameter int TONE = 0,
+  parameter bit ROTATION_PRESUM = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -8,7 +9,7 @@ module tse_phase #(
   input  logic                  clear,
   input  logic [47:0]           f,
   input  logic [31:0]           p,
-  input  logic [32*TONES-1:0]   rot_all,
+  input  logic [(ROTATION_PRESUM ? 32*(2**TONES) + TONES : 32*TONES)-1:0] rot_all,
   input  logic [2*TONES-1:0]    beam_all,
   output logic [18:0]           theta0,
   output logic [18:0]           theta1
@@ -25,11 +26,25 @@ module tse_phase #(
   logic        clearing;
 
   // rotation requests of every tone on this tone's beam
-  always_comb begin
-    rot_sum = '0;
-    for (int u = 0; u < TONES; u++) begin
-      if (beam_all[2*u +: 2] == beam_all[2*TONE +: 2]) begin
-        rot_sum = rot_sum + rot_all[32*u +: 32];
+  if (ROTATION_PRESUM) begin : g_presum
+    logic [TONES-1:0] taken;
+
+    // rot_all holds the select bits, then the sum of every subset of the tones' rotation
+    // fields, registered a clock earlier, so the late start decisions only pick one sum
+    always_comb begin
+      for (int u = 0; u < TONES; u++) begin
+        taken[u] = rot_all[u] && (beam_all[2*u +: 2] == beam_all[2*TONE +: 2]);
+      end
+    end
+
+    assign rot_sum = rot_all[TONES + 32*taken +: 32];
+  end else begin : g_direct
+    always_comb begin
+      rot_sum = '0;
+      for (int u = 0; u < TONES; u++) begin
+        if (beam_all[2*u +: 2] == beam_all[2*TONE +: 2]) begin
+          rot_sum = rot_sum + rot_all[32*u +: 32];
+        end
       end
     end
   end

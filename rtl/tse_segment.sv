@@ -1,4 +1,6 @@
-module tse_segment (
+module tse_segment #(
+  parameter bit ROTATION_PRESUM = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -19,7 +21,7 @@ module tse_segment (
   output logic         advance,
   output logic         play,
   output logic         lane_en,
-  output logic [31:0]  rot_req,
+  output logic [(ROTATION_PRESUM ? 33 : 32)-1:0] rot_req,
 
   output logic         active,
   output logic [1:0]   complete_count,
@@ -206,7 +208,11 @@ module tse_segment (
   assign coef = head[431:0];
   assign clear = head[450];
   assign frame = head[449];
-  assign rot_req = (start && head_frame && !head_mute) ? head[335:304] : 32'd0;
+  if (ROTATION_PRESUM) begin : g_presum
+    assign rot_req = {start && head_frame && !head_mute, head[335:304]};
+  end else begin : g_direct
+    assign rot_req = (start && head_frame && !head_mute) ? head[335:304] : 32'd0;
+  end
   assign lane_en = play || (drain_q != 4'd0);
   assign active = (state_q == RUN) || (state_q == HOLD);
   assign complete_count = {1'b0, complete_q[0]} + {1'b0, complete_q[1]};

@@ -1,6 +1,7 @@
 module tse_tone #(
   parameter int TONES = 3,
-  parameter int TONE = 0
+  parameter int TONE = 0,
+  parameter bit ROTATION_PRESUM = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -21,8 +22,8 @@ module tse_tone #(
   output logic                cal_rvalid,
   output logic [31:0]         cal_rdata,
 
-  output logic [31:0]         rot_req,
-  input  logic [32*TONES-1:0] rot_all,
+  output logic [(ROTATION_PRESUM ? 33 : 32)-1:0] rot_req,
+  input  logic [(ROTATION_PRESUM ? 32*(2**TONES) + TONES : 32*TONES)-1:0] rot_all,
   input  logic [2*TONES-1:0]  beam_all,
 
   output logic [15:0]         sample0,
@@ -80,7 +81,7 @@ module tse_tone #(
   logic         play;
   logic         lane_en;
 
-  tse_segment u_segment (
+  tse_segment #(.ROTATION_PRESUM(ROTATION_PRESUM)) u_segment (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -149,7 +150,7 @@ module tse_tone #(
   logic [18:0] theta0;
   logic [18:0] theta1;
 
-  tse_phase #(.TONES(TONES), .TONE(TONE)) u_phase (
+  tse_phase #(.TONES(TONES), .TONE(TONE), .ROTATION_PRESUM(ROTATION_PRESUM)) u_phase (
     .clk      (clk),
     .rst_n    (rst_n),
     .load     (load),

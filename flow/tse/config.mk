@@ -7,7 +7,7 @@ TSE_ROOT := $(abspath $(TSE_FLOW)/..)
 
 # sources
 export TSE_RTL ?= $(TSE_ROOT)/rtl
-export VERILOG_FILES ?= $(sort $(wildcard $(TSE_RTL)/*.sv))
+export VERILOG_FILES ?= $(sort $(filter-out %/tse3.sv,$(wildcard $(TSE_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = TONES 2
 export TSE_SDC ?= $(TSE_ROOT)/constraints/tse_func.sdc

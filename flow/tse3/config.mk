@@ -1,0 +1,34 @@
+# The three-tone derivative shares every setting of tse but those below.
+include $(dir $(lastword $(MAKEFILE_LIST)))../tse/config.mk
+
+export DESIGN_NAME = tse3
+export DESIGN_NICKNAME = tse3
+export VERILOG_FILES := $(sort $(wildcard $(TSE_RTL)/*.sv))
+export VERILOG_TOP_PARAMS =
+
+# instance names start at the inner tse, as in u_tse.u_tone[2].u_tone.u_queue.u_queue_ram
+export TSE_HIER_PREFIX = u_tse.
+
+# outline from flow/outline.py at 54% over the L; H stays the queue column's
+TSE_WIDTH = 2096.64
+TSE_HEIGHT = 1632.96
+export DIE_AREA = 0 0 $(TSE_WIDTH) $(TSE_HEIGHT)
+export CORE_AREA = $(TSE_MARGIN_X) $(TSE_MARGIN_Y) \
+  $(shell echo "$(TSE_WIDTH) $(TSE_MARGIN_X)" | awk '{printf "%.2f", $$1 - $$2}') \
+  $(shell echo "$(TSE_HEIGHT) $(TSE_MARGIN_Y)" | awk '{printf "%.2f", $$1 - $$2}')
+
+# release 1.0 had SRAM output nets up to 245 um, its worst path into a write register fed from the bar and loops 730 um tall
+TSE_SRAM_OUTPUT_NET_MAX = 100
+TSE_WRITE_MOUTH_TOLERANCE = 100
+TSE_LOOP_SPREAD_MAX = 300
+
+# placement
+# Each tone's cells are held to a slice of the bar through global placement (flow/slices.tcl);
+# the shared logic takes a strip along the north edge and a box for the tone sum at the inner
+# corner, both sized at this density.
+export TSE_SLICES = 1
+export TSE_SHARED_DENSITY = 0.5
+export TSE_SUM_ROWS = 8
+# Setup is repaired once on the placed block, before the tree, so that the tree's own repair
+# starts from paths that only the clock still moves.
+export TSE_PLACE_REPAIR_MARGIN = 0.1
