@@ -173,7 +173,7 @@ own-loops: $(FINAL_SPEF)
 
 own-clocks: $(FINAL_SPEF)
 	@mkdir -p $(OWN_OUT)
-	$(PYTHON) scripts/clock_report.py --odb $(FINAL_ODB) \
+	$(PYTHON) scripts/clock_report.py --block $(BLOCK) --odb $(FINAL_ODB) \
 	  --spef-slow $(RESULTS)/6_final_slow.spef --spef-fast $(RESULTS)/6_final_fast.spef \
 	  --log $(OWN_OUT)/clock_report.log > $(OWN_OUT)/clock_report.txt; status=$$?; \
 	  cat $(OWN_OUT)/clock_report.txt; exit $$status
@@ -236,11 +236,11 @@ VIEW_CHECK_OUT ?= $(WORK)/view_checks
 liberty-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	sed -f tests/cases/liberty_check/trig_setup.sed $(VIEWS)/$(BLOCK)_typ.lib > $(VIEW_CHECK_OUT)/edited_typ.lib
-	@if $(PYTHON) scripts/liberty_check.py --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
+	@if $(PYTHON) scripts/liberty_check.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
 	  --corners typ --lib typ=$(VIEW_CHECK_OUT)/edited_typ.lib --work $(VIEW_CHECK_OUT)/edited \
 	  > $(VIEW_CHECK_OUT)/edited.txt; then echo "liberty check passed an edited view"; exit 1; fi
 	grep -q '^fail: typ: trig\[0\] setup (rise)' $(VIEW_CHECK_OUT)/edited.txt
-	$(PYTHON) scripts/liberty_check.py --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
+	$(PYTHON) scripts/liberty_check.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
 	  --work $(VIEW_CHECK_OUT)/liberty > $(VIEW_CHECK_OUT)/liberty_check.txt; status=$$?; \
 	  cat $(VIEW_CHECK_OUT)/liberty_check.txt; exit $$status
 
@@ -249,11 +249,11 @@ lef-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@for edit in tests/cases/lef_check/*.sed; do \
 	  sed -f $$edit $(VIEWS)/$(BLOCK).lef > $(VIEW_CHECK_OUT)/edited.lef; \
-	  if $(LEF_CHECK) --lef $(VIEW_CHECK_OUT)/edited.lef > $(VIEW_CHECK_OUT)/edited.txt; then \
+	  if $(LEF_CHECK) --block $(BLOCK) --lef $(VIEW_CHECK_OUT)/edited.lef > $(VIEW_CHECK_OUT)/edited.txt; then \
 	    echo "check_lef passed $$edit"; exit 1; fi; \
 	  echo "$$edit:"; grep '^fail' $(VIEW_CHECK_OUT)/edited.txt || exit 1; \
 	done
-	$(LEF_CHECK) --lef $(VIEWS)/$(BLOCK).lef
+	$(LEF_CHECK) --block $(BLOCK) --lef $(VIEWS)/$(BLOCK).lef
 
 # the abstract as the one macro of a chip block of its own: chip TopMetal2 straps joined to its
 # supply straps, a routed net at every pin and the antenna check across its edge; first seen to
@@ -265,11 +265,11 @@ TRIAL_OUT ?= $(OWN_OUT)/trial
 own-trial:
 	@mkdir -p $(TRIAL_OUT)
 	sed -f tests/cases/integration_trial/no_antenna.sed $(TRIAL_LEF) > $(TRIAL_OUT)/no_antenna.lef
-	@if $(PYTHON) scripts/integration_trial.py --lef $(TRIAL_OUT)/no_antenna.lef --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/no_antenna \
+	@if $(PYTHON) scripts/integration_trial.py --top $(BLOCK) --lef $(TRIAL_OUT)/no_antenna.lef --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/no_antenna \
 	  > $(TRIAL_OUT)/no_antenna.txt; then echo "integration trial passed an abstract without antenna figures"; exit 1; fi
 	grep '^fail: .* signal pins carry no antenna figure' $(TRIAL_OUT)/no_antenna.txt
 	grep '^fail: .* nets are left unjudged by check_antennas' $(TRIAL_OUT)/no_antenna.txt
-	$(PYTHON) scripts/integration_trial.py --lef $(TRIAL_LEF) --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/trial \
+	$(PYTHON) scripts/integration_trial.py --top $(BLOCK) --lef $(TRIAL_LEF) --netlist $(VIEWS)/$(BLOCK).v --work $(TRIAL_OUT)/trial \
 	  > $(TRIAL_OUT)/integration_trial.txt; status=$$?; cat $(TRIAL_OUT)/integration_trial.txt; exit $$status
 
 SDC_CHECK_ARGS = --odb $(FINAL_ODB) --views $(VIEWS) --threads $(NUM_CORES) \
@@ -278,10 +278,10 @@ SDC_CHECK_ARGS = --odb $(FINAL_ODB) --views $(VIEWS) --threads $(NUM_CORES) \
 sdc-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	sed -f tests/cases/sdc_check/dac_data_delay.sed $(VIEWS)/$(BLOCK)_func_slow.sdc > $(VIEW_CHECK_OUT)/edited_func_slow.sdc
-	@if $(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --modes func --corners slow \
+	@if $(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --top $(BLOCK) --modes func --corners slow \
 	  --sdc func:slow=$(VIEW_CHECK_OUT)/edited_func_slow.sdc --work $(VIEW_CHECK_OUT)/sdc_edited \
 	  > $(VIEW_CHECK_OUT)/sdc_edited.txt; then echo "sdc check passed an edited SDC"; exit 1; fi
 	grep '^fail: func slow: output_setup differs' $(VIEW_CHECK_OUT)/sdc_edited.txt
-	$(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --work $(VIEW_CHECK_OUT)/sdc \
+	$(PYTHON) scripts/sdc_check.py $(SDC_CHECK_ARGS) --top $(BLOCK) --work $(VIEW_CHECK_OUT)/sdc \
 	  > $(VIEW_CHECK_OUT)/sdc_check.txt; status=$$?; \
 	  cat $(VIEW_CHECK_OUT)/sdc_check.txt; exit $$status

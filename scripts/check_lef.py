@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from block_config import flow_config, read_settings
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # pin groups along each edge, west to east, as flow/pins.tcl places them
@@ -23,22 +25,19 @@ ANTENNA_FIGURES = ["ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "AN
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef")
 
 
-def config_value(path, name):
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(rf"^\s*(?:export\s+)?{name}\s*[:?]?=\s*(\S+)", line)
-            if match:
-                return float(match.group(1))
-    raise ValueError(f"{path}: no {name}")
+def config_value(settings, path, name):
+    if name not in settings:
+        raise ValueError(f"{path}: no {name}")
+    return float(settings[name])
 
 
-def netlist_ports(path):
+def netlist_ports(path, top):
     ports = {}
     with open(path) as handle:
         text = handle.read()
-    module = re.search(r"^module\s+tse\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        raise ValueError(f"{path}: no module tse")
+        raise ValueError(f"{path}: no module {top}")
     for direction, high, low, name in re.findall(
             r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", module.group(0), re.M):
         if high:
@@ -47,7 +46,7 @@ def netlist_ports(path):
         else:
             ports[name] = direction
     if not ports:
-        raise ValueError(f"{path}: module tse declares no port")
+        raise ValueError(f"{path}: module {top} declares no port")
     return ports
 
 
@@ -329,13 +328,14 @@ def port_key(name):
 
 def main():
     parser = argparse.ArgumentParser(description="abstract LEF against the floorplan and the routed block: L outline, pins, antenna figures, grid, obstructions")
-    parser.add_argument("--lef", default="build/tse/views/tse.lef")
-    parser.add_argument("--netlist", default="build/tse/views/tse.v")
-    parser.add_argument("--def", dest="def_file", default="build/tse/results/ihp-sg13g2/tse/base/6_final.def",
-                        help="the routed block, for the cells on each port's net")
+    parser.add_argument("--block", default="tse", help="the block, named so in the abstract and the netlist")
+    parser.add_argument("--lef", help="default build/BLOCK/views/BLOCK.lef")
+    parser.add_argument("--netlist", help="default build/BLOCK/views/BLOCK.v")
+    parser.add_argument("--def", dest="def_file", help="the routed block, for the cells on each port's net"
+                        " (default: the block's in build/BLOCK)")
     parser.add_argument("--tech-lef", default=os.path.join(KIT_LEF, "sg13g2_tech.lef"))
     parser.add_argument("--cell-lef", default=os.path.join(KIT_LEF, "sg13g2_stdcell.lef"))
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "tse", "config.mk"))
+    parser.add_argument("--config", help="flow settings (default flow/BLOCK/config.mk)")
     parser.add_argument("--pin-layer", default="Metal4")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--obstructed", nargs="+", default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"])
@@ -343,16 +343,21 @@ def main():
     parser.add_argument("--chip-vdd", type=float, default=37.5, help="y of the first chip VDD strap, um")
     parser.add_argument("--chip-vss", type=float, default=112.5, help="y of the first chip VSS strap, um")
     args = parser.parse_args()
+    args.lef = args.lef or f"build/{args.block}/views/{args.block}.lef"
+    args.netlist = args.netlist or f"build/{args.block}/views/{args.block}.v"
+    args.def_file = args.def_file or f"build/{args.block}/results/ihp-sg13g2/{args.block}/base/6_final.def"
+    args.config = args.config or flow_config(args.block)
 
     problems = []
     try:
-        width = config_value(args.config, "TSE_WIDTH")
-        height = config_value(args.config, "TSE_HEIGHT")
-        margin_x = config_value(args.config, "TSE_MARGIN_X")
-        margin_y = config_value(args.config, "TSE_MARGIN_Y")
-        strap_width = config_value(args.config, "TSE_TM1_WIDTH")
-        ports = netlist_ports(args.netlist)
-        macro = parse_lef(args.lef, "tse")
+        settings = read_settings([args.config])
+        width = config_value(settings, args.config, "TSE_WIDTH")
+        height = config_value(settings, args.config, "TSE_HEIGHT")
+        margin_x = config_value(settings, args.config, "TSE_MARGIN_X")
+        margin_y = config_value(settings, args.config, "TSE_MARGIN_Y")
+        strap_width = config_value(settings, args.config, "TSE_TM1_WIDTH")
+        ports = netlist_ports(args.netlist, args.block)
+        macro = parse_lef(args.lef, args.block)
         tech = tech_layers(args.tech_lef)
         vias = tech_vias(args.tech_lef)
         cells = cell_antenna(args.cell_lef)

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import math
 import os
 import re
 import subprocess
 import sys
+
+from block_config import design
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {
@@ -16,9 +17,7 @@ CORNERS = {
 }
 
 
-def libraries(corner):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        macros = json.load(handle).get("macros", [])
+def libraries(corner, macros):
     cells, macro = CORNERS[corner]
     return [os.path.expandvars(cells)] + [os.path.expandvars(macro.format(m)) for m in macros]
 
@@ -29,7 +28,7 @@ def run_corner(args, corner, spef):
         "CLOCK_ODB": os.path.abspath(args.odb),
         "CLOCK_SPEF": spef if spef == "estimate" else os.path.abspath(spef),
         "CLOCK_SDC": " ".join(os.path.abspath(p) for p in (args.sdc or ["constraints/tse_func.sdc"])),
-        "CLOCK_LIBS": " ".join(libraries(corner)),
+        "CLOCK_LIBS": " ".join(libraries(corner, args.macros)),
         "CLOCK_NAMES": " ".join(args.clocks),
     })
     command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
@@ -69,7 +68,8 @@ def run_corner(args, corner, spef):
 
 def main():
     parser = argparse.ArgumentParser(description="clock arrival, skew and SRAM lead by clock and corner")
-    parser.add_argument("--odb", default="build/tse/results/ihp-sg13g2/tse/base/6_final.odb")
+    parser.add_argument("--block", default="tse", help="block, whose design file names the SRAMs")
+    parser.add_argument("--odb", help="default: the block's routed database in build/BLOCK")
     parser.add_argument("--spef", help="parasitics for both corners")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement, for a database not yet routed")
@@ -83,6 +83,12 @@ def main():
     parser.add_argument("--log", help="keep each corner's openroad log as LOG.CORNER")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    args.odb = args.odb or f"build/{args.block}/results/ihp-sg13g2/{args.block}/base/6_final.odb"
+    try:
+        args.macros = design(args.block).get("macros", [])
+    except (OSError, ValueError) as error:
+        print(f"error: {error}")
+        return 2
 
     if args.estimate and (args.spef or args.spef_slow or args.spef_fast):
         print("error: --estimate takes no SPEF")

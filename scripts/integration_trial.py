@@ -5,6 +5,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -56,13 +57,13 @@ def interpolate(points, area):
     return points[-1][1]
 
 
-# ports of module tse that no instance or assignment of the netlist uses
-def unused_ports(path, names):
+# ports of the top module that no instance or assignment of the netlist uses
+def unused_ports(path, top, names):
     with open(path) as handle:
         text = handle.read()
-    module = re.search(r"^module\s+tse\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        raise ValueError(f"{path}: no module tse")
+        raise ValueError(f"{path}: no module {top}")
     body = module.group(0)
     body = body[body.index(");") + 2:]
     body = re.sub(r"^\s*(input|output|inout|wire)\b[^;]*;", "", body, flags=re.M)
@@ -73,6 +74,18 @@ def unused_ports(path, names):
                 and not re.search(rf"\b{re.escape(base)}\b(?!\s*\[)", body):
             unused.append(name)
     return unused
+
+
+# The chip's straps must meet the block's straps at exactly the points that sign-off's IR
+# analysis takes as its sources, so those lists give the expected crossings.
+def source_counts(path):
+    with open(path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    counts = {net: len(sources.get(net, [])) for net in ("VDD", "VSS")}
+    missing = [net for net, count in counts.items() if not count]
+    if missing:
+        raise ValueError(f"{path} lists no {' or '.join(missing)} source in [power]")
+    return counts
 
 
 # {net: [(pin, master, [(layer, required cumulative area ratio)])]} from check_antennas -verbose
@@ -124,18 +137,23 @@ def shown(path):
 def main():
     parser = argparse.ArgumentParser(
         description="the abstract as one macro of a chip block: TopMetal2 straps, a routed net at every pin, antennas")
-    parser.add_argument("--lef", default="build/tse/views/tse.lef")
-    parser.add_argument("--netlist", default="build/tse/views/tse.v",
-                        help="the block's netlist, to tell an input without gates from one without a figure")
-    parser.add_argument("--work", default="build/tse/view_checks/trial")
+    parser.add_argument("--top", default="tse", help="the block, named so in the abstract and the netlist")
+    parser.add_argument("--lef", help="default build/TOP/views/TOP.lef")
+    parser.add_argument("--netlist", help="the block's netlist, to tell an input without gates from one without"
+                        " a figure (default build/TOP/views/TOP.v)")
+    parser.add_argument("--work", help="default build/TOP/view_checks/trial")
     parser.add_argument("--cell", default="sg13g2_buf_1", help="chip cell that drives or loads each pin")
-    parser.add_argument("--vdd-crossings", type=int, default=155)
-    parser.add_argument("--vss-crossings", type=int, default=120)
+    parser.add_argument("--signoff", help="sign-off configuration whose [power] sources are the expected"
+                        " crossings (default signoff/TOP.toml)")
     parser.add_argument("--wide-spacing", type=float, default=5.0,
                         help="least spacing of TopMetal2 lines where one is wider than 5 um (TM2.bR), um")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
+    args.lef = args.lef or f"build/{args.top}/views/{args.top}.lef"
+    args.netlist = args.netlist or f"build/{args.top}/views/{args.top}.v"
+    args.work = args.work or f"build/{args.top}/view_checks/trial"
+    args.signoff = args.signoff or os.path.join(ROOT, "signoff", f"{args.top}.toml")
     os.makedirs(args.work, exist_ok=True)
     for name in ("drc.rpt", "antenna.rpt", "trial.log"):
         if os.path.exists(os.path.join(args.work, name)):
@@ -143,17 +161,18 @@ def main():
 
     problems = []
     try:
-        pins = pin_antennas(args.lef, "tse")
+        crossings = source_counts(args.signoff)
+        pins = pin_antennas(args.lef, args.top)
         cell = pin_antennas(os.path.join(KIT_LEF, "sg13g2_stdcell.lef"), args.cell)
         ratios = diff_ratios(os.path.join(KIT_LEF, "sg13g2_tech.lef"))
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"fail: {error}")
         print("integration trial: FAIL")
         return 1
 
     log_path = os.path.join(args.work, "trial.log")
     environment = dict(os.environ, TRIAL_LEF=os.path.abspath(args.lef), TRIAL_WORK=os.path.abspath(args.work),
-                       TRIAL_CELL=args.cell)
+                       TRIAL_CELL=args.cell, TRIAL_MACRO=args.top)
     command = ["openroad", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit",
                os.path.join(ROOT, "scripts", "integration_trial.tcl")]
     start = time.monotonic()
@@ -181,7 +200,7 @@ def main():
     print()
     print(f"{'net':4} {'straps':>6} {'chip lines':>10} {'crossings':>9} {'expected':>8} {'connected':>9}"
           f" {'on obstruction':>14}")
-    for net, expected in (("VDD", args.vdd_crossings), ("VSS", args.vss_crossings)):
+    for net, expected in crossings.items():
         match = re.search(rf"^trial crossings {net} (\d+) straps (\d+) lines (\d+) crossings (\d+) connected"
                           rf" (\d+) obstructed (\d+) vias$", log, re.M)
         if not match:
@@ -255,7 +274,7 @@ def main():
     # its net then holds no gate at all and check_antennas has nothing to judge on it.
     gateless = [name for name in inputs if pins[name][1] == 0.0]
     try:
-        unused = set(unused_ports(args.netlist, gateless))
+        unused = set(unused_ports(args.netlist, args.top, gateless))
     except (OSError, ValueError) as error:
         problems.append(f"netlist: {error}")
         unused = set()
@@ -273,7 +292,7 @@ def main():
             unjudged.append(name)
             continue
         # the block's gate is judged as a pin of its own, its diffusion through the required ratio
-        if direction == "INPUT" and not any(pin == f"u_tse/{name}" for pin, _, _ in sections):
+        if direction == "INPUT" and not any(pin == f"u_{args.top}/{name}" for pin, _, _ in sections):
             without.append(name)
         if direction == "OUTPUT" and not diff:
             without.append(name)

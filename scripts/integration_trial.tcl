@@ -7,10 +7,11 @@ set cell_name $::env(TRIAL_CELL)
 
 set db [ord::get_db]
 set tech [$db getTech]
-set master [$db findMaster tse]
+set macro_name $::env(TRIAL_MACRO)
+set master [$db findMaster $macro_name]
 set cell [$db findMaster $cell_name]
 if {$master eq "NULL" || $cell eq "NULL"} {
-  error "no macro tse in $::env(TRIAL_LEF) or no cell $cell_name in the kit"
+  error "no macro $macro_name in $::env(TRIAL_LEF) or no cell $cell_name in the kit"
 }
 
 # chip block with the abstract as its one macro
@@ -30,7 +31,7 @@ set die_width [expr {$width + 2 * $block_x}]
 set die_height [expr {$height + 2 * $block_y}]
 $block setDieArea [odb::new_Rect 0 0 [dbu $die_width] [dbu $die_height]]
 $block setCoreArea [odb::new_Rect 0 0 [dbu $die_width] [dbu $die_height]]
-set macro [odb::dbInst_create $block $master u_tse]
+set macro [odb::dbInst_create $block $master u_$macro_name]
 $macro setLocation [dbu $block_x] [dbu $block_y]
 $macro setPlacementStatus FIRM
 puts "trial die $die_width $die_height block $block_x $block_y"
@@ -62,7 +63,7 @@ define_pdn_grid -name chip -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid chip -layer TopMetal2 -width $strap_width -pitch $pair_pitch \
   -offset [expr {$vdd_y - $strap_width / 2}] -spacing [expr {$vss_y - $vdd_y - $strap_width}] \
   -starts_with POWER
-define_pdn_grid -name block -macro -instances u_tse -starts_with POWER
+define_pdn_grid -name block -macro -instances u_$macro_name -starts_with POWER
 add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}
 pdngen
 

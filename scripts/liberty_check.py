@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
-import json
 import os
 import re
 import subprocess
 import sys
+
+from block_config import design
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {
@@ -23,9 +24,7 @@ OUTPUTS = ["dac_data[0]", "dac_data[15]", "dac_data[16]", "dac_data[31]", "s_axi
 CLOCKS = ["clk", "pclk"]
 
 
-def libraries(corner):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        macros = json.load(handle).get("macros", [])
+def libraries(corner, macros):
     cells, macro = CORNERS[corner]
     return [os.path.expandvars(cells)] + [os.path.expandvars(macro.format(m)) for m in macros]
 
@@ -94,13 +93,15 @@ def table_value(group, load):
 
 
 # {port: [(related pin, timing type, {rise: group, fall: group})]} and {port: capacitance}
-def liberty_arcs(path):
+def liberty_arcs(path, block):
     library = children(parse_liberty(path), "library")
     if len(library) != 1:
         raise ValueError(f"{path}: expected one library group")
     cells = children(library[0], "cell")
     if len(cells) != 1:
         raise ValueError(f"{path}: expected one cell, found {len(cells)}")
+    if cells[0][1] != [block]:
+        raise ValueError(f"{path}: the cell is {' '.join(cells[0][1])}, not {block}")
     pins = children(cells[0], "pin")
     for bus in children(cells[0], "bus"):
         pins.extend(children(bus, "pin"))
@@ -128,7 +129,7 @@ def run_corner(args, corner):
     environment = dict(os.environ)
     environment.update({
         "LIBERTY_CORNER": corner,
-        "LIBERTY_LIBS": " ".join(libraries(corner)),
+        "LIBERTY_LIBS": " ".join(libraries(corner, args.macros)),
         "LIBERTY_ODB": os.path.abspath(args.odb),
         "LIBERTY_SDC": " ".join(os.path.abspath(p) for p in args.sdc),
         "LIBERTY_SPEF": spef,
@@ -217,10 +218,10 @@ def compare(args, corner, figures, view):
 def main():
     parser = argparse.ArgumentParser(
         description="Liberty views against the routed block's own timing, one openroad session a corner")
-    parser.add_argument("--odb", default="build/tse/results/ihp-sg13g2/tse/base/6_final.odb")
-    parser.add_argument("--spef", default="build/tse/results/ihp-sg13g2/tse/base/6_final.spef",
-                        help="extracted parasitics at nominal capacitance")
-    parser.add_argument("--views", default="build/tse/views", help="folder of tse_CORNER.lib")
+    parser.add_argument("--block", default="tse", help="block, the cell that the views describe")
+    parser.add_argument("--odb", help="default: the block's routed database in build/BLOCK")
+    parser.add_argument("--spef", help="extracted parasitics at nominal capacitance (default: the block's)")
+    parser.add_argument("--views", help="folder of BLOCK_CORNER.lib (default build/BLOCK/views)")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="take this Liberty file for the corner instead of the views folder's")
     parser.add_argument("--sdc", action="append", help="constraints (default constraints/tse_func.sdc)")
@@ -230,16 +231,28 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=CLOCKS)
     parser.add_argument("--tolerance", type=float, default=0.010,
                         help="largest difference in ns between a view and the block")
-    parser.add_argument("--work", default="build/tse/liberty_check",
-                        help="folder for the scaled SPEF copies and the session logs")
-    parser.add_argument("--name", default="tse", help="stem of the SPEF link in the work folder")
+    parser.add_argument("--work", help="folder for the scaled SPEF copies and the session logs"
+                        " (default build/BLOCK/liberty_check)")
+    parser.add_argument("--name", help="stem of the SPEF link in the work folder (default: the block)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    results = f"build/{args.block}/results/ihp-sg13g2/{args.block}/base"
+    args.odb = args.odb or f"{results}/6_final.odb"
+    args.spef = args.spef or f"{results}/6_final.spef"
+    args.views = args.views or f"build/{args.block}/views"
+    args.work = args.work or f"build/{args.block}/liberty_check"
+    args.name = args.name or args.block
     args.sdc = args.sdc or [os.path.join(ROOT, "constraints", "tse_func.sdc")]
+    try:
+        args.macros = design(args.block).get("macros", [])
+    except (OSError, ValueError) as error:
+        print(f"fail: {error}")
+        print("liberty check: FAIL")
+        return 1
     os.makedirs(args.work, exist_ok=True)
 
-    views = {corner: os.path.join(args.views, f"tse_{corner}.lib") for corner in args.corners}
+    views = {corner: os.path.join(args.views, f"{args.block}_{corner}.lib") for corner in args.corners}
     for choice in args.lib:
         corner, _, path = choice.partition("=")
         if corner not in views or not path:
@@ -251,7 +264,7 @@ def main():
     sources = {}
     for corner in args.corners:
         try:
-            view = liberty_arcs(views[corner])
+            view = liberty_arcs(views[corner], args.block)
         except (OSError, ValueError) as error:
             problems.append(f"{corner}: {error}")
             continue

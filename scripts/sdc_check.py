@@ -70,10 +70,10 @@ def run_session(args, session, mode, corner, sdc, log):
 def main():
     parser = argparse.ArgumentParser(
         description="Hand-off SDC in a plain sta session against the constraints on the routed block")
-    parser.add_argument("--odb", default="build/tse/results/ihp-sg13g2/tse/base/6_final.odb")
-    parser.add_argument("--views", default="build/tse/views", help="folder of the netlist, SPEF and SDC views")
-    parser.add_argument("--constraints", default="constraints")
-    parser.add_argument("--top", default="tse")
+    parser.add_argument("--top", default="tse", help="the block, named so in every view")
+    parser.add_argument("--odb", help="default: the block's routed database in build/TOP")
+    parser.add_argument("--views", help="folder of the netlist, SPEF and SDC views (default build/TOP/views)")
+    parser.add_argument("--constraints", default="constraints", help="folder of TOP_MODE.sdc")
     parser.add_argument("--libs", action="append", default=[], metavar="CORNER=FILES",
                         help="Liberty files of a corner, separated by spaces")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
@@ -83,10 +83,13 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--tolerance", type=float, default=0.001, help="largest difference in ns")
-    parser.add_argument("--work", default="build/tse/view_checks/sdc")
+    parser.add_argument("--work", help="default build/TOP/view_checks/sdc")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
+    args.odb = args.odb or f"build/{args.top}/results/ihp-sg13g2/{args.top}/base/6_final.odb"
+    args.views = args.views or f"build/{args.top}/views"
+    args.work = args.work or f"build/{args.top}/view_checks/sdc"
 
     def pairs(values, option):
         found = {}
