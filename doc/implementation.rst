@@ -35,6 +35,15 @@ Metal4 at 0.48 um, of which the router keeps about 60% after pin access and the 
 84 um, of which 78 um holds rows between the keep-outs. Above each calibration SRAM, 368 um of
 its column is free for cells, and the channel widens to 203 um there.
 
+For ``tse3`` the floorplan check also holds two limits that its flow settings give. No SRAM
+output net may exceed 100 um of half-perimeter (``TSE_SRAM_OUTPUT_NET_MAX``), and each queue's
+write register and its muxes must lie within 100 um of their bay's mouth in x and in y
+(``TSE_WRITE_MOUTH_TOLERANCE``). The mouth is the north end of the channel between the queue and
+calibration columns, on the channel's centre line at the top of the queue SRAM. The muxes are the
+cells that synthesis names after the register and the first logic cell on each flop's data
+input. The register's 64 scan flops and 128 muxes take about 5,200 um2, so the 200 um square
+about the mouth holds them three times over at the 40% fill of the bay's wide part.
+
 Placement
 ---------
 
@@ -159,8 +168,19 @@ Loops are found by query from the register names. Every register named ``acc_q``
 grouped by its scope, and the tone index is read from the scope's name. Each phase accumulator
 is one loop (``acc`` into itself). Each spline cascade gives three: ``x`` from ``x`` and ``d1``,
 ``d1`` from ``d1`` and ``d2``, and ``d2`` from ``d2`` and ``d3``. At two tones that is 20 loops,
-and the report fails when a tone lacks a cascade or its accumulator, when the count differs,
-when a loop has no timed path or is unconstrained, or when any slack is not positive.
+and 30 at three. The tone count is the block's own, from ``TONES`` in its flow parameters or in
+its top module's instance of ``tse``. The report fails when a tone lacks a cascade or its
+accumulator, when the count differs, when a loop has no timed path or is unconstrained, or when
+any slack is not positive.
+
+Where the block's flow settings give ``TSE_LOOP_SPREAD_MAX`` (300 um for ``tse3``), each loop
+whose registers spread further in x or in y is listed on a ``MISS`` line, and a count of the
+misses follows. A register that stands more than half the limit from the group's median is a
+stray. When a quarter of the registers or fewer stray and the rest fit within the limit, the line
+names the farthest stray, and otherwise it gives the span of the middle half of the group, which
+points to the placement of the whole loop. Registers in the west arm are counted as well. A miss
+leaves the verdict to the slack, and the report of ``tse``, whose settings give no limit, is
+unchanged.
 
 ===========  ================================================================================
 Column       Meaning

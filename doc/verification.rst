@@ -4,7 +4,8 @@ Verification
 The engine is verified against a bit-exact Python model written from the specification, by a
 self-checking bench that was written from the specification without reading the RTL. The bench
 compares ``dac_data`` at every clock edge and every APB read and response with the model's
-expectation.
+expectation. The same bench and the same runs serve both configurations: ``tse`` at two tones and
+``tse3`` at three.
 
 Model and cases
 ---------------
@@ -18,6 +19,12 @@ for every edge, and the APB operations with their expected read data and respons
 simulated by the generator under four timing variants (APB effect early or late, stream fast or
 slowed), and a case whose expectation depends on one of them is rejected, except the beam remap,
 which may match either the old or the new map. The generator writes the same files on every run.
+
+``gen_cases.py --tones 3`` builds the same runs with a three-tone model and writes them into
+``tests/cases/tse3/``. Without the option the generator writes the two-tone cases. Each file's
+first line names the command that wrote it. The bench takes its tone count from the define
+``TSE_TONES``, which is 2 when it is not given. The design file of ``tse3`` sets it to 3, and the
+bench then instantiates ``tse3`` as ``dut``, with ``trig[2:0]``, and reads the three-tone cases.
 
 Bench runs
 ----------
@@ -36,14 +43,16 @@ Run                Checks
 workload           32 preloaded 8-clock segments a tone, triggered chirps, holds and cuts, frame
                    rotations on a shared beam, saturation, counts; the power workload
 trigger_offsets    triggers 0 to 12 edges after a triggered and after a natural start, on each
-                   tone; drop counts and 52 latencies
+                   tone; drop counts and 26 latencies a tone
 underrun           underrun, exact silence, a triggered segment with no stale sample; ``HOLD``
                    with a late trigger; triggers on an empty and a stopped tone
 clear              clears after six frequencies; two rotations on one beam in one clock; a muted
-                   frame segment on a shared beam
+                   frame segment on a shared beam; on every tone, one unit of each of the 16 low
+                   frequency bits moving ``dac_data``
 secded             one error in every position, double errors in every position and in both
                    buffers, muted segments, flags and counts
-stall              tone 1 fed while tone 0 plays back-to-back segments; the stream hold
+stall              tone 1 fed while tone 0 plays back-to-back segments; the stream hold; upsets
+                   of TDEST and TLAST among every tone's words while all tones play
 remap              ``BEAM`` written in each of 22 clocks around a frame start
 registers          reset values, strobes, read-only and unlisted addresses, W1C, ``irq``,
                    calibration access while running, calibration writes against stream words
@@ -54,21 +63,64 @@ clk_reset          ``rst_n`` at 7 phases of stream and calibration traffic, rese
                    cascades, both triggers held high through ``rst_n`` (no drop, no start until
                    the next rising edge), the ``test_mode`` bypass, and the ``rst_n`` and
                    combined cases below
-states             ``STOPPED``, ``SILENT``, ``RUN`` and ``HOLD`` on both tones, stops at non-zero
-                   amplitude, durations 0 to 9, a trigger against a rule-2 start
+states             ``STOPPED``, ``SILENT``, ``RUN`` and ``HOLD`` on every tone, stops at non-zero
+                   amplitude, durations 0 to 9, a trigger against a rule-2 start, and ``rst_n``
+                   in a stream transfer in each state (below)
 rounding           exact ties of both signs in the scale rounding
 =================  =============================================================================
+
+At three tones, underrun, secded, rounding and the first two parts of stall drive tones 0 and 1
+only, and tone 2 stays stopped or silent in them.
+
+Stream upsets
+~~~~~~~~~~~~~
+
+``s_axis_tdest`` and ``s_axis_tlast`` are not coded, so an upset on them is caught only by the
+stream input's handling of a missing tone and by the framing check. The last part of the stall
+run streams these words while every tone plays a long segment, interleaved tone by tone:
+
+=============================================  ===============================================
+Words                                          Outcome in the model
+=============================================  ===============================================
+a segment of each tone with word 3 sent to a   the word is dropped with ``BAD_DEST``, and the
+tone past the last one (tones 2 and 3 at two   tone loses the segment at its TLAST, which comes
+tones, tone 3 at three)                        early (``FRAMING``)
+a segment of tone 0 with word 5 sent to tone   tone 0 loses the segment at its early TLAST.
+1 (TDEST bit 0 inverted), then a segment of    Tone 1 takes the word as word 0 and loses its
+tone 1                                         segment at the seventh word (word 7 without
+                                               TLAST) and at the last (an early TLAST)
+a segment of each tone without TLAST on word   the segment is lost (``FRAMING``)
+7
+a waiting segment of each tone                 committed
+a segment of each tone with an extra TLAST     the first words are lost at the extra TLAST, the
+on word 2, 4 or 6, and a lone word for a       rest at their own TLAST, and the lone word with
+missing tone                                   ``BAD_DEST``
+a following segment of each tone               committed
+=============================================  ===============================================
+
+``STATUS`` and ``QUEUE_t`` are read once the slowest stream variant has delivered every word, and
+must show the flags and exactly two complete segments a tone. A trigger on each tone then starts
+the waiting segment, the following one runs after it, and ``dac_data``, the trigger latency,
+``COUNT_t`` and ``STATUS`` are compared with the model. A word for a missing tone that held the
+stream would leave these segments unplayed. A copy of the RTL in which such a word waits like a
+word for a full queue fails this run on both configurations, and so does a copy without the
+check for a missing TLAST.
+
+``BAD_DEST`` is one sticky flag for the block and ``FRAMING`` one a tone, and neither has a count,
+so the run shows that each kind of upset was seen, not how many words were dropped. Two upsets
+that cancel, one word moved out of a tone's segment and another moved into it, complete the
+segment with a wrong word. Neither SEC-DED nor the framing check can see that, and no run tries it.
 
 Reset cases
 ~~~~~~~~~~~
 
-These cases make up the second half of the two reset runs. Every reset in them has the
-specification's minimum length: ``rst_n`` low for 120 ns and ``presetn`` low for 80 ns. The
-expected ``dac_data`` and register reads come from the model, which is held in reset for the
-clocks given below, and ``dac_data`` is compared at every edge through each reset. Where an access
-may or may not have been performed, the read that follows it accepts the old or the new value, and
-only the new one after an ``OKAY``. Where the outcome rests on the response, the read is judged by
-the response that the bench saw.
+These cases make up the second half of the two reset runs and the end of the states run. Every
+reset in them has the specification's minimum length: ``rst_n`` low for 120 ns and ``presetn`` low
+for 80 ns. The expected ``dac_data`` and register reads come from the model, which is held in
+reset for the clocks given below, and ``dac_data`` is compared at every edge through each reset.
+Where an access may or may not have been performed, the read that follows it accepts the old or
+the new value, and only the new one after an ``OKAY``. Where the outcome rests on the response,
+the read is judged by the response that the bench saw.
 
 ======================  =========  ==========================================  ==========================================
 Case                    Run        Stimulus                                    Compared
@@ -115,6 +167,20 @@ handshake                          to 16 from the setup phase of a write       a
 handshake                          setup phase of a write followed at once     write that ended with ``PSLVERR`` was not
                                    by a read and a write, in 44 steps of       performed after the release, and
                                    0.97 ``clk`` periods                        ``CTRL`` is as the model gives it
+``rst_n`` in a stream   clk_reset  24 resets falling 0.25 to 6.89 ns after a   ``s_axis_tready`` low from the third edge
+transfer                           ``clk`` edge, 8 each while words flow       of the reset with words offered,
+                                   (``s_axis_tvalid`` and ``s_axis_tready``    ``STATUS`` and ``QUEUE_t`` after the
+                                   high), while a full queue holds the         release with no word from before it, and
+                                   stream (``s_axis_tready`` low), and with    the new segments played bit-exact from
+                                   a word first offered in the clock of the    their triggers
+                                   fall. The old words stay offered for 1 to
+                                   4 edges of the reset, then a new segment
+                                   a tone is offered and held valid through
+                                   the release
+``rst_n`` in each tone  states     12 resets of the same three kinds, three    as above, and ``STATUS`` before each
+state                              each with every tone ``STOPPED``,           reset shows whether the tones run or
+                                   ``SILENT``, ``RUN`` and ``HOLD``, spread    hold
+                                   over the clock period
 ======================  =========  ==========================================  ==========================================
 
 The seeds stand in the header of ``tests/cases/clk_reset.clk.hex`` and
@@ -139,27 +205,40 @@ Some outcomes are not visible to these cases:
 - Stream words still waiting in the bench when ``rst_n`` falls are withdrawn, because the model
   does not give the exact clock at which the stream input stops taking words. A whole segment is
   then presented during the reset and held until it is taken.
+- A word taken at the first three edges of a reset is lost with the queue, as specified, and the
+  bench cannot tell which of the old words were taken. The new segments are therefore first
+  offered at the third edge, so a port that kept a word taken at the first or second edge would
+  not be seen.
+- A copy of the RTL in which ``s_axis_tready`` falls with the stream logic, and one in which the
+  skid buffer takes the ``rst_n`` port directly while ``s_axis_tready`` falls a clock later, each
+  fail ``clk_reset`` and ``states`` on both configurations.
 
 Results
 -------
 
-Figures from the sign-off command's bench, coverage and mutant checks on the RTL of commit
-``0d1d752``, in two sign-off runs of that commit (one for the mutants):
+Figures from ``signoff run signoff/tse.toml`` and ``signoff run signoff/tse3.toml``, each with
+``--only lock,design,bench,coverage,mutants``, on the benches and cases of commit ``7158990`` and
+the RTL beside it, in which ``tse3`` takes the rotation presum (``ROTATION_PRESUM``). Each
+configuration has its own mutant draw.
 
-==================================  ===========  ==========================================
-Figure                              Value        Bound
-==================================  ===========  ==========================================
-bench runs passing                  12 of 12     all
-trigger latency                     11 clocks    at most 14, equal in every run
-segment interval (workload)         8 clocks     at most 8
-stream hold, tone 1 behind tone 0   8 clocks     none; specified as up to about 256
-line and branch coverage            100%, 100%   90%
-mutants caught, all modules         29 of 30     85%
-mutants caught, control logic       17 of 20     70%
-==================================  ===========  ==========================================
+==================================  ===========  ===========  ==================================
+Figure                              ``tse``      ``tse3``     Bound
+==================================  ===========  ===========  ==================================
+bench runs passing                  12 of 12     12 of 12     all
+trigger latency                     11 clocks    11 clocks    at most 14, equal in every run
+segment interval (workload)         8 clocks     8 clocks     at most 8
+stream hold, tone 1 behind tone 0   8 clocks     8 clocks     none; specified as up to about 256
+stream hold, busy tone's own words  100 clocks   100 clocks   none
+processor time of the 12 runs       0.50 s       0.60 s       40 s
+line and branch coverage            100%, 100%   100%, 100%   90%
+mutants caught, all modules         29 of 30     29 of 30     85%
+mutants caught, control logic       17 of 20     18 of 20     70%
+==================================  ===========  ===========  ==================================
 
-Four mutants survive. No bench stimulus within the interface's protocol shows them, for these
-reasons:
+The 12 runs one after the other take 0.58 s of wall time at two tones and 0.68 s at three.
+
+Four mutants of the ``tse`` draw survive. No bench stimulus within the interface's protocol shows
+them, for these reasons:
 
 - Tone 0's state bit 0 stuck at 0, and tone 1's ``HOLD`` code with bit 0 inverted, merge
   ``STOPPED`` with ``SILENT`` and ``RUN`` with ``HOLD``. The specification gives the members of
@@ -169,6 +248,24 @@ reasons:
   from its load value 8 (8, 3, 6, 1, 4, 7, 2, 5, 0), so the lanes stop at the same edge.
 - The APB request condition stuck at 1 on the held direction reloads it only while the APB
   protocol holds ``pwrite`` stable.
+
+Three mutants of the ``tse3`` draw survive:
+
+- Tone 1's state bit 0 stuck at 0 merges the states in pairs, as in the ``tse`` draw.
+- Tone 2's buffer-free test without its filling flag. The flag is redundant: a buffer's eight
+  reads take 8 clocks and its last word arrives 4 clocks after the last read, while the reader
+  comes back to that buffer only after the other buffer's eight reads.
+- The clock gate of one word of tone 1's second buffer on the inverted clock. The word is then
+  written half a clock earlier with the same data, while its buffer is neither complete nor the
+  head, so nothing changes in a simulation without delays.
+
+Before the clear run's low-frequency segments, a fourth mutant of the ``tse3`` draw survived: bit
+1 of tone 1's frequency coefficient stuck at 0. The low frequency bits did not reach ``dac_data``
+within any run. The clear run now
+plays, on every tone, one cleared segment for each of bits 0 to 15, with the phase offset chosen
+so that one unit of that bit borrows from the lowest phase bit that reaches the sine. The other
+coefficients' low bits (the frequency differences, and the amplitude and phase offset below the
+bits that address their tables) have no such segment, and a mutant there would survive.
 
 Own checks
 ----------
@@ -186,10 +283,15 @@ scripts/scan_shift.sh          traces the 8 chains of the placed         a cut s
                                netlist and shifts a pattern through      dropped scan enable
                                each                                      (tests/scan_shift)
 scripts/check_floorplan.py     outline, utilization over the L, empty    ``clk`` moved to the north
-                               notch, macros, keep-outs, pin sides,      edge
-                               chains, routing layers, supplies          (tests/cases)
+                               notch, macros, bays in tone order,        edge, and for ``tse3`` an
+                               keep-outs, pin sides, chains, routing     SRAM output's load and a
+                               layers, supplies, and where the block's   write register flop moved
+                               settings give them, SRAM output nets      to the bar's corner
+                               and write registers at the bay's mouth    (tests/cases)
 scripts/loop_report.py         slack, depth and flop spread of every     6 ns of added setup
-                               accumulator loop on the routed database   uncertainty (tests/cases)
+                               accumulator loop on the routed database,  uncertainty (tests/cases)
+                               spreads over the block's limit listed
+                               as misses
 scripts/clock_report.py        skew and insertion delay by clock and     a late SRAM clock
                                corner, the SRAM clock lead               (tests/cases)
 scripts/check_gds_layers.py    no TopMetal2, no signal above Metal5,     generated GDS cases
@@ -207,6 +309,10 @@ scripts/integration_trial.py   the abstract on a chip of its own: strap  the abs
                                router DRC and the antenna check          (tests/cases/
                                                                          integration_trial)
 =============================  ========================================  ==========================
+
+Every script takes the block, so ``make own-floorplan BLOCK=tse3`` runs the floorplan check on
+the derivative. The tone count comes from the block's flow parameters or its top module, and the
+names of the views and the top from the block's name.
 
 The four-state simulation covers the RTL only, at one phase between the clocks. The scan shift
 simulation is functional, with no capture cycle and no delays. ``make own-checks`` runs all ten
