@@ -4,6 +4,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLASSES = {"setup": "setup", "hold": "hold", "output setup": "output_setup", "output hold": "output_hold",
@@ -73,7 +74,8 @@ def main():
     parser.add_argument("--top", default="tse", help="the block, named so in every view")
     parser.add_argument("--odb", help="default: the block's routed database in build/TOP")
     parser.add_argument("--views", help="folder of the netlist, SPEF and SDC views (default build/TOP/views)")
-    parser.add_argument("--constraints", default="constraints", help="folder of TOP_MODE.sdc")
+    parser.add_argument("--signoff", help="sign-off configuration whose modes name the constraints"
+                        " (default signoff/TOP.toml)")
     parser.add_argument("--libs", action="append", default=[], metavar="CORNER=FILES",
                         help="Liberty files of a corner, separated by spaces")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
@@ -90,6 +92,7 @@ def main():
     args.odb = args.odb or f"build/{args.top}/results/ihp-sg13g2/{args.top}/base/6_final.odb"
     args.views = args.views or f"build/{args.top}/views"
     args.work = args.work or f"build/{args.top}/view_checks/sdc"
+    args.signoff = args.signoff or os.path.join(ROOT, "signoff", f"{args.top}.toml")
 
     def pairs(values, option):
         found = {}
@@ -108,12 +111,27 @@ def main():
             parser.error(f"give --libs and --spef for the {corner} corner")
     os.makedirs(args.work, exist_ok=True)
 
+    # the constraints that sign-off times each mode with, one file a mode
+    try:
+        with open(args.signoff, "rb") as handle:
+            modes = {mode.get("name"): mode.get("sdc", []) for mode in tomllib.load(handle).get("mode", [])}
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        print(f"fail: {error}")
+        print("sdc check: FAIL")
+        return 1
+    for mode in args.modes:
+        if len(modes.get(mode, [])) != 1:
+            print(f"fail: {args.signoff} gives mode {mode} {len(modes.get(mode, []))} SDC files, not one")
+            print("sdc check: FAIL")
+            return 1
+    sources = {mode: modes[mode][0] for mode in args.modes}
+
     problems = []
     rows = []
     for mode in args.modes:
         for corner in args.corners:
             handoff = chosen.get(f"{mode}:{corner}", os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc"))
-            constraints = os.path.join(args.constraints, f"{args.top}_{mode}.sdc")
+            constraints = os.path.join(ROOT, sources[mode])
             plain, found = run_session(args, "sta", mode, corner, handoff,
                                        os.path.join(args.work, f"sta_{mode}_{corner}.log"))
             problems.extend(found)
@@ -134,8 +152,10 @@ def main():
                     problems.append(f"{mode} {corner}: {name} differs by {difference * 1000:.2f} ps"
                                     f" ({plain[name][1]} against {block[name][1]})")
 
+    stems = {os.path.join(os.path.dirname(path), os.path.basename(path).replace(f"_{mode}.", "_MODE."))
+             for mode, path in sources.items()}
     print(f"hand-off SDC in sta {args.views}/{args.top}_MODE_CORNER.sdc on {args.top}.v and {args.top}_CORNER.spef;"
-          f" constraints {args.constraints}/{args.top}_MODE.sdc in openroad on {args.odb}")
+          f" constraints {stems.pop() if len(stems) == 1 else ' '.join(sources.values())} in openroad on {args.odb}")
     print(f"tolerance {args.tolerance * 1000:.0f} ps on the worst slack of each class")
     rule = "===== ====== ============ ========= ========= ======="
     print()
