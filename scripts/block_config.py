@@ -56,7 +56,7 @@ def tone_count(settings):
     path = os.path.join(ROOT, "rtl", f"{top}.sv")
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"\btse\s*#\s*\(\s*\.TONES\s*\(\s*(\d+)\s*\)", text) or \
+    match = re.search(r"\btse\s*#\s*\((?:[^;]*?,)?\s*\.TONES\s*\(\s*(\d+)\s*\)", text) or \
         re.search(r"\bparameter\s+int\s+TONES\s*=\s*(\d+)", text)
     if not match:
         raise ValueError(f"{path} sets no TONES")
