@@ -176,11 +176,13 @@ def main():
           " inverters in brackets); spread is the bounding box of the loop's register centres and"
           " the longest straight line between two of them")
     print()
-    print(f"{'loop':40} {'slack ns':>9} {'depth':>9} {'regs':>5} {'width um':>9} {'height um':>9} {'far um':>8}")
+    # the loop column widens for the longer scopes of a hierarchical top
+    column = max([40] + [len(f"{loop['scope']} {loop['term']}") for loop in loops])
+    print(f"{'loop':{column}} {'slack ns':>9} {'depth':>9} {'regs':>5} {'width um':>9} {'height um':>9} {'far um':>8}")
     for loop in sorted(loops, key=lambda item: (item["tone"], item["scope"], item["term"])):
         name = f"{loop['scope']} {loop['term']}"
         depth = f"{loop['depth']} ({loop['buffers']})"
-        print(f"{name:40} {loop['slack']:9.3f} {depth:>9} {loop['registers']:5d}"
+        print(f"{name:{column}} {loop['slack']:9.3f} {depth:>9} {loop['registers']:5d}"
               f" {loop['width']:9.1f} {loop['height']:9.1f} {loop['distance']:8.1f}")
     if loops:
         worst = min(loops, key=lambda item: item["slack"])
