@@ -217,9 +217,9 @@ Results
 -------
 
 Figures from ``signoff run signoff/tse.toml`` and ``signoff run signoff/tse3.toml``, each with
-``--only lock,design,bench,coverage,mutants``, on the benches and cases of commit ``7158990`` and
-the RTL beside it, in which ``tse3`` takes the rotation presum (``ROTATION_PRESUM``). Each
-configuration has its own mutant draw.
+``--only lock,design,bench,coverage,mutants``, on commit ``3b1e0bd``, in which ``tse3`` takes the
+rotation presum (``ROTATION_PRESUM``). Both end ``SIGNOFF PARTIAL`` with all five checks passed.
+Each configuration has its own mutant draw.
 
 ==================================  ===========  ===========  ==================================
 Figure                              ``tse``      ``tse3``     Bound
@@ -229,7 +229,7 @@ trigger latency                     11 clocks    11 clocks    at most 14, equal 
 segment interval (workload)         8 clocks     8 clocks     at most 8
 stream hold, tone 1 behind tone 0   8 clocks     8 clocks     none; specified as up to about 256
 stream hold, busy tone's own words  100 clocks   100 clocks   none
-processor time of the 12 runs       0.50 s       0.60 s       40 s
+processor time of the 12 runs       0.52 s       0.69 s       40 s
 line and branch coverage            100%, 100%   100%, 100%   90%
 mutants caught, all modules         29 of 30     29 of 30     85%
 mutants caught, control logic       17 of 20     18 of 20     70%
