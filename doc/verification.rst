@@ -261,11 +261,11 @@ Three mutants of the ``tse3`` draw survive:
 
 Before the clear run's low-frequency segments, a fourth mutant of the ``tse3`` draw survived: bit
 1 of tone 1's frequency coefficient stuck at 0. The low frequency bits did not reach ``dac_data``
-within any run. The clear run now
-plays, on every tone, one cleared segment for each of bits 0 to 15, with the phase offset chosen
-so that one unit of that bit borrows from the lowest phase bit that reaches the sine. The other
-coefficients' low bits (the frequency differences, and the amplitude and phase offset below the
-bits that address their tables) have no such segment, and a mutant there would survive.
+within any run. The clear run now plays, on every tone, one cleared segment for each of bits 0 to
+15, with the phase offset chosen so that one unit of that bit borrows from the lowest phase bit
+that reaches the sine. The other coefficients' low bits (the frequency differences, and the
+amplitude and phase offset below the bits that address their tables) have no such segment, and a
+mutant there would survive.
 
 Own checks
 ----------
