@@ -121,11 +121,14 @@ def main():
     problems = []
     loops = []
     flops = {}
+    roles = {}
     die = None
     for line in log.splitlines():
         fields = line.split("\t")
         if fields[0] == "loop flop" and len(fields) == 6:
             flops.setdefault((fields[1], fields[2]), []).append((fields[3], float(fields[4]), float(fields[5])))
+        elif fields[0] == "loop role" and len(fields) == 4:
+            roles.setdefault(fields[1], {})[fields[2]] = int(fields[3])
         elif fields[0] == "loop die" and len(fields) == 3:
             die = (float(fields[1]), float(fields[2]))
         elif fields[0] == "loop error":
@@ -162,6 +165,13 @@ def main():
             problems.append(f"tone {tone}: {len(accumulators)} phase accumulators, 1 expected")
         for scope in others:
             problems.append(f"tone {tone}: {scope} holds terms {sorted(scopes[scope])}")
+        # A cascade's terms are equally wide, so a short one lost registers to another name,
+        # as when synthesis merges a term with an equal register elsewhere, and those go untimed.
+        for scope in cascades:
+            counts = [roles.get(scope, {}).get(role, 0) for role in ("x", "d1", "d2", "d3")]
+            if len(set(counts)) != 1:
+                problems.append(f"{scope}: {' '.join(f'{role} {count}' for role, count in zip(('x', 'd1', 'd2', 'd3'), counts))}"
+                                " registers, so some carry another name and their paths are not timed")
     expected = args.tones * (CASCADES_PER_TONE * len(CASCADE_TERMS) + 1)
     if len(loops) != expected:
         problems.append(f"{len(loops)} loops found, {expected} expected")

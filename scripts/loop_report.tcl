@@ -69,6 +69,11 @@ foreach cell [all_registers -cells -edge_triggered] {
     }
 }
 puts "loop registers\t[dict size $registers] scopes"
+dict for {scope roles} $registers {
+    dict for {role cells} $roles {
+        puts [join [list "loop role" $scope $role [llength [lsort -unique $cells]]] "\t"]
+    }
+}
 
 # one loop for each term: the destination register and the registers that feed its adder
 set terms {
