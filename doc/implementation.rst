@@ -171,7 +171,10 @@ is one loop (``acc`` into itself). Each spline cascade gives three: ``x`` from `
 and 30 at three. The tone count is the block's own, from ``TONES`` in its flow parameters or in
 its top module's instance of ``tse``. The report fails when a tone lacks a cascade or its
 accumulator, when the count differs, when a loop has no timed path or is unconstrained, or when
-any slack is not positive.
+any slack is not positive. It also fails when a cascade's four terms differ in register count,
+because synthesis has then merged some of them into an equal register under another name, whose
+paths the report cannot find. In ``tse3`` it merges bits 12 to 18 of each amplitude ``x`` with
+``u_amp_cal.fraction_q2``, which takes the same bits of the next amplitude.
 
 Where the block's flow settings give ``TSE_LOOP_SPREAD_MAX`` (300 um for ``tse3``), each loop
 whose registers spread further in x or in y is listed on a ``MISS`` line, and a count of the
