@@ -80,15 +80,12 @@ def design(block):
 def main():
     parser = argparse.ArgumentParser(description="one fact of a block, for the shell scripts")
     parser.add_argument("block")
-    parser.add_argument("fact", choices=["tones", "setting", "files", "defines", "macros"])
+    parser.add_argument("fact", choices=["setting", "files", "defines"])
     parser.add_argument("name", nargs="?", help="the setting's name")
     args = parser.parse_args()
     try:
-        if args.fact in ("tones", "setting"):
+        if args.fact == "setting":
             settings = read_settings([flow_config(args.block)])
-            if args.fact == "tones":
-                print(tone_count(settings))
-                return 0
             if args.name not in settings:
                 print(f"block_config: {args.block} sets no {args.name}", file=sys.stderr)
                 return 1
@@ -100,10 +97,8 @@ def main():
         return 1
     if args.fact == "files":
         print(" ".join(found["files"]))
-    elif args.fact == "defines":
-        print(" ".join(f"-D{name}={value}" for name, value in found.get("bench", {}).get("defines", {}).items()))
     else:
-        print(" ".join(found.get("macros", [])))
+        print(" ".join(f"-D{name}={value}" for name, value in found.get("bench", {}).get("defines", {}).items()))
     return 0
 
 
