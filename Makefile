@@ -123,6 +123,8 @@ views: final $(FINAL_SPEF)
 
 # the constraints of each mode resolved on the routed block, one session for each mode and corner
 SDC_MODES = func shift
+# both blocks read the constraints of tse
+CONSTRAINT_STEM = tse
 SDC_CORNERS = slow fast
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -130,7 +132,7 @@ CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM
 CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAMS:%=$(SRAM_LIB)/%_fast_1p32V_m55C.lib)
 define views_sdc
 	@mkdir -p $(LOGS)
-	TSE_SDC_MODE=$(1) TSE_SDC_CORNER=$(2) TSE_SDC_NAME=$(BLOCK) TSE_SDC_LIBS="$(CORNER_LIBS_$(2))" \
+	TSE_SDC_MODE=$(1) TSE_SDC_CORNER=$(2) TSE_SDC_NAME=$(BLOCK) TSE_SDC_SOURCE=$(CONSTRAINT_STEM) TSE_SDC_LIBS="$(CORNER_LIBS_$(2))" \
 	  TSE_SDC_ODB=$(FINAL_ODB) TSE_SDC_SPEF=$(RESULTS)/6_final_$(2).spef TSE_CONSTRAINTS=$(abspath constraints) \
 	  TSE_VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_sdc.tcl \
 	  > $(LOGS)/views_sdc_$(1)_$(2).log 2>&1 || { tail -20 $(LOGS)/views_sdc_$(1)_$(2).log; exit 1; }
@@ -156,10 +158,26 @@ FINAL_SPEF = $(RESULTS)/6_final_slow.spef
 OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check sdc-check own-trial
 .PHONY: $(OWN_CHECKS)
 
-signoff: final $(FINAL_SPEF) views
+# both levels side by side, each in its own build folder and log: tse, released at two tones,
+# and the three-tone derivative tse3; LEVELS=tse3 builds one alone
+LEVELS ?= tse tse3
+LEVEL_CORES_tse ?= 6
+LEVEL_CORES_tse3 ?= 8
+signoff:
+	@mkdir -p build
+	@status=0; pids=""; \
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory signoff-level BLOCK=$(level) NUM_CORES=$(LEVEL_CORES_$(level)) \
+	  > build/signoff_$(level).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach level,$(LEVELS),echo "== $(level) (build/signoff_$(level).log)"; tail -4 build/signoff_$(level).log;) \
+	exit $$status
+
+.PHONY: signoff-level
+signoff-level: final $(FINAL_SPEF) views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff-level $(BLOCK): exit $$status"; \
 	exit $$status
 
 own-checks:

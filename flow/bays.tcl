@@ -13,6 +13,7 @@ proc tse_region_label {name} {
     set name [string range $name [string length $prefix] end]
   }
   set bay {write_q|held_q|used_q|write_address_q|write_last_q|entry_address_q|segment_address_q|segment_count_q|men_q|wen_q|ren_q|address_q|capture_q|read_data|read_bad|read_index|read_valid|index_[a-d]_q|valid_[a-d]_q|corrected_event|u_queue_ram|u_decode}
+  if {[info exists ::env(TSE_BAY_EXTRA)]} { append bay "|$::env(TSE_BAY_EXTRA)" }
   if {[regexp "^u_tone\\\[(\\d+)\\\]\\.u_tone\\.u_queue\\.($bay)\[.\\\[\$\]" $name -> tone]} {
     return q$tone
   }
@@ -165,6 +166,18 @@ proc tse_bay_fill {} {
 
   array set label [tse_region_labels]
   set ::tse_bay_cells {}
+
+  # write registers of the queues, and the cells that drive their data inputs
+  array unset ::tse_mouth
+  foreach inst [$block getInsts] {
+    if {![regexp {u_queue\.write_q\[} [string map {\\ {}} [$inst getName]]]} continue
+    set ::tse_mouth($inst) 1
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isFixed]} { set ::tse_mouth([$iterm getInst]) 1 }
+    }
+  }
   set report {}
   foreach tone [lsort [array names queue]] {
     lassign $queue($tone) qx0 qy0 qx1 qy1
@@ -269,6 +282,41 @@ proc tse_bay_fill {} {
     set rest [lsort -command $by_height $rest]
     set narrow_fill [expr {double($used) / $narrow_room}]
     set placed [tse_fill_rows $narrow $low $narrow_fill kx]
+
+    # the queue's write register and the cells on its data inputs take the top rows, at the
+    # bay's mouth, where the stream and register data arrive from the bar
+    set mouth_note ""
+    if {[info exists ::env(TSE_BAY_MOUTH_FILL)]} {
+      set mouth {}
+      set others {}
+      set width 0
+      foreach inst $rest {
+        if {[info exists ::tse_mouth($inst)]} {
+          lappend mouth $inst
+          incr width [[$inst getMaster] getWidth]
+        } else {
+          lappend others $inst
+        }
+      }
+      set need [expr {$width / $::env(TSE_BAY_MOUTH_FILL)}]
+      set reach [expr {int($::env(TSE_BAY_MOUTH_REACH) * [$block getDbUnitsPerMicron])}]
+      set room 0
+      set count 0
+      set top {}
+      foreach row [lreverse $wide] {
+        if {$room >= $need} break
+        lassign $row y x0 x1 orient
+        set x0 [expr {max($x0, int(($qx1 + $cx0) / 2) - $reach)}]
+        set x1 [expr {min($x1, int(($qx1 + $cx0) / 2) + $reach)}]
+        set top [linsert $top 0 [list $y $x0 $x1 $orient]]
+        incr room [expr {$x1 - $x0}]
+        incr count
+      }
+      set wide [lrange $wide 0 end-$count]
+      incr placed [tse_fill_rows $top $mouth [expr {double($width) / $room}] kx]
+      set rest $others
+      set mouth_note [format ", %d at the mouth in %d rows" [llength $mouth] $count]
+    }
     set wide_room 0
     foreach row $wide { incr wide_room [expr {[lindex $row 2] - [lindex $row 1]}] }
     set width 0
@@ -276,8 +324,8 @@ proc tse_bay_fill {} {
     set wide_fill [expr {double($width) / $wide_room}]
     if {$wide_fill > 0.85} { error "tse bays: tone $tone needs [format %.0f [expr {100 * $wide_fill}]]% of the wide part of its bay" }
     incr placed [tse_fill_rows $wide $rest $wide_fill kx]
-    lappend report [format "tone %s %d cells, %d beside the calibration SRAM at %.0f%%, the rest at %.0f%%" \
-      $tone $placed [llength $low] [expr {100 * $narrow_fill}] [expr {100 * $wide_fill}]]
+    lappend report [format "tone %s %d cells, %d beside the calibration SRAM at %.0f%%, the rest at %.0f%%%s" \
+      $tone $placed [llength $low] [expr {100 * $narrow_fill}] [expr {100 * $wide_fill}] $mouth_note]
   }
   array unset ::tse_key
   puts "tse bays: [join $report {, }]"

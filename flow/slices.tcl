@@ -1,7 +1,13 @@
 # Tone slices of the bar, west to east in the order of the bays, with widths from each tone's
-# cell area. A tone's cells are held to its slice through global placement only. The shared
-# logic gets what the slices leave: a strip along the north edge for the stream input, the
-# registers and the APB slave, and a box at the notch's inner corner for the tone sum.
+# cell area. A tone's cells are held to its slice through global placement only. The bay cells
+# are held to the arm, which flow/bays.tcl then lays out bay by bay. The shared logic gets what
+# the slices leave, each part sized from its own cells: a strip on the north edge above the bays
+# for the stream input, a box on the north edge at the APB pins for the registers and the APB
+# slave, and a box at the notch's inner corner for the tone sum.
+#
+# The placer counts every placement blockage of the core into each region's fixed area, so the
+# notch's blockage is lifted while the regions stand; the notch has no rows, so the placer keeps
+# out of it all the same.
 
 # cells under u_tone[t] belong to tone t, other named cells are shared (s); a cell without a
 # name takes the label that most cells on its nets of low fanout carry
@@ -16,6 +22,8 @@ proc tse_tone_labels {} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp $pattern $name -> tone]} {
       set label($inst) $tone
+    } elseif {[string match "${prefix}g_rotation.*" $name]} {
+      set label($inst) m
     } elseif {[string match "${prefix}u_*" $name] || [string match "${prefix}reset*" $name]} {
       set label($inst) s
     } else {
@@ -28,6 +36,17 @@ proc tse_tone_labels {} {
     foreach iterm [tse_neighbours $inst] { lappend list [$iterm getInst] }
     set neighbours($inst) $list
   }
+  # the rotation presum reads every tone's head and feeds every tone's phase, so it goes to
+  # the middle slice
+  set tones {}
+  foreach {inst tone} [array get label] {
+    if {[string is integer $tone] && $tone ni $tones} { lappend tones $tone }
+  }
+  set middle [lindex [lsort -integer $tones] [expr {[llength $tones] / 2}]]
+  foreach {inst tone} [array get label] {
+    if {$tone eq "m"} { set label($inst) $middle }
+  }
+
   for {set round 0} {$round < 40} {incr round} {
     set changed 0
     foreach inst $open {
@@ -82,18 +101,60 @@ proc tse_slices {} {
   set prefix [expr {[info exists ::env(TSE_HIER_PREFIX)] ? $::env(TSE_HIER_PREFIX) : ""}]
 
   array set label [tse_tone_labels]
+  array set bay [tse_region_labels]
+
+  # the tone sum: its registers and the logic between them and the registers that feed them
+  array unset ::tse_sum_cells
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}u_sum.*" [string map {\\ {}} [$inst getName]]]} {
+      set ::tse_sum_cells($inst) 1
+      lappend front $inst
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+          set driver [$other getInst]
+          if {![$other isOutputSignal] || [info exists ::tse_sum_cells($driver)]} continue
+          if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+          set ::tse_sum_cells($driver) 1
+          set label($driver) s
+          lappend next $driver
+        }
+      }
+    }
+    set front $next
+  }
+  set arm_cells {}
+  foreach {inst name} [array get bay] {
+    if {[string index $name 0] in {q c} && ![[$inst getMaster] isBlock]} {
+      lappend arm_cells $inst
+      unset -nocomplain label($inst)
+    }
+  }
   array set area {}
   array set members {}
-  set shared 0.0
+  set named_stream 0.0
+  set named_registers 0.0
+  set unnamed 0.0
   set sum 0.0
   foreach {inst tone} [array get label] {
     set master [$inst getMaster]
     set cell [expr {double([$master getWidth]) * [$master getHeight]}]
     if {$tone eq "s"} {
-      if {[string match "${prefix}u_sum.*" [$inst getName]]} {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[info exists ::tse_sum_cells($inst)]} {
         set sum [expr {$sum + $cell}]
+      } elseif {[string match "${prefix}u_stream_in.*" $name]} {
+        set named_stream [expr {$named_stream + $cell}]
+      } elseif {[string match "${prefix}u_*" $name] || [string match "${prefix}reset*" $name]} {
+        set named_registers [expr {$named_registers + $cell}]
       } else {
-        set shared [expr {$shared + $cell}]
+        set unnamed [expr {$unnamed + $cell}]
       }
       continue
     }
@@ -104,10 +165,35 @@ proc tse_slices {} {
   set total 0.0
   foreach tone $tones { set total [expr {$total + $area($tone)}] }
 
-  # shared strip along the north edge, on whole rows
+  # shared logic without a name of its own is shared out by the named logic's areas
+  set named [expr {$named_stream + $named_registers}]
+  set stream [expr {$named_stream * (1.0 + $unnamed / $named)}]
+  set registers [expr {$named_registers * (1.0 + $unnamed / $named)}]
   set width [expr {[$core xMax] - [$core xMin]}]
-  set rows [expr {int(ceil($shared / $density / $width / $row_height))}]
-  set strip_bottom [expr {[$core yMax] - $rows * $row_height}]
+  set margin_x [expr {[$core xMin] - [$die xMin]}]
+  set arm_right [expr {[$die xMax] / 2 - $margin_x}]
+
+  # stream input along the north edge above the bays, on whole rows
+  set rows [expr {int(ceil($stream / $density / ($arm_right - [$core xMin]) / $row_height))}]
+  set stream_box [list [$core xMin] [expr {[$core yMax] - $rows * $row_height}] $arm_right [$core yMax]]
+
+  # registers and APB slave in a box on the north edge, centred on the APB pins
+  set sum_x 0.0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(p[a-z]+|irq)(\[|$)} [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      incr count
+    }
+  }
+  set register_rows $::env(TSE_REGISTER_ROWS)
+  set register_width [expr {int(ceil($registers / $density / ($register_rows * $row_height) / $site)) * $site}]
+  set register_left [expr {int(($sum_x / $count - $register_width / 2.0) / $site) * $site}]
+  set register_left [expr {max($arm_right, min($register_left, [$core xMax] - $register_width))}]
+  set register_box [list $register_left [expr {[$core yMax] - $register_rows * $row_height}] \
+    [expr {$register_left + $register_width}] [$core yMax]]
 
   # tone sum box at the inner corner, on the notch's horizontal inner edge
   set sum_rows $::env(TSE_SUM_ROWS)
@@ -126,7 +212,13 @@ proc tse_slices {} {
     }
     set region [odb::dbRegion_create $block tse_tone_$tone]
     set room 0.0
-    foreach box [tse_box_less [list $left $bar_bottom $right $strip_bottom] $sum_box] {
+    set boxes [list [list $left $bar_bottom $right [$core yMax]]]
+    foreach cut [list $stream_box $register_box $sum_box] {
+      set pieces {}
+      foreach box $boxes { lappend pieces {*}[tse_box_less $box $cut] }
+      set boxes $pieces
+    }
+    foreach box $boxes {
       odb::dbBox_create $region {*}$box
       lassign $box x0 y0 x1 y1
       set room [expr {$room + double($x1 - $x0) * ($y1 - $y0)}]
@@ -139,20 +231,41 @@ proc tse_slices {} {
     set left $right
   }
   puts "tse slices: [join $report {, }]"
-  puts [format "tse slices: shared strip %d rows from y %.2f um, %.0f um2 of cells; sum box %.2f x %.2f um at x %.2f um" \
-    $rows [expr {$strip_bottom / $unit}] [expr {$shared / $unit / $unit}] [expr {$sum_width / $unit}] \
-    [expr {$sum_rows * $row_height / $unit}] [expr {$sum_left / $unit}]]
+
+  # the arm, for the bay cells
+  set region [odb::dbRegion_create $block tse_arm]
+  odb::dbBox_create $region [$core xMin] [$core yMin] $arm_right $bar_bottom
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region tse_arm]
+  foreach inst $arm_cells { $group addInst $inst }
+
+  # the notch's blockage, lifted until the regions go
+  set ::tse_lifted {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::tse_lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach {name box} [list stream $stream_box registers $register_box sum $sum_box] {
+    lassign $box x0 y0 x1 y1
+    puts [format "tse slices: %s box x %.2f to %.2f, y %.2f to %.2f um" $name \
+      [expr {$x0 / $unit}] [expr {$x1 / $unit}] [expr {$y0 / $unit}] [expr {$y1 / $unit}]]
+  }
+  puts [format "tse slices: shared cells %.0f um2 for the stream input, %.0f for the registers, %.0f for the sum" \
+    [expr {$stream / $unit / $unit}] [expr {$registers / $unit / $unit}] [expr {$sum / $unit / $unit}]]
 }
 
 # the slices guide global placement only; legalization and the bays follow without them
 proc tse_slices_release {} {
   set block [ord::get_db_block]
   foreach region [$block getRegions] {
-    if {![string match tse_tone_* [$region getName]]} continue
+    if {![string match tse_* [$region getName]]} continue
     foreach group [$region getGroups] {
       foreach inst [$group getInsts] { $group removeInst $inst }
       odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
   }
+  foreach box $::tse_lifted { odb::dbBlockage_create $block {*}$box }
+  set ::tse_lifted {}
 }

@@ -80,10 +80,31 @@ module tse_segment #(
 
   assign last_word = read_valid && (read_index == 3'd7);
   assign fill_free = !complete_q[fill_sel_q] && !filling_q[fill_sel_q];
-  assign head_complete = complete_q[head_sel_q];
-  assign head_wait = head[448];
-  assign head_frame = head[449];
-  assign head_mute = mute_q[head_sel_q];
+
+  // With the presum, the start decision crosses the bar within its clock, so the flags that it
+  // reads take a select of their own, apart from the one that fans out to the 456-bit head. It
+  // is held inverted so that synthesis keeps the two registers apart.
+  if (ROTATION_PRESUM) begin : g_flag_select
+    logic flag_sel_n_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flag_sel_n_q <= 1'b1;
+      end else if (load) begin
+        flag_sel_n_q <= !flag_sel_n_q;
+      end
+    end
+
+    assign head_complete = complete_q[!flag_sel_n_q];
+    assign head_wait = flag_sel_n_q ? g_buffer[0].g_word[7].word_q[49] : g_buffer[1].g_word[7].word_q[49];
+    assign head_frame = flag_sel_n_q ? g_buffer[0].g_word[7].word_q[50] : g_buffer[1].g_word[7].word_q[50];
+    assign head_mute = mute_q[!flag_sel_n_q];
+  end else begin : g_head_select
+    assign head_complete = complete_q[head_sel_q];
+    assign head_wait = head[448];
+    assign head_frame = head[449];
+    assign head_mute = mute_q[head_sel_q];
+  end
   assign duration = (head[447:435] == 13'd0) ? 16'd7 : head[447:432] - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +162,27 @@ module tse_segment #(
   logic        mute_next;
 
   assign trig_event = trig_q && !trig_prev_q;
-  assign ending = (state_q == RUN) && (remain_q == 16'd0);
+
+  // with the presum, the end of a segment comes from a register rather than a 16-bit compare
+  if (ROTATION_PRESUM) begin : g_ending
+    logic remain_zero_q;
+
+    // a start loads a duration of 7 or more, so it always clears the flag
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remain_zero_q <= 1'b1;
+      end else if (start) begin
+        remain_zero_q <= 1'b0;
+      end else if ((state_q == RUN) && !ending) begin
+        remain_zero_q <= (remain_q == 16'd1);
+      end
+    end
+
+    assign ending = (state_q == RUN) && remain_zero_q;
+  end else begin : g_ending_compare
+    assign ending = (state_q == RUN) && (remain_q == 16'd0);
+  end
+
   assign idle = (state_q == STOPPED) || (state_q == SILENT);
   assign trig_start = enable && trig_event && head_complete && head_wait && (spacing_q == 3'd0);
   assign auto_start = enable && (idle || ending) && head_complete && !head_wait && (spacing_q == 3'd0);

@@ -10,7 +10,7 @@ export VERILOG_TOP_PARAMS =
 export TSE_HIER_PREFIX = u_tse.
 
 # outline from flow/outline.py at 54% over the L; H stays the queue column's
-TSE_WIDTH = 2096.64
+TSE_WIDTH = 2116.80
 TSE_HEIGHT = 1632.96
 export DIE_AREA = 0 0 $(TSE_WIDTH) $(TSE_HEIGHT)
 export CORE_AREA = $(TSE_MARGIN_X) $(TSE_MARGIN_Y) \
@@ -24,11 +24,26 @@ TSE_LOOP_SPREAD_MAX = 300
 
 # placement
 # Each tone's cells are held to a slice of the bar through global placement (flow/slices.tcl);
-# the shared logic takes a strip along the north edge and a box for the tone sum at the inner
-# corner, both sized at this density.
+# the shared logic takes a strip above the bays, a box at the APB pins and a box for the tone
+# sum at the inner corner, each sized at this density.
 export TSE_SLICES = 1
 export TSE_SHARED_DENSITY = 0.5
-export TSE_SUM_ROWS = 8
+export TSE_SUM_ROWS = 16
+export TSE_REGISTER_ROWS = 24
+# The slices start at about 60%, pin density included, so the placer's target sits above that.
+export PLACE_DENSITY = 0.68
+# With the slices, the timing-driven placer's rebuffering stops at once (RSZ-2008, wire step
+# options empty), so placement goes by wirelength and setup is repaired after it.
+export GPL_TIMING_DRIVEN = 0
+# the queue's write register and its muxes fill the rows at the bay's mouth to this share,
+# within this distance of the channel's centre
+export TSE_BAY_MOUTH_FILL = 0.7
+export TSE_BAY_MOUTH_REACH = 80
+# the prefetch reader and the committed count join the bay, beside the write logic they
+# answer to, rather than wait in the tone's slice
+export TSE_BAY_EXTRA = committed_words|read_active_q|read_count_q|read_address_q
+# every SRAM output is captured in the row of its pin, just outside the keep-out
+export TSE_CAPTURE_AT_PINS = 1
 # Setup is repaired once on the placed block, before the tree, so that the tree's own repair
 # starts from paths that only the clock still moves.
 export TSE_PLACE_REPAIR_MARGIN = 0.1
