@@ -171,10 +171,24 @@ is one loop (``acc`` into itself). Each spline cascade gives three: ``x`` from `
 and 30 at three. The tone count is the block's own, from ``TONES`` in its flow parameters or in
 its top module's instance of ``tse``. The report fails when a tone lacks a cascade or its
 accumulator, when the count differs, when a loop has no timed path or is unconstrained, or when
-any slack is not positive. It also fails when a cascade's four terms differ in register count,
-because synthesis has then merged some of them into an equal register under another name, whose
-paths the report cannot find. In ``tse3`` it merges bits 12 to 18 of each amplitude ``x`` with
-``u_amp_cal.fraction_q2``, which takes the same bits of the next amplitude.
+any slack is not positive.
+
+Synthesis merges a cascade register with an equal register elsewhere in its tone when both take
+the same D, and the merged flop keeps the other name. In ``tse3`` bits 12 to 18 of each amplitude
+``x`` are merged with ``u_amp_cal.fraction_q2[0]`` to ``[6]``, which take the same bits of the
+next amplitude. When the ``x``, ``d1`` or ``d2`` of a cascade holds fewer registers than the
+widest of its four terms, the report searches the tone for flops whose D input is in the fan-out
+of the term's source registers and whose Q reaches the D input of the term's own registers or
+its own D input. These flops join the term's loop as source and destination, and the lines
+below the table name them (``x[12..18] merged into u_amp_cal.fraction_q2[0..6]``). The report
+fails when the four terms still differ in register count after the search, because the missing
+registers then carry another name and their paths go untimed. The report of ``tse`` has no
+merged registers and is unchanged.
+
+``tests/cases/loop_report/merged_d_cut.tcl`` cuts the D input of tone 1's ``fraction_q2[3]`` in
+a copy of a ``tse3`` database (run by ``openroad`` with ``PLACED_DB`` and ``CASE_DB`` set). On
+the edited copy the report finds six merged flops for that cascade's ``x`` and fails on the line
+``x 27 (6 merged) d1 28 d2 28 d3 28 registers``.
 
 Where the block's flow settings give ``TSE_LOOP_SPREAD_MAX`` (300 um for ``tse3``), each loop
 whose registers spread further in x or in y is listed on a ``MISS`` line, and a count of the

@@ -42,6 +42,29 @@ def spread_cause(flops, limit, die):
     return cause
 
 
+def ranges(numbers):
+    groups = []
+    for number in sorted(numbers):
+        if groups and number == groups[-1][1] + 1:
+            groups[-1][1] = number
+        else:
+            groups.append([number, number])
+    return ",".join(f"{low}" if low == high else f"{low}..{high}" for low, high in groups)
+
+
+# merged flops by register, named from the scope that they share with the cascade
+def register_names(scope, names):
+    common = os.path.commonprefix([scope + ".", *names])
+    common = common[:common.rfind(".") + 1]
+    registers = {}
+    for name in names:
+        match = re.match(r"^(.*?)(?:\[(\d+)\])?(?:\$[^./]*)?$", name[len(common):])
+        bits = registers.setdefault(match.group(1), [])
+        if match.group(2) is not None:
+            bits.append(int(match.group(2)))
+    return ", ".join(f"{register}[{ranges(bits)}]" if bits else register for register, bits in sorted(registers.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description="setup slack, depth and spread of every accumulator loop")
     parser.add_argument("--block", default="tse", help="block, whose flow settings give the tone count and"
@@ -122,6 +145,8 @@ def main():
     loops = []
     flops = {}
     roles = {}
+    short = {}
+    merged = {}
     die = None
     for line in log.splitlines():
         fields = line.split("\t")
@@ -129,6 +154,10 @@ def main():
             flops.setdefault((fields[1], fields[2]), []).append((fields[3], float(fields[4]), float(fields[5])))
         elif fields[0] == "loop role" and len(fields) == 4:
             roles.setdefault(fields[1], {})[fields[2]] = int(fields[3])
+        elif fields[0] == "loop short" and len(fields) == 4:
+            short[(fields[1], fields[2])] = [int(bit) for bit in fields[3].split()]
+        elif fields[0] == "loop merged" and len(fields) == 4:
+            merged.setdefault((fields[1], fields[2]), []).append(fields[3])
         elif fields[0] == "loop die" and len(fields) == 3:
             die = (float(fields[1]), float(fields[2]))
         elif fields[0] == "loop error":
@@ -165,13 +194,16 @@ def main():
             problems.append(f"tone {tone}: {len(accumulators)} phase accumulators, 1 expected")
         for scope in others:
             problems.append(f"tone {tone}: {scope} holds terms {sorted(scopes[scope])}")
-        # A cascade's terms are equally wide, so a short one lost registers to another name,
-        # as when synthesis merges a term with an equal register elsewhere, and those go untimed.
+        # A cascade's terms are equally wide, so a short one lost registers to another name.
+        # The merged flops found by their connections count, and any still missing go untimed.
         for scope in cascades:
-            counts = [roles.get(scope, {}).get(role, 0) for role in ("x", "d1", "d2", "d3")]
-            if len(set(counts)) != 1:
-                problems.append(f"{scope}: {' '.join(f'{role} {count}' for role, count in zip(('x', 'd1', 'd2', 'd3'), counts))}"
-                                " registers, so some carry another name and their paths are not timed")
+            counts = {role: roles.get(scope, {}).get(role, 0) + len(merged.get((scope, role), []))
+                      for role in ("x", "d1", "d2", "d3")}
+            if len(set(counts.values())) != 1:
+                listed = " ".join(f"{role} {count}" + (f" ({len(merged[(scope, role)])} merged)"
+                                                       if (scope, role) in merged else "")
+                                  for role, count in counts.items())
+                problems.append(f"{scope}: {listed} registers, so some carry another name and their paths are not timed")
     expected = args.tones * (CASCADES_PER_TONE * len(CASCADE_TERMS) + 1)
     if len(loops) != expected:
         problems.append(f"{len(loops)} loops found, {expected} expected")
@@ -199,6 +231,14 @@ def main():
         print()
         print(f"worst loop {worst['scope']} {worst['term']}: {worst['slack']:.3f} ns,"
               f" from {worst['start']} to {worst['end']}")
+    if merged:
+        print()
+        print("merged registers, timed in their cascade's loops")
+        for scope, role in sorted(merged):
+            missing = short.get((scope, role), [])
+            found = merged[(scope, role)]
+            unmatched = f", {len(missing) - len(found)} of {len(missing)} not found" if len(found) < len(missing) else ""
+            print(f"{scope} {role}[{ranges(missing)}] merged into {register_names(scope, found)}{unmatched}")
     for loop in loops:
         if loop["slack"] <= 0:
             problems.append(f"{loop['scope']} {loop['term']} has slack {loop['slack']:.3f} ns")

@@ -75,6 +75,84 @@ dict for {scope roles} $registers {
     }
 }
 
+# merged cascade registers
+# A short term takes the flops of its tone whose D is fed by the term's sources and whose Q
+# returns to the term's adder (or to its own D), because synthesis merges a cascade flop with an
+# equal register elsewhere and keeps the other name, as with tse3's amplitude x and fraction_q2.
+set flops [dict create]
+foreach cell [all_registers -cells -edge_triggered] {
+    dict set flops [get_full_name $cell] $cell
+}
+set named [dict create]
+dict for {scope roles} $registers {
+    dict for {role cells} $roles {
+        foreach cell $cells { dict set named [get_full_name $cell] 1 }
+    }
+}
+set feeders {
+    x  {x d1}
+    d1 {d1 d2}
+    d2 {d2 d3}
+}
+dict for {scope roles} $registers {
+    if {![regexp -- $tone_pattern $scope -> tone]} continue
+    set width 0
+    foreach role {x d1 d2 d3} {
+        if {[dict exists $roles $role]} {
+            set width [expr {max($width, [llength [lsort -unique [dict get $roles $role]]])}]
+        }
+    }
+    dict for {role sources} $feeders {
+        if {![dict exists $roles $role]} continue
+        set own [lsort -unique [dict get $roles $role]]
+        if {[llength $own] >= $width} continue
+
+        set bits {}
+        foreach cell $own {
+            if {[regexp {\[([0-9]+)\](\$[^./]*)?$} [get_full_name $cell] -> bit]} { lappend bits $bit }
+        }
+        set missing {}
+        for {set bit 0} {$bit < $width} {incr bit} {
+            if {$bit ni $bits} { lappend missing $bit }
+        }
+        puts [join [list "loop short" $scope $role $missing] "\t"]
+
+        # registers of the same tone fed by the term's sources
+        set from {}
+        foreach source $sources {
+            if {[dict exists $roles $source]} { lappend from {*}[dict get $roles $source] }
+        }
+        set candidates {}
+        foreach pin [get_fanout -from [get_pins -of_objects $from -filter "direction == output"] -endpoints_only -flat] {
+            if {![regexp {^(.*)/D$} [get_full_name $pin] -> name]} continue
+            if {![dict exists $flops $name] || [dict exists $named $name] || $name in $candidates} continue
+            if {![regexp -- $tone_pattern $name -> twin_tone] || $twin_tone ne $tone} continue
+            lappend candidates $name
+        }
+
+        # whose Q reaches the term's adder
+        set reach [dict create]
+        foreach pin [get_fanin -to [get_pins -of_objects $own -filter "name == D"] -startpoints_only -flat] {
+            regexp {^(.*)/[^/]+$} [get_full_name $pin] -> name
+            dict set reach $name 1
+        }
+        foreach name $candidates {
+            set cell [dict get $flops $name]
+            if {![dict exists $reach $name]} {
+                set back [lmap pin [get_fanin -to [get_pins -of_objects $cell -filter "name == D"] -startpoints_only -flat] {
+                    regsub {/[^/]+$} [get_full_name $pin] {}
+                }]
+                if {$name ni $back} continue
+            }
+            dict update registers $scope found {
+                dict lappend found $role $cell
+            }
+            dict set named $name 1
+            puts [join [list "loop merged" $scope $role [string map {\\ {}} $name]] "\t"]
+        }
+    }
+}
+
 # one loop for each term: the destination register and the registers that feed its adder
 set terms {
     x   {x d1}
