@@ -10,9 +10,11 @@ The block is closed flat in IHP SG13G2, with every accumulator loop in one cycle
 
 Two blocks are built from the one RTL tree. ``tse`` is the released block at two tones, with four
 SRAMs. ``tse3`` is the three-tone derivative, with six SRAMs. Its top module instantiates ``tse``
-with ``TONES`` = 3, so every instance name in it starts with ``u_tse.``. Both have the same
-formats, arithmetic, timing and targets apart from the cell limit (Size), and the same ports
-except ``trig``, which has one bit a tone. Each has its own outline (Outline).
+with ``TONES`` = 3 and ``ROTATION_PRESUM`` = 1, so every instance name in it starts with
+``u_tse.``. Both have the same formats, arithmetic, timing and targets apart from the cell limit
+(Size), and the same ports except ``trig``, which has one bit a tone. The parameter changes
+registers behind the rotation sum and the start decision but no output (Three-tone derivative).
+Each block has its own outline (Outline).
 
 Ports and registers are given in the interface description. This document defines the formats,
 the arithmetic, the timing of every decision and the reset behaviour. The Python model in
@@ -35,6 +37,8 @@ Spline cascades             ``tse_spline``               tone x3    frequency (4
                                                                     phase offset (32)
 Phase and frame             ``tse_phase``                tone       phase accumulator, beam rotation sum,
                                                                     two sample phases
+Rotation presum             ``tse`` (``g_rotation``)     block      subset sums of the tones' rotation
+                                                                    fields, ``tse3`` only
 Amplitude calibration       ``tse_amp_cal``              tone       calibration SRAM, base plus slope times
                                                                     fraction
 Conversion lane             ``tse_lane``,                tone x2    quarter-wave fold, 64-entry table,
@@ -244,8 +248,9 @@ Spline cascades
 ---------------
 
 Each cascade holds a value ``x`` and differences ``d1``, ``d2`` and ``d3``, all ``W`` bits wide
-and taken modulo ``2**W``. Every cascade, the phase accumulator, the rotation sums and every
-pipeline register are 0 after a reset of ``clk``. At a load, ``x``, ``d1``, ``d2`` and ``d3`` take the segment's
+and taken modulo ``2**W``. Every cascade, the phase accumulator, each tone's registered rotation
+sum and every pipeline register are 0 after a reset of ``clk``. The subset sums of ``tse3`` have
+no reset (Three-tone derivative). At a load, ``x``, ``d1``, ``d2`` and ``d3`` take the segment's
 coefficients 0 to 3. At an advance, ``x`` becomes ``x + d1``, ``d1`` becomes ``d1 + d2`` and ``d2``
 becomes ``d2 + d3``, all from the values before the edge. With the frame flag set, the phase offset
 cascade keeps its ``x`` at the load and takes only ``d1`` to ``d3`` from ``p1`` to ``p3``.
@@ -265,7 +270,8 @@ frame segment's start decision. A frame segment of tone ``u`` contributes its ``
 rotation sum of every tone mapped to the same beam as ``u``, ``u`` included, at the edge at which
 ``u`` loads. The sum of several contributions in one clock is taken modulo ``2**32``. The beam of
 each tone is read from the ``BEAM`` register at the decision edge, from one register for all
-tones, so a remap is seen wholly before or wholly after a start.
+tones, so a remap is seen wholly before or wholly after a start. In ``tse3`` the sum is selected
+from sums registered one edge earlier (Three-tone derivative), with the same value at every edge.
 
 The sample phases, from the state after an edge, are
 
@@ -325,7 +331,7 @@ at edge 11. Every later state follows one edge apart.
 ======  =====================================================  =============================================
 Edge    Control and phase path                                 Amplitude path
 ======  =====================================================  =============================================
-0       trigger input register
+0       trigger input register, subset sums (``tse3``)
 1       start decision, rotation sums by beam
 2       cascades and phase accumulator loaded                  calibration address register (``A[27:20]``)
 3       two sample phases                                      calibration SRAM clock edge
@@ -344,14 +350,63 @@ every flag combination. The target is 14 at most, and the 3 clocks left are a re
 registers on long wires.
 
 The pipeline is the same at three tones. Each tone has its own trigger register, controller,
-cascades, phase accumulator, calibration and lanes. Two paths join tones: the rotation sums, which
-take one more 32-bit term for each tone and are still registered at edge 1, and the tone sum. The
-sum adds the lane samples of every tone, registered at edge 9, into one 18-bit register at edge 10,
-and edge 11 saturates it into ``dac_data``. Every tone's samples therefore pass through the same
+cascades, phase accumulator, calibration and lanes. Two paths join tones: the rotation sums,
+registered at edge 1 in both blocks, and the tone sum. The sum adds the lane samples of every
+tone, registered at edge 9, into one 18-bit register at edge 10, and edge 11 saturates it into
+``dac_data``. Every tone's samples therefore pass through the same
 two registers after their lanes, and the latency is 11 clocks for every tone in ``tse`` and in
 ``tse3``. The testbench measures it on every triggered start of every run in both configurations,
-and the spread between the least and the greatest latency must be 0. On ``tse`` the bench measures
-11 (verification, Results). The bench has not yet been run on ``tse3``.
+and the spread between the least and the greatest latency must be 0. The bench measures 11 on
+both blocks (Verification, Results, commit ``3b1e0bd``).
+
+Three-tone derivative
+---------------------
+
+``tse3`` sets ``ROTATION_PRESUM``, which changes the registers behind the rotation sum and the
+start decision, and nothing that they compute. Without it, the start decision of one tone, its
+rotation request, a wire across the bar and a three-input 32-bit add in another tone all fall in
+the clock before edge 1. The first placement of ``tse3`` missed setup on that path by 1.07 ns
+after repair (run record Placement of tse3, run ``place3-a``).
+
+With the parameter, the sum of the rotation fields (``p0``, bits 304 to 335 of each tone's head
+buffer) of every non-empty subset of the tones is registered at every edge, modulo ``2**32``,
+whether or not a tone starts. These are seven 32-bit registers at three tones, and they have no
+reset. At edge 1 each tone forms a mask with a bit for every tone ``u``, which is 1 when ``u``
+decides a start, the head of ``u`` has the frame flag and is not muted, and the beam of ``u`` in
+the registered ``BEAM`` map equals this tone's. The mask selects one registered sum, or zero when
+it is empty, and that is the tone's rotation sum. A reset leaves every mask empty, so the rotation
+sums are 0 after it as before.
+
+The start decision reads the head's complete, wait, frame and mute flags through a select register
+of its own. It copies the head select and is held inverted, so that synthesis keeps it apart from
+the select that drives the 456-bit head. The end of a segment comes from a flag registered one edge
+ahead, which equals a compare of the remaining count with zero in every ``RUN`` state, rather than
+from a 16-bit compare of that count in the clock of the decision.
+
+The sums are one clock old when they are selected, and they are exact because no rotation field
+that a mask can select changes in that clock:
+
+- word 5 of a segment, which holds the field, is written at least two clocks before word 7
+  completes the buffer
+- a segment starts only once it is complete
+- the head switches two clocks after a start, at the load edge that follows the decision edge
+- two starts of a tone are at least 8 clocks apart
+
+A tone in a mask starts at that edge, so its head has held the same field for at least two clocks,
+and the sum registered one edge before the decision is the sum that the decision selects. The
+outputs, the trigger latency of 11 clocks and every sample are therefore the same as without the
+parameter. On the frozen RTL (commit ``8db98b8``) all 12 bench runs of ``tse3`` match the model
+bit for bit in a Verilator build of the bench, with a latency of 11 clocks in each of the 7 runs
+that trigger a segment.
+
+``tse`` is built without the parameter. Its synthesized netlist is unchanged: the netlist that
+``make synth`` writes for ``tse`` at commit ``8db98b8`` equals that of release 1.0.1 apart from
+source-path attributes.
+
+The bar of ``tse3`` is cut into one slice a tone, with boxes for the shared logic, and the presum
+goes with the middle tone's slice, since it reads every tone's head and feeds every tone's phase
+(Implementation, Placement of tse3). Its size, outline and freeze are given in Size, Outline and
+Freeze.
 
 Clocks and resets
 -----------------
@@ -428,23 +483,32 @@ nearer 32,000, so ``tse`` holds 2 tones, with two bays and four SRAMs in the wes
 holds the planned 3 tones, with three bays and six SRAMs. Per-tone throughput and every rule above
 are the same at both sizes.
 
-The RTL as frozen for ``tse`` (commit ``4166b32``) was then synthesized for both blocks by
-``make synth``, in the working tree of commit ``38e43e5`` with the ``tse3`` top added, and counted
-in the same way from each block's synthesis report.
+The frozen RTL of each block was synthesized by ``make synth`` and counted in the same way from
+its synthesis report. The ``tse`` row is the RTL of commit ``4166b32``, synthesized in the working
+tree of commit ``38e43e5``, and its netlist has not changed since (Three-tone derivative). The
+``tse3`` row is the RTL of commit ``8db98b8``, synthesized in run ``place3-h``.
 
 ========  =====  ===========  ========  ==========  =====
 Block     TONES  Logic cells  Buffers   Flip-flops  SRAMs
 ========  =====  ===========  ========  ==========  =====
-``tse3``  3      53,158       56,428    7,250       6
+``tse3``  3      58,586       62,080    7,480       6
 ``tse``   2      36,262       7,949     4,946       4
 ========  =====  ===========  ========  ==========  =====
 
-Each tone adds 16,896 logic cells and 2,304 flip-flops, and about 2,470 cells are shared. The
-three-tone count is 6.8% above that of the first synthesis, and the two-tone count is four cells
-above that of ``release-3`` below. The buffers are ABC's, which the flow removes, so they enter
-neither the count nor the outline. ABC inserts seven times as many at three tones as at two, and
-the cause has not been looked into. This specification limits ``tse`` to 64,000 cells and
-``tse3`` to 100,000, twice each block's planned size.
+Before the presum, the synthesis of commit ``38e43e5``'s working tree gave ``tse3`` 53,158 logic
+cells and 7,250 flip-flops, 6.8% above the first synthesis, and these set its first outline
+(W = 1982.40 um). Against ``tse`` that is 16,896 logic cells and 2,304 flip-flops a tone, with about
+2,470 cells shared. The frozen RTL adds the presum, the flag select and the end flag. Their
+registers are 230 flip-flops (224 for the seven subset sums, and a flag select and an end flag a
+tone), which is exactly the rise in flip-flops, and their logic is some 1,500 cells, as estimated
+from their adders and selects. The logic count rose by 5,428 cells (10.2%), to 17.7% above the
+first synthesis. ABC's mapping moves the count by several percent for small changes of the RTL, as
+seen here, and the rest of the rise has not been traced to a cause.
+
+The two-tone count is four cells above that of ``release-3`` below. The buffers are ABC's, which
+the flow removes, so they enter neither the count nor the outline. ABC inserts nearly eight times
+as many at three tones as at two, and the cause has not been looked into. This specification
+limits ``tse`` to 64,000 cells and ``tse3`` to 100,000, twice each block's planned size.
 
 As built (``release-3``), ``tse`` holds 44,213 cells from synthesis, 36,258 of them logic, and
 4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
@@ -467,22 +531,31 @@ H = 1632.96 um in both blocks. W gives a starting utilization of 54% over the L:
 rounded up to a pair of 0.48 um sites, so that the notch's edge at W/2 stands on the site grid. The
 cell area is that of the synthesized netlist without ABC's buffers, with every flip-flop counted at
 the area of its scan twin (14.5 um2 more). ``flow/outline.py`` computes W and H from the netlist. On
-the synthesis of ``tse3`` above it printed 777,510 um2 of cells, 882,746 um2 with scan and
-428,007 um2 for the six SRAMs, so W = 4/3 x 1,310,753 / 0.54 / 1632.96 = 1981.94 um, which becomes
-1982.40 um. The ``tse`` figures are those of its frozen outline.
+the synthesis of the frozen RTL of ``tse3`` (run ``place3-h``, commit ``8db98b8``) it printed:
+
+::
+
+    # logic cells 58586, flops 7480, ABC buffers 62080 (847593 um2, left out)
+    # cell area 863039 um2, with scan 971613 um2 (14.5 um2 a flop), macros 428007 um2
+    TSE_WIDTH = 2116.80
+    TSE_HEIGHT = 1632.96
+
+So W = 4/3 x 1,399,620 / 0.54 / 1632.96 = 2116.31 um, which becomes 2116.80 um. The RTL before
+the presum gave 882,746 um2 with scan and W = 1982.40 um by the same formula. The ``tse`` figures
+are those of its frozen outline, and the ``tse3`` figures those of run ``place3-h``.
 
 =================================  =========================  =========================
 Figure                             ``tse``                    ``tse3``
 =================================  =========================  =========================
-Cell area with scan                598,596 um2                882,746 um2
+Cell area with scan                598,596 um2                971,613 um2
 SRAM area                          285,338 um2                428,007 um2
-W x H                              1337.28 x 1632.96 um       1982.40 x 1632.96 um
-Bounding box                       2,183,725 um2              3,237,180 um2
-Area of the L                      1,637,794 um2              2,427,885 um2
+W x H                              1337.28 x 1632.96 um       2116.80 x 1632.96 um
+Bounding box                       2,183,725 um2              3,456,649.728 um2
+Area of the L                      1,637,794 um2              2,592,487 um2
 Starting utilization over the L    53.97%                     53.99%
-Notch (x from W/2, y up to H/2)    668.64 x 816.48 um         991.20 x 816.48 um
-Arm width between margins          653.28 um                  975.84 um
-Channel                            84.00 um                   80.64 um
+Notch (x from W/2, y up to H/2)    668.64 x 816.48 um         1058.40 x 816.48 um
+Arm width between margins          653.28 um                  1043.04 um
+Channel                            84.00 um                   103.20 um
 =================================  =========================  =========================
 
 The arm holds one bay a tone, tone 0 westmost. A bay is the tone's queue SRAM (118.78 um wide once
@@ -496,32 +569,39 @@ floored to the 0.48 um site:
 A channel must be at least 64.32 um wide. The channel beside a calibration SRAM needs 160
 north-south tracks on Metal2 and Metal4 at 0.48 um, of which the router keeps 60%, so
 160 x 0.48 / (2 x 0.6) = 64.0 um, or 64.32 um on the site grid. The floorplan stops with an error
-below that. In ``tse3`` the SRAMs and gaps take 732.68 um of the 975.84 um arm, each channel gets
-81.05 um, floored to 80.64 um (16.32 um above the least), and 1.24 um stays free at the arm's east
-end. The floorplan stage of the first ``tse3`` build printed the same channel and arm and placed
-the SRAMs at these x ranges:
+below that. In ``tse3`` the SRAMs and gaps take 732.68 um of the 1043.04 um arm, each channel gets
+103.45 um, floored to 103.20 um (38.88 um above the least), and 0.76 um stays free at the arm's
+east end. The floorplan stage of run ``place3-h`` printed the same channel and arm
+(``bays: channel 103.20 um, at least 64.32 um (160 tracks), arm 1043.04 um``) and placed the SRAMs
+at these x ranges:
 
 ====  ==================  =======================
 Tone  Queue SRAM (um)     Calibration SRAM (um)
 ====  ==================  =======================
-0     7.68 to 126.46      207.10 to 325.88
-1     335.88 to 454.66    535.30 to 654.08
-2     664.08 to 782.86    863.50 to 982.28
+0     7.68 to 126.46      229.66 to 348.44
+1     358.44 to 477.22    580.42 to 699.20
+2     709.20 to 827.98    931.18 to 1049.96
 ====  ==================  =======================
 
 All six stand on the core margin at y = 7.56 um. The queue SRAMs reach y = 792.04 um and the
 calibration SRAMs y = 424.20 um, so above each calibration SRAM its column is free for cells and
-the channel widens to 199.42 um in ``tse3``.
+the channel widens to 221.98 um in ``tse3``.
 
 Freeze
 ------
 
-The RTL of ``tse`` is frozen at commit ``4166b32``, the last commit that changed one of its
-files. Any later RTL change needs a reason from a report, a review row or a failing test, given in
-its commit message. The outline of ``tse`` is frozen with it, at the figures above.
+The RTL of ``tse`` is frozen at commit ``4166b32``. Commits ``6e68804`` and ``8db98b8`` added
+``ROTATION_PRESUM`` and the registers behind it, which ``tse`` leaves out, and its synthesized
+netlist is unchanged (Three-tone derivative). The outline of ``tse`` is frozen with its RTL, at
+the figures above.
 
-``tse3`` builds the same RTL through its own top module. Neither its RTL nor its outline is frozen
-yet. Its outline joins the limits of ``tse3`` when it is frozen, and never grows after that.
+The RTL of ``tse3`` is frozen with its first full pass, at commit ``8db98b8``, the last commit that
+changed a file in ``rtl/``. Its outline is frozen with it at W x H = 2116.80 x 1632.96 um, a
+bounding box of 3,456,649.728 um2 (run ``place3-h``). The outline joins the specification's
+limits of ``tse3`` as a goal on the bounding box area, and never grows after that.
+
+Both blocks build from the one RTL tree, so any later change to it needs a reason from a report, a
+review row or a failing test, given in its commit message.
 
 Test
 ----
@@ -531,4 +611,5 @@ domain. No chain mixes domains and none ends on a synchronizer's first stage. Cl
 (``tse_clock_gate`` on ``sg13g2_slgcp_1``) take ``scan_en`` on their test enable. While
 ``scan_en`` is high the SRAM enables are low. The scan ports stand in the RTL with ``scan_out``
 tied low, and the flow stitches the chains. ``tse3`` has the same chains and scan ports, and its
-``clk`` chains hold about 1,020 flip-flops each, against about 690 in ``tse``.
+``clk`` chains hold 1,055 or 1,056 flip-flops each (run ``place3-h``), against about 690 in
+``tse``.
