@@ -183,8 +183,19 @@ signoff-level: final $(FINAL_SPEF) views
 own-checks:
 	$(call run_each,$(OWN_CHECKS),own checks)
 
+# tse3's synthesis merges amplitude x[12..18] into fraction_q2, so its report must also fail
+# once with one merged flop cut loose
+LOOP_CASE_tse3 = tests/cases/loop_report/merged_d_cut.tcl
 own-loops: $(FINAL_SPEF)
 	@mkdir -p $(OWN_OUT)
+	@if [ -n "$(LOOP_CASE_$(BLOCK))" ]; then \
+	  PLACED_DB=$(FINAL_ODB) CASE_DB=$(OWN_OUT)/loop_case.odb openroad -no_init -exit $(LOOP_CASE_$(BLOCK)) \
+	    > $(OWN_OUT)/loop_case.log 2>&1 || { tail -5 $(OWN_OUT)/loop_case.log; exit 1; }; \
+	  if $(PYTHON) scripts/loop_report.py --block $(BLOCK) --odb $(OWN_OUT)/loop_case.odb --spef $(FINAL_SPEF) \
+	    --log $(OWN_OUT)/loop_case_report.log > $(OWN_OUT)/loop_case_report.txt; then \
+	    echo "loop report passed a merged flop cut loose"; exit 1; fi; \
+	  grep "not found" $(OWN_OUT)/loop_case_report.txt || exit 1; \
+	fi
 	$(PYTHON) scripts/loop_report.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
 	  --log $(OWN_OUT)/loop_report.log > $(OWN_OUT)/loop_report.txt; status=$$?; \
 	  cat $(OWN_OUT)/loop_report.txt; exit $$status

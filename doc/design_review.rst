@@ -326,3 +326,88 @@ were checked against the plan and the specification of ``tse``.
        commit ``88949d6`` (run record Synthesis count and the tone count), and 53,158 and 7,250
        for the RTL of commit ``4166b32``, which set the outline at 1982.40 x 1632.96 um. Area
        recovery: open.
+
+Derivative implementation
+-------------------------
+
+The first placements of ``tse3`` changed the plan in two places: the frame rotation sum was
+presummed behind ``ROTATION_PRESUM``, and the bar was cut into tone slices with boxes for the
+shared logic (specification, Three-tone derivative). The changed plan was reviewed once more by a
+reader who had only the requirements and the changed plan, with the RTL open to check its claims.
+Findings R5, R6 and R8 of that pass were checked and rejected, and are listed with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - DR18
+     - The tone sum box of 285.6 x 30.2 um (8 rows) holds 68 flops and two three-input 18-bit
+       adders of about 7,900 um2 with scan, so it starts at 92% or more. Placed on the notch's
+       edge rather than the first row of the bar, it keeps only 6 rows.
+     - high
+     - The box is 16 rows tall from the first row of the bar, and its width comes from the sum's
+       own cells (its registers and the logic back to the registers that feed them) at 50%. Its
+       area is cut out of the tone slice that it stands in.
+     - placement runs ``place-g`` and ``place-h``: sum box 278.88 x 60.48 um for 8,422 um2 of
+       cells. Pass.
+   * - DR19
+     - The presum registers (224 flops and their adders, about 23,000 um2) belong to no slice,
+       so with every slice fenced they can only go to the shared strip on the north edge, which
+       then starts at 70 to 78%, up to 770 um from the slices' south rows.
+     - medium
+     - The presum goes with the middle tone's slice, since it reads every tone's head and feeds
+       every tone's phase. The shared strip is replaced by a stream box above the bays and a
+       register box at the APB pins, each sized from its own cells.
+     - placement runs ``place-g`` and ``place-h``: tone 1's slice holds the presum (20,842 cells
+       against 17,578 and 17,437). Pass.
+   * - DR20
+     - Three slices at 54.5% leave 84,000 um2 of the bar, against some 226,000 um2 for the
+       bays, the shared logic, the sum and the presum, so the stated starting densities cannot
+       all hold.
+     - low
+     - The bay cells are fenced into the arm and counted there, so the slices hold the bar's own
+       cells, and each shared box is sized from its own cells. The placement log states each
+       region's starting density.
+     - placement run ``place-h``: slices at 53 to 55%, shared boxes at 50%. Pass.
+   * - DR21
+     - The outline grows from 1982.40 to 2096.64 um with the presum and a different mapping,
+       while the requirements fix the outline at RTL freeze.
+     - low
+     - The outline of ``tse3`` was not frozen, and W follows the netlist of the RTL that is
+       frozen, by the same formula. The freeze is declared with the first full pass.
+     - specification, Three-tone derivative: W = 2116.80 um for the frozen RTL. Pass.
+   * - DR22
+     - The start decision and the crossing of the bar stay in one clock with the presum, so the
+       path from a tone's start to another tone's rotation register may still miss.
+     - medium
+     - The start decision reads its flags through a select register of its own, apart from the
+       456-bit head mux, and the end of a segment comes from a register rather than a 16-bit
+       compare, both behind ``ROTATION_PRESUM``.
+     - placed timing of ``place-h`` (run record tse3 placement).
+   * - R5
+     - The registered subset sums could differ from the sum that the original design forms at
+       edge 1.
+     - rejected
+     - Word 5 of a segment, which holds the rotation field, is written two clocks before word 7
+       completes the buffer, a segment starts only once complete, the head switches two clocks
+       after a start and two starts are 8 or more clocks apart. Frame, mute and the beam map are
+       read in the clock of the start as before.
+     - bench runs at three tones, 12 of 12 bit-exact against the model, among them ``remap``
+       and ``clear``, with frame segments around remaps. Pass.
+   * - R6
+     - About 185 nets cross the top of the calibration SRAM, against the 160 tracks of the
+       channel's derivation.
+     - rejected
+     - At 185 nets the channel needs 71 to 74 um, and it is 103.20 um wide in ``tse3``.
+     - global route of ``tse3`` in the channels.
+   * - R8
+     - The SRAM clock branch could fail slew or skew across six SRAMs 1,000 um apart.
+     - rejected
+     - About 1,335 um of branch give some 35 ps of wire delay over Metal5, and an early SRAM
+       clock helps the address hold and the read.
+     - SRAM clock lead and clock-pin slew of ``tse3``, in the clock report.

@@ -76,6 +76,43 @@ their bays and placing again from there did not hold, because the placer drew th
 placement of the bay cells alone, with every other cell held, stopped at once (GPL-0301, the held
 cells counted as 258% of the core).
 
+Placement of tse3
+-----------------
+
+``tse3`` is placed by the same stages with the settings of ``flow/tse3/config.mk``, which
+includes those of ``tse``. Its bar is 2116.80 um wide against 1337.28 um, and the paths between a
+bay, its tone's logic and the shared logic cross it, so its placement is designed from the data
+flow rather than left to the placer.
+
+The bar is cut into three slices, west to east in the order of the bays, with widths in
+proportion to each tone's cell area (``flow/slices.tcl``). A tone's cells are those under its
+``u_tone[t]`` scope, and a cell without a name takes the label held by most cells on its nets of
+low fanout. Shared logic takes three boxes, each sized from its own cells at 50%
+(``TSE_SHARED_DENSITY``): the stream input along the north edge above the bays, the register file
+and the APB slave on the north edge, centred on the APB pins and 24 rows tall, and the tone sum on
+the notch's horizontal inner edge at the inner corner, 16 rows tall. The sum's cells are its
+registers and the logic back to the registers that feed them. The rotation presum reads every
+tone's head and feeds every tone's phase, so it goes with the middle tone's slice. The bay cells
+are fenced into the arm. During global placement every cell is held to its fence, and afterwards
+the fences go and the bays are laid out as in ``tse``.
+
+The placer counts every placement blockage of the core against each fence, so the notch's blockage
+is lifted while the fences stand and set again after them. The notch has no rows, so the placer
+keeps out of it. The timing-driven mode stops on fences (RSZ-2008), so ``tse3`` is placed by
+wirelength, and the ports are buffered after global placement, because a buffer that the placer's
+own port buffering adds would join no fence.
+
+Two rules of the bays are ``tse3``'s own. Every SRAM output is captured in the row of its pin, just
+outside the keep-out (``TSE_CAPTURE_AT_PINS``), so no output net runs along the column. Each
+queue's write register and the cells on its data inputs fill the top rows of the bay, within 80 um
+of the channel's centre (``TSE_BAY_MOUTH_REACH``), at the mouth, where the stream and register
+data arrive. The committed count and the prefetch reader join the bay (``TSE_BAY_EXTRA``).
+
+Setup is repaired once before the tree with 0.1 ns of margin (``TSE_PLACE_REPAIR_MARGIN``). That
+repair strings ``rebuffer`` cells into chains of up to 48 on paths that it then fails on, so every
+chain of three or more is removed afterwards, and ``repair_design`` mends the slew that they leave.
+The runs that led here are in ``runs/tse3_placement.rst``.
+
 Pins
 ----
 

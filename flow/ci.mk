@@ -7,8 +7,9 @@ CI_OUT ?= $(CI_ROOT)/$(BLOCK)
 CI_PLACED = $(RESULTS)/3_place.odb
 CI_SETTINGS = --settings flow/$(BLOCK)/config.mk --settings $(WORK)/outline.mk
 CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
+CI_LAYOUT_STEPS = ci-place ci-early ci-floorplan
 
-.PHONY: ci ci-level $(CI_STEPS)
+.PHONY: ci ci-level ci-layout $(CI_STEPS)
 
 ci:
 	@mkdir -p $(CI_ROOT)
@@ -23,8 +24,24 @@ ci:
 	for level in $(CI_LEVELS); do tail -1 $(CI_ROOT)/$$level.log | sed "s/^/$$level /"; done; \
 	exit $$status
 
+# the sources' sign-off runs beside the flow through placement, each with its own log
 ci-level:
-	$(call run_each,$(CI_STEPS),ci $(BLOCK))
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-signoff > $(CI_OUT)/sources.log 2>&1; echo $$? > $(CI_OUT)/sources.status & \
+	$(MAKE) --no-print-directory ci-layout > $(CI_OUT)/layout.log 2>&1; echo $$? > $(CI_OUT)/layout.status; \
+	wait; \
+	cat $(CI_OUT)/sources.log $(CI_OUT)/layout.log; \
+	sources=$$(cat $(CI_OUT)/sources.status); layout=$$(cat $(CI_OUT)/layout.status); \
+	if [ "$$sources" = 0 ]; then echo "ci $(BLOCK): ci-signoff passed"; else echo "ci $(BLOCK): ci-signoff failed"; fi; \
+	passed=$$(grep -o "[0-9]* passed, [0-9]* failed" $(CI_OUT)/layout.log | tail -1 | cut -d' ' -f1); \
+	failed=$$(grep -o "[0-9]* passed, [0-9]* failed" $(CI_OUT)/layout.log | tail -1 | cut -d' ' -f3); \
+	test -n "$$passed" || { echo "ci $(BLOCK): the layout steps printed no count"; exit 1; }; \
+	if [ "$$sources" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "ci $(BLOCK): $$passed passed, $$failed failed"; \
+	test "$$failed" = 0 && test "$$layout" = 0
+
+ci-layout:
+	$(call run_each,$(CI_LAYOUT_STEPS),ci $(BLOCK) layout)
 
 ci-signoff:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff

@@ -113,7 +113,7 @@ remove_fillers
 log_cmd global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 log_cmd repair_design -slew_margin $::env(TSE_ECO_SLEW_MARGIN) -cap_margin $::env(TSE_ECO_CAP_MARGIN)
-log_cmd repair_timing -setup -setup_margin $::env(TSE_ECO_SETUP_MARGIN) -repair_tns 100
+log_cmd repair_timing -setup -setup_margin $::env(TSE_ECO_SETUP_MARGIN) -repair_tns 100 {*}[expr {[info exists ::env(TSE_ECO_REPAIR_ARGS)] ? $::env(TSE_ECO_REPAIR_ARGS) : {}}]
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(TSE_FLOW)/ports.tcl
 tse_buffer_ports $::env(TSE_PORT_BUFFER)

@@ -9,8 +9,9 @@
 # notch's blockage is lifted while the regions stand; the notch has no rows, so the placer keeps
 # out of it all the same.
 
-# cells under u_tone[t] belong to tone t, other named cells are shared (s); a cell without a
-# name takes the label that most cells on its nets of low fanout carry
+# cells under u_tone[t] belong to tone t, the stream input's to the stream box, other named cells
+# to the register box; a cell without a name takes the label that most cells on its nets of low
+# fanout carry
 proc tse_tone_labels {} {
   set block [ord::get_db_block]
   set prefix [expr {[info exists ::env(TSE_HIER_PREFIX)] ? $::env(TSE_HIER_PREFIX) : ""}]
@@ -24,8 +25,10 @@ proc tse_tone_labels {} {
       set label($inst) $tone
     } elseif {[string match "${prefix}g_rotation.*" $name]} {
       set label($inst) m
+    } elseif {[string match "${prefix}u_stream_in.*" $name]} {
+      set label($inst) stream
     } elseif {[string match "${prefix}u_*" $name] || [string match "${prefix}reset*" $name]} {
-      set label($inst) s
+      set label($inst) registers
     } else {
       lappend open $inst
     }
@@ -103,31 +106,52 @@ proc tse_slices {} {
   array set label [tse_tone_labels]
   array set bay [tse_region_labels]
 
-  # the tone sum: its registers and the logic between them and the registers that feed them
-  array unset ::tse_sum_cells
-  set front {}
-  foreach inst [$block getInsts] {
-    if {[string match "${prefix}u_sum.*" [string map {\\ {}} [$inst getName]]]} {
-      set ::tse_sum_cells($inst) 1
-      lappend front $inst
-    }
-  }
-  while {[llength $front]} {
-    set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-          set driver [$other getInst]
-          if {![$other isOutputSignal] || [info exists ::tse_sum_cells($driver)]} continue
-          if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
-          set ::tse_sum_cells($driver) 1
-          set label($driver) s
-          lappend next $driver
-        }
+  # The tone sum and the register file's read response go where their registers go, with all
+  # the logic back to the registers that feed them, so that no select or adder is pulled into
+  # a tone's slice or a bay and crosses the bar twice.
+  array unset ::tse_cone
+  foreach {pattern name} [list "${prefix}u_sum.*" sum "${prefix}u_regs.response_*" registers] {
+    set front {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        set ::tse_cone($inst) $name
+        lappend front $inst
       }
     }
-    set front $next
+    while {[llength $front]} {
+      set next {}
+      foreach inst $front {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+          foreach other [[$iterm getNet] getITerms] {
+            set driver [$other getInst]
+            if {![$other isOutputSignal] || [info exists ::tse_cone($driver)]} continue
+            if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+            set ::tse_cone($driver) $name
+            lappend next $driver
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  foreach {inst name} [array get ::tse_cone] {
+    set label($inst) $name
+    unset -nocomplain bay($inst)
+  }
+
+  # what no vote reached: beside an SRAM to the arm, else to the register box
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [info exists label($inst)]} continue
+    set label($inst) registers
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::env(TSE_REGION_FANOUT)} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} { set bay($inst) q }
+      }
+    }
   }
   set arm_cells {}
   foreach {inst name} [array get bay] {
@@ -138,37 +162,20 @@ proc tse_slices {} {
   }
   array set area {}
   array set members {}
-  set named_stream 0.0
-  set named_registers 0.0
-  set unnamed 0.0
-  set sum 0.0
   foreach {inst tone} [array get label] {
     set master [$inst getMaster]
     set cell [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {$tone eq "s"} {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[info exists ::tse_sum_cells($inst)]} {
-        set sum [expr {$sum + $cell}]
-      } elseif {[string match "${prefix}u_stream_in.*" $name]} {
-        set named_stream [expr {$named_stream + $cell}]
-      } elseif {[string match "${prefix}u_*" $name] || [string match "${prefix}reset*" $name]} {
-        set named_registers [expr {$named_registers + $cell}]
-      } else {
-        set unnamed [expr {$unnamed + $cell}]
-      }
-      continue
-    }
     set area($tone) [expr {[info exists area($tone)] ? $area($tone) + $cell : $cell}]
     lappend members($tone) $inst
   }
+  set stream $area(stream)
+  set registers $area(registers)
+  set sum $area(sum)
+  foreach shared {stream registers sum} { unset area($shared) }
   set tones [lsort -integer [array names area]]
   set total 0.0
   foreach tone $tones { set total [expr {$total + $area($tone)}] }
 
-  # shared logic without a name of its own is shared out by the named logic's areas
-  set named [expr {$named_stream + $named_registers}]
-  set stream [expr {$named_stream * (1.0 + $unnamed / $named)}]
-  set registers [expr {$named_registers * (1.0 + $unnamed / $named)}]
   set width [expr {[$core xMax] - [$core xMin]}]
   set margin_x [expr {[$core xMin] - [$die xMin]}]
   set arm_right [expr {[$die xMax] / 2 - $margin_x}]
@@ -231,6 +238,15 @@ proc tse_slices {} {
     set left $right
   }
   puts "tse slices: [join $report {, }]"
+
+  # the shared boxes
+  foreach {name box} [list stream $stream_box registers $register_box sum $sum_box] {
+    set region [odb::dbRegion_create $block tse_$name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region tse_$name]
+    foreach inst $members($name) { $group addInst $inst }
+  }
 
   # the arm, for the bay cells
   set region [odb::dbRegion_create $block tse_arm]

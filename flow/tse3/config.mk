@@ -35,6 +35,9 @@ export PLACE_DENSITY = 0.68
 # With the slices, the timing-driven placer's rebuffering stops at once (RSZ-2008, wire step
 # options empty), so placement goes by wirelength and setup is repaired after it.
 export GPL_TIMING_DRIVEN = 0
+# Every cell is fenced, and a buffer that the placer's own port buffering adds would join no
+# fence, so the ports are buffered after global placement (flow/ports.tcl).
+export DONT_BUFFER_PORTS = 1
 # the queue's write register and its muxes fill the rows at the bay's mouth to this share,
 # within this distance of the channel's centre
 export TSE_BAY_MOUTH_FILL = 0.7
@@ -47,3 +50,9 @@ export TSE_CAPTURE_AT_PINS = 1
 # Setup is repaired once on the placed block, before the tree, so that the tree's own repair
 # starts from paths that only the clock still moves.
 export TSE_PLACE_REPAIR_MARGIN = 0.1
+
+# ECO
+# The first pass of the derivative starts the ECO well short of its margins, so the ECO keeps
+# 0.1 ns of setup and bounds its repair.
+export TSE_ECO_SETUP_MARGIN = 0.1
+export TSE_ECO_REPAIR_ARGS = -max_iterations 4000
