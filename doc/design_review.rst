@@ -285,7 +285,8 @@ were checked against the plan and the specification of ``tse``.
        width, and a notch smaller than the quarter breaks the required floorplan.
      - floorplan check of ``tse3`` (``scripts/check_floorplan.py``), with the notch equal to the
        southeast quarter and the ``dac_data`` pins on its inner edge, and the notch of each block
-       in the integration notes (Outline). Open.
+       in the integration notes (Outline, Outline of tse3). Pass on the placed databases of
+       ``place3-h`` and later.
    * - DR15
      - At three tones an upset on ``s_axis_tdest[0]`` of a tone 2 word gives TDEST = 3, which
        has no queue. Treated like a full queue, the word would hold the in-order stream for good
@@ -300,7 +301,8 @@ were checked against the plan and the specification of ``tse``.
        tone 1, in mid-traffic) and ``secded`` (words for TDEST without a queue between tone 1's
        segments, 2 and 3 in ``tse``, 3 in ``tse3``) on both blocks, the stream flowing on and
        flags and counts against the model. ``tse``: pass (12 of 12 bench runs on the RTL of
-       commit ``0d1d752``). ``tse3``: open.
+       commit ``0d1d752``). ``tse3``: pass (12 of 12 bench runs at commit ``3b1e0bd``, and again
+       on the frozen RTL of commit ``8db98b8``).
    * - DR16
      - The plan gave ``s_axis_tready`` a synchronous reset beside an asynchronously cleared skid
        buffer. ``rst_n`` falling 2 ns after an edge with TVALID high would clear the buffer while
@@ -312,7 +314,7 @@ were checked against the plan and the specification of ``tse``.
        before the stream logic enters reset. Nothing in that path depends on ``TONES``.
      - bench runs ``clk_reset`` (``rst_n`` at 7 phases of stream and calibration traffic, at its
        minimum length and from a random state) and ``states`` on both blocks. ``tse``: pass
-       (same runs). ``tse3``: open.
+       (same runs). ``tse3``: pass (same runs).
    * - DR17
      - The first synthesis counted 49,755 logic cells at three tones against about 32,000 in the
        requirements, and the cell limit of 100,000 cannot bind before the frozen outline

@@ -40,6 +40,27 @@ both inner edges. On TopMetal1 the obstruction covers the L except around the su
 (Power, below). A placer or checker that reads only ``SIZE`` sees the bounding box and must be
 told that the notch is free.
 
+Outline of tse3
+---------------
+
+The three-tone derivative is handed over as the block ``tse3``, with its own outline, the same
+ports (``trig[2:0]`` in place of ``trig[1:0]``) and the same rules at its edges. Its notch is the
+southeast quarter of its own bounding box, so its DAC interface macro is larger than that of
+``tse`` and must fill the notch for the sample bus budget to hold.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+Bounding box (W x H)                2116.80 x 1632.96 um (3,456,649.728 um2)
+Notch (DAC interface macro)         x 1058.40 to 2116.80 um, y 0 to 816.48 um
+North bar                           x 0 to 2116.80 um, y 816.48 to 1632.96 um
+West arm                            x 0 to 1058.40 um, y 0 to 816.48 um
+Area of the L                       2,592,487 um2
+``clk`` pin                         notch's horizontal inner edge, centre at x = 1060.32 um
+``dac_data[31:0]``                  same edge, centres from x = 1068.96 to 1217.76 um, 4.8 um apart
+LEF                                 ``CLASS BLOCK``, ``FOREIGN tse3 0 0``, ``SIZE`` of the bounding box
+==================================  ==============================================
+
 Pins
 ----
 

@@ -215,3 +215,59 @@ The loop report of the closing run (``release-5``) is in ``handoff/tse_loops.txt
 own checks on it in ``own_checks.txt`` and its sign-off lines, with every note, in
 ``signoff_release-5.txt``. Its routed block is that of ``release-3``, whose sign-off lines are in
 ``signoff_release-3.txt`` and whose correlation with the flow is in ``correlation_release-3.txt``.
+
+Three-tone derivative
+---------------------
+
+Runs of ``tse3``, in ``build/tse3`` and its copies. Timing is the flow's report at the slow
+corner in ``func`` (ideal clocks before the tree); the placement runs are recorded in
+tse3_placement.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place3-a
+     - placement, ``tse``'s flow
+     - -5.684
+     - -929.29
+     - -0.253
+     - not run
+     - not run
+     - 1,015,551 um2
+     - tse3_placement.rst
+   * - place3-e
+     - placement with slices, presum and repair
+     - -1.789
+     - -159.54
+     - -0.198
+     - not run
+     - not run
+     - 1,060,308 um2
+     - tse3_placement.rst
+   * - place3-h
+     - placement, start flags and end flag
+     - -1.217
+     - -105.00
+     - -0.208
+     - not run
+     - not run
+     - 1,067,588 um2
+     - tse3_placement.rst
+   * - place3-k
+     - placement, stream box above the bays
+     - -0.988
+     - -55.29
+     - -0.205
+     - not run
+     - not run
+     - 1,072,964 um2
+     - tse3_placement.rst
