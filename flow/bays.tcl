@@ -89,6 +89,35 @@ proc tse_region_labels {} {
     }
     if {$changed == 0} break
   }
+
+  # where the flow config asks for it, the write data muxes of each queue join its bay: every
+  # logic cell within TSE_BAY_MOUTH_DEPTH levels of a write register's data input
+  if {[info exists ::env(TSE_BAY_MOUTH_DEPTH)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {u_tone\[(\d+)\]\.u_tone\.u_queue\.write_q\[} [string map {\\ {}} [$inst getName]] -> tone]} continue
+      set data [$inst findITerm D]
+      if {$data eq "NULL"} continue
+      set front [list $data]
+      for {set level 0} {$level < $::env(TSE_BAY_MOUTH_DEPTH)} {incr level} {
+        set next {}
+        foreach iterm $front {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [$other getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$driver isFixed]} continue
+            set label($driver) q$tone
+            foreach input [$driver getITerms] {
+              if {[$input isInputSignal]} { lappend next $input }
+            }
+          }
+        }
+        set front $next
+      }
+    }
+  }
   return [array get label]
 }
 
@@ -167,15 +196,36 @@ proc tse_bay_fill {} {
   array set label [tse_region_labels]
   set ::tse_bay_cells {}
 
+  # logic that flow/slices.tcl gave to the sum or the register file stays out of the bays
+  if {[array exists ::tse_cone]} {
+    foreach inst [array names ::tse_cone] { unset -nocomplain label($inst) }
+  }
+
   # write registers of the queues, and the cells that drive their data inputs
   array unset ::tse_mouth
   foreach inst [$block getInsts] {
     if {![regexp {u_queue\.write_q\[} [string map {\\ {}} [$inst getName]]]} continue
     set ::tse_mouth($inst) 1
     set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-    foreach iterm [[$data getNet] getITerms] {
-      if {[$iterm isOutputSignal] && ![[$iterm getInst] isFixed]} { set ::tse_mouth([$iterm getInst]) 1 }
+    if {$data eq "NULL"} continue
+    set front [list $data]
+    set depth [expr {[info exists ::env(TSE_BAY_MOUTH_DEPTH)] ? $::env(TSE_BAY_MOUTH_DEPTH) : 1}]
+    for {set level 0} {$level < $depth} {incr level} {
+      set next {}
+      foreach iterm $front {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal] || [[$other getInst] isFixed]} continue
+          set driver [$other getInst]
+          if {[[$driver getMaster] findMTerm CLK] ne "NULL"} continue
+          set ::tse_mouth($driver) 1
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { lappend next $input }
+          }
+        }
+      }
+      set front $next
     }
   }
   set report {}

@@ -1,17 +1,17 @@
 # Tone slices of the bar, west to east in the order of the bays, with widths from each tone's
 # cell area. A tone's cells are held to its slice through global placement only. The bay cells
 # are held to the arm, which flow/bays.tcl then lays out bay by bay. The shared logic gets what
-# the slices leave, each part sized from its own cells: a strip on the north edge above the bays
-# for the stream input, a box on the north edge at the APB pins for the registers and the APB
-# slave, and a box at the notch's inner corner for the tone sum.
+# the slices leave, each part sized from its own cells: a strip above the bays' mouths for the
+# stream input, a box on the north edge at the APB pins for the registers and the APB slave, and
+# a box at the notch's inner corner for the tone sum.
 #
 # The placer counts every placement blockage of the core into each region's fixed area, so the
 # notch's blockage is lifted while the regions stand; the notch has no rows, so the placer keeps
 # out of it all the same.
 
 # cells under u_tone[t] belong to tone t, the stream input's to the stream box, other named cells
-# to the register box; a cell without a name takes the label that most cells on its nets of low
-# fanout carry
+# to the register box; a cell without a name takes the label that most of the cells it drives
+# carry
 proc tse_tone_labels {} {
   set block [ord::get_db_block]
   set prefix [expr {[info exists ::env(TSE_HIER_PREFIX)] ? $::env(TSE_HIER_PREFIX) : ""}]
@@ -33,10 +33,21 @@ proc tse_tone_labels {} {
       lappend open $inst
     }
   }
+  # a cell goes where the cells that it drives go, so that logic stands by the registers it
+  # feeds and the long wires start at registers
   array set neighbours {}
   foreach inst $open {
     set list {}
-    foreach iterm [tse_neighbours $inst] { lappend list [$iterm getInst] }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > $::env(TSE_REGION_FANOUT)} continue
+      foreach other $pins {
+        if {[$other getInst] ne $inst} { lappend list [$other getInst] }
+      }
+    }
     set neighbours($inst) $list
   }
   # the rotation presum reads every tone's head and feeds every tone's phase, so it goes to
@@ -180,9 +191,10 @@ proc tse_slices {} {
   set margin_x [expr {[$core xMin] - [$die xMin]}]
   set arm_right [expr {[$die xMax] / 2 - $margin_x}]
 
-  # stream input along the north edge above the bays, on whole rows
+  # stream input right above the bays' mouths, on whole rows: its handshake with each queue is
+  # combinational both ways, so it stands by the queues, and only its port paths cross the bar
   set rows [expr {int(ceil($stream / $density / ($arm_right - [$core xMin]) / $row_height))}]
-  set stream_box [list [$core xMin] [expr {[$core yMax] - $rows * $row_height}] $arm_right [$core yMax]]
+  set stream_box [list [$core xMin] $bar_bottom $arm_right [expr {$bar_bottom + $rows * $row_height}]]
 
   # registers and APB slave in a box on the north edge, centred on the APB pins
   set sum_x 0.0

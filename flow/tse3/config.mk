@@ -42,6 +42,8 @@ export DONT_BUFFER_PORTS = 1
 # within this distance of the channel's centre
 export TSE_BAY_MOUTH_FILL = 0.7
 export TSE_BAY_MOUTH_REACH = 80
+# the write data muxes two levels deep join the register at the mouth
+export TSE_BAY_MOUTH_DEPTH = 2
 # the prefetch reader and the committed count join the bay, beside the write logic they
 # answer to, rather than wait in the tone's slice
 export TSE_BAY_EXTRA = committed_words|read_active_q|read_count_q|read_address_q
