@@ -16,3 +16,21 @@ constrained 19 and exceptions 3 pass) and the floorplan check::
 The run before it failed the check on 8,124 supply pins of repair buffers on no net, and on the
 grid's via-stack fill on Metal3, which the check took for a strap. The flow now connects supplies
 after detailed placement and after the tree, and the check skips the grid's fill shapes.
+
+Both levels
+-----------
+
+``make ci`` runs each level's sign-off of the sources beside its flow through placement, and the
+two levels side by side, each with its own log. ``.ci/run`` on a clean copy of commit
+``71a26de``, with an empty ``HOME`` and 2 placement threads a level (``CI_CORES=2``, while a flow
+run took 14 threads of the machine), took 18 minutes and ended::
+
+    tse ci tse: 4 passed, 0 failed
+    tse3 ci tse3: 4 passed, 0 failed
+
+For ``tse3``, the source sign-off passed lock (not applicable outside the project's checkout),
+design, bench, coverage and mutants, the early run on ``3_place.odb`` passed sdc, constrained
+and exceptions, and the floorplan check passed 12 items, the SRAM output nets and the write
+registers at their bays' mouths among them. Each bad-input case of the check failed as it
+should (``clk`` on the north edge, an SRAM output's load and a write register moved to the
+bar's northeast corner).

@@ -46,23 +46,102 @@ outline of the RTL of their time.
 Results
 -------
 
-Timing is the flow's report (``make reports STAGE=3_place``) at the slow corner in ``func``.
+Timing is the flow's report (``make reports STAGE=3_place``) at the slow corner in ``func``. The
+limits are 100 um for an SRAM output net and for a write register's distance from its bay's
+mouth, and "within" marks a run that met them.
 
-=========  =====================  ===============  ============  ===========  ===========
-Run        Change                 reg to reg (ns)  crossing (ns) SRAM output  write mouth
-=========  =====================  ===============  ============  ===========  ===========
-place3-a   ``tse``'s flow         -5.230           -5.684        not read     not read
-place3-e   presum, slices,        -1.789           -1.255        265.3 um     347.9 um
-           repair
-place3-f   shared boxes, chains   -1.610           -1.553        265.3 um     347.9 um
-           removed
-place3-g   capture, mouth rows    -1.402           -1.444        33.1 um      161.1 um
-place3-h   start flags, end flag, -1.116           -1.217        39.5 um      87.6 um
-           mouth window
-=========  =====================  ===============  ============  ===========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - reg to reg (ns)
+     - crossing back (ns)
+     - longest SRAM output net
+     - write register from the mouth
+   * - place3-a
+     - ``tse``'s flow
+     - -5.230
+     - -5.684
+     - not read
+     - not read
+   * - place3-e
+     - presum, slices, repair
+     - -1.789
+     - -1.255
+     - 265.3 um
+     - 347.9 um
+   * - place3-f
+     - shared boxes, chains removed
+     - -1.610
+     - -1.553
+     - 265.3 um
+     - 347.9 um
+   * - place3-g
+     - capture at the pins, mouth rows
+     - -1.402
+     - -1.444
+     - 33.1 um
+     - 161.1 um
+   * - place3-h
+     - start flags, end flag, mouth window
+     - -1.116
+     - -1.217
+     - 39.5 um
+     - 87.6 um
+   * - place3-j
+     - every cell fenced, sum and read cones
+     - -1.405
+     - -1.533
+     - within
+     - within
+   * - place3-k
+     - stream box above the bays' mouths
+     - -0.862
+     - -0.988
+     - 36.0 um
+     - 85.7 um
+   * - place3-l
+     - write muxes two levels deep at the mouth
+     - -0.617
+     - -0.912
+     - within
+     - within
+   * - place3-m
+     - logic with its sinks, cones out of the bays
+     - -0.564
+     - -0.483
+     - 44.7 um
+     - within
 
 In ``place3-e`` the worst path ran through a chain of 48 ``rebuffer`` cells (5 ns) that the
 repair had put on it, and the register read mux lay along a strip 2 mm long on the north edge.
 In ``place3-h`` every floorplan limit of ``scripts/check_floorplan.py`` holds, the accumulators
 have +0.831 ns, and the worst paths end at tone 1's committed count, through glue cells that the
 placer had put into the sum box and the stream box.
+
+In ``place3-j`` the queue's handshake with the stream input crossed the bar three times: a
+glue cell of the queue in the stream box on the north edge, the next back in the bay, and the
+calibration write data mux in the register box. Moving the stream box from the north edge to
+the row above the bays' mouths (``place3-k``) made that handshake local and left only the port
+paths crossing the bar. ``place3-l`` put the write data muxes two levels deep at the mouth with
+the register, and ``place3-m`` gave each unnamed cell the label of the cells that it drives,
+rather than of all its neighbours, and kept the read response's mux out of the bays, whose own
+labelling had pulled it back to the calibration SRAMs.
+
+``place3-m`` is the placement of the first full pass (``pass3-1``). It misses the target of
+-0.357 ns (5% of the period) by 0.21 ns:
+
+::
+
+    clk reg to reg        -0.564     -48.46    299  u_queue.capture_q[23] -> u_queue.read_data[52] (tone 2)
+    accumulators           0.753       0.00      0  u_spline_frequency.x[30] -> u_phase.acc_q[44] (tone 0)
+    inputs                -0.329     -10.20     57  s_axis_tvalid -> u_stream_in.data_q[0][16]
+    crossings back        -0.483     -13.26     95  u_apb.held_address[7] -> u_regs.response_rdata[19]
+
+The worst path runs through the SEC-DED decoder of tone 2's queue, between the capture registers
+at the SRAM pins and the read register. The stream input's data registers now stand 780 um
+below the ``s_axis`` pins, and the 3.6 ns input budget leaves them 3.5 ns for that wire and the
+skid buffer's mux. The register file's read response still gathers its data from all three
+bays. These three are the open placement items of ``tse3``; the flow's own repair, which times
+with ``scan_en`` free, read -0.138 ns on the same database.

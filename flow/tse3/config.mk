@@ -53,6 +53,12 @@ export TSE_CAPTURE_AT_PINS = 1
 # starts from paths that only the clock still moves.
 export TSE_PLACE_REPAIR_MARGIN = 0.1
 
+# routing
+# The incremental global routes after the repair at global route stopped with GRT-0232 at the
+# register box (overflow 1 on some 20 gcells) where the first route had none, so tse3 leaves
+# timing repair to the ECO on the routed block.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ECO
 # The first pass of the derivative starts the ECO well short of its margins, so the ECO keeps
 # 0.1 ns of setup and bounds its repair.
