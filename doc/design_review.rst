@@ -390,7 +390,9 @@ Findings R5, R6 and R8 of that pass were checked and rejected, and are listed wi
      - The start decision reads its flags through a select register of its own, apart from the
        456-bit head mux, and the end of a segment comes from a register rather than a 16-bit
        compare, both behind ``ROTATION_PRESUM``.
-     - placed timing of ``place-h`` (run record tse3 placement).
+     - placed timing (run record Placement of tse3): the rotation path is no longer the worst
+       after ``place3-h``, and ``place3-m`` reads -0.564 ns before the tree, through tone 2's
+       SEC-DED decoder. The target of -0.357 ns is open.
    * - R5
      - The registered subset sums could differ from the sum that the original design forms at
        edge 1.

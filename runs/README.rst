@@ -198,6 +198,16 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - closing.rst
+   * - dual-1 (``tse``)
+     - ``make signoff`` of both blocks from a clean checkout of ``13020bb``, SIGNOFF PASS; the
+       DEF, netlist, views and sign-off figures of release 1.0.1, GDS with the same shapes
+     - +0.226 (sign-off), equal to release-6
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - tse3_pass.rst
    * - ci-1
      - placement, from a clean copy
      - 
