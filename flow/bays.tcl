@@ -41,6 +41,36 @@ proc tse_neighbours {inst} {
   return $list
 }
 
+# majority labels: each cell takes the label that most of its listed cells carry, the silent
+# ones aside, until no label changes
+proc tse_vote {label_name cells neighbours_name {silent_name ""}} {
+  upvar $label_name label
+  upvar $neighbours_name neighbours
+  if {$silent_name ne ""} { upvar $silent_name silent }
+  for {set round 0} {$round < 40} {incr round} {
+    set changed 0
+    foreach inst $cells {
+      array unset votes
+      array set votes {}
+      foreach o $neighbours($inst) {
+        if {[info exists label($o)] && ![info exists silent($o)]} { incr votes($label($o)) }
+      }
+      set best ""
+      set most 0
+      set tie 0
+      foreach {l n} [array get votes] {
+        if {$n > $most} { set best $l; set most $n; set tie 0 } elseif {$n == $most} { set tie 1 }
+      }
+      if {$best eq "" || $tie} continue
+      if {![info exists label($inst)] || $label($inst) ne $best} {
+        set label($inst) $best
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+  }
+}
+
 proc tse_region_labels {} {
   set block [ord::get_db_block]
   array set label {}
@@ -67,28 +97,7 @@ proc tse_region_labels {} {
     foreach iterm [tse_neighbours $inst] { lappend list [$iterm getInst] }
     set neighbours($inst) $list
   }
-  for {set round 0} {$round < 40} {incr round} {
-    set changed 0
-    foreach inst $comb {
-      array unset votes
-      array set votes {}
-      foreach o $neighbours($inst) {
-        if {[info exists label($o)] && ![info exists silent($o)]} { incr votes($label($o)) }
-      }
-      set best ""
-      set most 0
-      set tie 0
-      foreach {l n} [array get votes] {
-        if {$n > $most} { set best $l; set most $n; set tie 0 } elseif {$n == $most} { set tie 1 }
-      }
-      if {$best eq "" || $tie} continue
-      if {![info exists label($inst)] || $label($inst) ne $best} {
-        set label($inst) $best
-        incr changed
-      }
-    }
-    if {$changed == 0} break
-  }
+  tse_vote label $comb neighbours silent
 
   # where the flow config asks for it, the write data muxes of each queue join its bay: every
   # logic cell within TSE_BAY_MOUTH_DEPTH levels of a write register's data input

@@ -61,28 +61,7 @@ proc tse_tone_labels {} {
     if {$tone eq "m"} { set label($inst) $middle }
   }
 
-  for {set round 0} {$round < 40} {incr round} {
-    set changed 0
-    foreach inst $open {
-      array unset votes
-      array set votes {}
-      foreach other $neighbours($inst) {
-        if {[info exists label($other)]} { incr votes($label($other)) }
-      }
-      set best ""
-      set most 0
-      set tie 0
-      foreach {tone count} [array get votes] {
-        if {$count > $most} { set best $tone; set most $count; set tie 0 } elseif {$count == $most} { set tie 1 }
-      }
-      if {$best eq "" || $tie} continue
-      if {![info exists label($inst)] || $label($inst) ne $best} {
-        set label($inst) $best
-        incr changed
-      }
-    }
-    if {$changed == 0} break
-  }
+  tse_vote label $open neighbours
   return [array get label]
 }
 

@@ -73,9 +73,9 @@ corner, and every SRAM read and input path has over 2.5 ns. Setup misses on the 
 placement record names, and on the register file's flags from the APB address, a crossing
 bounded at 7.0 ns.
 
-Detailed routing started from 39,860 violations, against 10,045 for ``tse``, and was at 19,722
-after the third iteration when the session ended, so ``tse3`` reached neither the ECO, GDS, its
-views nor sign-off in this pass. Its routed database, the own checks that need it and the
+Detailed routing started from 39,860 violations, against 10,045 for ``tse``, and came down to
+20,722, 19,722 and 5,691 in the next three iterations, where the build was stopped, so ``tse3``
+reached neither the ECO, GDS, its views nor sign-off in this pass. Its routed database, the own checks that need it and the
 whole sign-off are the open part of the first full pass. The build of ``dual-1`` up to global
 route stays in the build cache, so the next run starts at detailed routing.
 
