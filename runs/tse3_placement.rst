@@ -145,3 +145,7 @@ below the ``s_axis`` pins, and the 3.6 ns input budget leaves them 3.5 ns for th
 skid buffer's mux. The register file's read response still gathers its data from all three
 bays. These three are the open placement items of ``tse3``; the flow's own repair, which times
 with ``scan_en`` free, read -0.138 ns on the same database.
+
+``layout_tse3_placed.png`` is the outline of ``place3-m`` drawn by ``flow/image.py`` (``make
+reports STAGE=3_place``), with the six SRAMs named and the notch marked. ``tse3`` has no routed
+picture yet.

@@ -87,8 +87,10 @@ freeze with the outline (specification, Freeze): W x H = 2116.80 x 1632.96 um, a
   2's SEC-DED decoder, from the stream pins to the stream input, which now stands above the bays'
   mouths, 780 um below its pins, and into the register file's read response from the bays.
 - The first full pass: detailed routing had not ended, so the ECO, GDS, the views, the own checks
-  on the routed block, power and the whole sign-off of `tse3` have not run, and `signoff/pending`
-  holds no row of `tse3` yet. Its hand-off views are not in `handoff/`.
+  on the routed block, power and the whole sign-off of `tse3` have not run, so `signoff/pending`
+  holds the pass and the placed timing as the project's own rows (`tse3_full_pass`,
+  `tse3_placed_wns`) and no sign-off row of `tse3` yet. Its hand-off views are not in `handoff/`;
+  its placed outline is drawn in `runs/layout_tse3_placed.png`.
 - Setup at global route: -1.142 ns on the crossing from the APB address into the register file's
   flags and -0.582 ns register to register, with 2.5 ns or more on every SRAM path.
 - The register box was congested enough to stop the incremental global route (GRT-0232); the
