@@ -41,6 +41,10 @@ proc tse_chain_links {inst} {
 }
 
 if {[info exists ::env(TSE_PLACE_REPAIR_MARGIN)]} {
+  # the stock detailed placement step sources the platform's nominal RC after loading the
+  # design, which left this repair 0.43 ns more optimistic than the report of the same
+  # database (tse3, place3-m: -0.138 against -0.564 ns): repair on sign-off's scale
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(TSE_PLACE_REPAIR_MARGIN)
   set chained [tse_rebuffer_chains]
