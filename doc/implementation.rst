@@ -111,7 +111,10 @@ data arrive. The committed count and the prefetch reader join the bay (``TSE_BAY
 Setup is repaired once before the tree with 0.1 ns of margin (``TSE_PLACE_REPAIR_MARGIN``). That
 repair strings ``rebuffer`` cells into chains of up to 48 on paths that it then fails on, so every
 chain of three or more is removed afterwards, and ``repair_design`` mends the slew that they leave.
-The runs that led here are in ``runs/tse3_placement.rst``.
+The repair reads ``flow/rc.tcl`` again first: the stock detailed placement step sources the
+platform's nominal RC after loading the design, and on that the repair stopped 0.43 ns short of
+what the report of the same database read at sign-off's scale (``place3-m``: -0.138 against
+-0.564 ns; ``place3-n``: -0.230 ns). The runs that led here are in ``runs/tse3_placement.rst``.
 
 Pins
 ----

@@ -113,6 +113,12 @@ mouth, and "within" marks a run that met them.
      - -0.483
      - 44.7 um
      - within
+   * - place3-n
+     - repair on sign-off's RC scale
+     - -0.210
+     - -0.230
+     - 44.7 um
+     - within
 
 In ``place3-e`` the worst path ran through a chain of 48 ``rebuffer`` cells (5 ns) that the
 repair had put on it, and the register read mux lay along a strip 2 mm long on the north edge.
@@ -129,8 +135,8 @@ the register, and ``place3-m`` gave each unnamed cell the label of the cells tha
 rather than of all its neighbours, and kept the read response's mux out of the bays, whose own
 labelling had pulled it back to the calibration SRAMs.
 
-``place3-m`` is the placement of the first full pass (``pass3-1``). It misses the target of
--0.357 ns (5% of the period) by 0.21 ns:
+``place3-m`` was the placement of ``dual-1``. It missed the target of -0.357 ns (5% of the
+period) by 0.21 ns:
 
 ::
 
@@ -149,3 +155,40 @@ with ``scan_en`` free, read -0.138 ns on the same database.
 ``layout_tse3_placed.png`` is the outline of ``place3-m`` drawn by ``flow/image.py`` (``make
 reports STAGE=3_place``), with the six SRAMs named and the notch marked. ``tse3`` has no routed
 picture yet.
+
+Repair on sign-off's scale (place3-n)
+-------------------------------------
+
+The flow's repair before the tree read -0.138 ns on the database of ``place3-m`` where the report
+read -0.564 ns. Loading the same database once with the flow's constraints and once with the
+functional ones gave -0.564 ns both times, so the constraints were not the cause. The stock
+detailed placement step sources the platform's ``setRC.tcl`` after loading the design, which
+puts back the nominal wire capacitance at every corner and 2 ohm a via cut, in place of the
+1.12 times the capacitance at the slow corner and 20 ohm a cut that every other stage reads
+(``flow/rc.tcl``). The repair therefore worked on the nominal parasitics and stopped 0.43 ns short
+on the report's. ``flow/place_post_dp.tcl`` now reads ``flow/rc.tcl`` again before its repair;
+``tse`` runs no repair there and is unchanged.
+
+``place3-n`` ran the detailed placement step of ``place3-m`` again with that change (4 threads,
+on ``place3-m``'s global placement). The repair started from -5.776 ns on its own parasitics, where
+it had started from -4.916 ns, and ended at -0.173 ns; after the removal of 28 chained
+``rebuffer`` cells and the legalization, the report read:
+
+::
+
+    cells              69677, 1066985 um2; macros 428007 um2
+    utilization over L 57.7%  (NW 54.8%, NE 55.2%, SW 63.0%)
+    clk reg to reg        -0.210      -3.05     37  u_amp_cal.amp[1] -> u_lane_1.lower_q8[23] (tone 2)
+    accumulators           0.729       0.00      0  u_spline_frequency.x[37] -> u_phase.acc_q[44] (tone 2)
+    SRAM read              1.154       0.00      0  u_queue_ram.u_sram/A_DOUT[61] -> u_queue.capture_q[61] (tone 2)
+    inputs                -0.165      -3.87     34  s_axis_tvalid -> u_stream_in.data_q[0][4]
+    crossings back        -0.230      -2.15     32  u_apb.held_address[9] -> u_regs.response_rdata[20]
+    total  setup WNS -0.230 ns (slow), hold WNS -0.221 ns (fast)
+
+That is within the target of -0.357 ns with 0.13 ns to spare. The floorplan check passed 12 of
+12 on it: the longest SRAM output net 44.7 um, the write registers at most 76.2 um from their
+bays' mouths. The paths that ``place3-m`` named (tone 2's SEC-DED decoder, the stream input, the
+read response) are now repaired with the other endpoints; the repair added 270 buffers and
+upsized 547 cells, 0.4% of the area. The hold figure is that of the SRAM inputs before the tree,
+which the tree and the hold repair settle.
+
