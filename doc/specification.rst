@@ -502,12 +502,17 @@ cells and 7,250 flip-flops, 6.8% above the first synthesis, and these set its fi
 registers are 230 flip-flops (224 for the seven subset sums, and a flag select and an end flag a
 tone), which is exactly the rise in flip-flops, and their logic is some 1,500 cells, as estimated
 from their adders and selects. The logic count rose by 5,428 cells (10.2%), to 17.7% above the
-first synthesis. ABC's mapping moves the count by several percent for small changes of the RTL, as
-seen here, and the rest of the rise has not been traced to a cause.
+first synthesis. ABC maps with no delay target, for the least delay it can reach, so an edit that
+shortens the design's longest path tightens the mapping of every path: at a fixed target the
+presum adds 406 cells, and about 4,900 cells of the rise come from the tighter mapping (study
+``synth-wl``, ``runs/synthesis_wireload.rst``).
 
 The two-tone count is four cells above that of ``release-3`` below. The buffers are ABC's, which
 the flow removes, so they enter neither the count nor the outline. ABC inserts nearly eight times
-as many at three tones as at two, and the cause has not been looked into. This specification
+as many at three tones as at two because it times with the Liberty's wire-load model chosen by the
+design's area: ``tse3`` maps to 451,869 um2 and gets the ``100k`` model, ``tse`` to 280,021 um2 and
+the ``50k`` model. The upsizing that comes with those buffers stays after their removal and costs
+``tse3`` 5.0% of logic area, which widened its outline by 65.28 um (``synth-wl``). This specification
 limits ``tse`` to 64,000 cells and ``tse3`` to 100,000, twice each block's planned size.
 
 As built (``release-3``), ``tse`` holds 44,213 cells from synthesis, 36,258 of them logic, and

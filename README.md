@@ -97,8 +97,11 @@ freeze with the outline (specification, Freeze): W x H = 2116.80 x 1632.96 um, a
   repair at global route is skipped for `tse3`, so its timing rests on the ECO.
 - The frozen outline joins the locked limits of `tse3` as a goal on the bounding box; the smallest
   whole-number goal that the outline meets is 3,456,650 um2.
-- ABC inserts 62,080 buffers at three tones against 7,949 at two, and small RTL changes moved the
-  logic count by several percent; the cause has not been found.
+- ABC times with the Liberty's wire-load model chosen by the design's area, the heavier one at
+  three tones, so it buffers nearly every net of `tse3` (62,080 buffers against 7,949 in `tse`).
+  The flow removes the buffers, but the upsizing that comes with them costs 5.0% of logic area and
+  widened the frozen outline by 65.28 um; synthesis without wire loads was measured but is not in
+  the flow (`runs/synthesis_wireload.rst`, study `synth-wl`).
 
 ## Using the repository
 
