@@ -204,7 +204,9 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# a block may bound the ECO's router apart from the stock stage's (TSE_ECO_ROUTE_END_ITERATION)
+append_env_var route_args [expr {[info exists ::env(TSE_ECO_ROUTE_END_ITERATION)] ?
+  "TSE_ECO_ROUTE_END_ITERATION" : "DETAILED_ROUTE_END_ITERATION"}] -droute_end_iter 1
 set route_args [concat -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt $route_args -verbose 1]
 log_cmd detailed_route {*}$route_args
 

@@ -58,9 +58,20 @@ export TSE_PLACE_REPAIR_MARGIN = 0.1
 # register box (overflow 1 on some 20 gcells) where the first route had none, so tse3 leaves
 # timing repair to the ECO on the routed block.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing of the first pass is bounded: in dual-2 (commit 966d8eb) the router came down
+# from 39,797 violations to 2,261 in eight iterations and then by some 8% an iteration, at 9
+# minutes each, at the register box that global route had found near full. The pass ends after
+# five iterations with the violations that are left, and sign-off reports them; antennas are
+# repaired once, by the ECO, rather than in rounds of five more iterations each.
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # The first pass of the derivative starts the ECO well short of its margins, so the ECO keeps
 # 0.1 ns of setup and bounds its repair.
 export TSE_ECO_SETUP_MARGIN = 0.1
 export TSE_ECO_REPAIR_ARGS = -max_iterations 4000
+# the ECO's router routes the changed nets in one iteration, and one round of antenna repair
+# with jumpers and diodes follows
+export TSE_ECO_ROUTE_END_ITERATION = 1
+export TSE_ECO_ANTENNA_ROUNDS = 1
