@@ -109,14 +109,24 @@ foreach corner $::env(CORNERS) { read_spef -corner $corner [file rootname $spef]
 eco_report input
 
 # repair
+# TSE_ECO_REPAIR: "incremental" (the default) repairs with the global router's incremental mode
+# open, so that the repair times changed nets on their new global routes. "before_route" repairs
+# on placement estimates for the changed nets and opens the incremental mode only afterwards:
+# on a detailed route left with violations the incremental mode stopped in the repair with
+# GRT-0703 (no segment reaches a pin of a changed net). "none" leaves the netlist as routed.
+set eco_repair [expr {[info exists ::env(TSE_ECO_REPAIR)] ? $::env(TSE_ECO_REPAIR) : "incremental"}]
+if {$eco_repair ni {incremental before_route none}} { error "TSE_ECO_REPAIR $eco_repair is unknown" }
+puts "eco repair: $eco_repair"
 remove_fillers
-log_cmd global_route -start_incremental
+if {$eco_repair eq "incremental"} { log_cmd global_route -start_incremental }
 set_dont_use $::env(DONT_USE_CELLS)
-log_cmd repair_design -slew_margin $::env(TSE_ECO_SLEW_MARGIN) -cap_margin $::env(TSE_ECO_CAP_MARGIN)
-log_cmd repair_timing -setup -setup_margin $::env(TSE_ECO_SETUP_MARGIN) -repair_tns 100 {*}[expr {[info exists ::env(TSE_ECO_REPAIR_ARGS)] ? $::env(TSE_ECO_REPAIR_ARGS) : {}}]
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-source $::env(TSE_FLOW)/ports.tcl
-tse_buffer_ports $::env(TSE_PORT_BUFFER)
+if {$eco_repair ne "none"} {
+  log_cmd repair_design -slew_margin $::env(TSE_ECO_SLEW_MARGIN) -cap_margin $::env(TSE_ECO_CAP_MARGIN)
+  log_cmd repair_timing -setup -setup_margin $::env(TSE_ECO_SETUP_MARGIN) -repair_tns 100 {*}[expr {[info exists ::env(TSE_ECO_REPAIR_ARGS)] ? $::env(TSE_ECO_REPAIR_ARGS) : {}}]
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  source $::env(TSE_FLOW)/ports.tcl
+  tse_buffer_ports $::env(TSE_PORT_BUFFER)
+}
 source $::env(TSE_FLOW)/notch.tcl
 
 # Only new and resized cells are legalized: the others are locked meanwhile, so that their
@@ -181,6 +191,22 @@ foreach net [$block getNets] {
   if {![dict exists $kept [$net getName]]} { incr ruled_rerouted }
 }
 puts "eco nets: $ruled with a non-default rule, $ruled_rerouted of them rerouted"
+if {$eco_repair ne "incremental"} {
+  # the incremental mode opens on the repaired netlist; each net whose wires were removed is
+  # marked changed by taking one of its pins off and on again
+  log_cmd global_route -start_incremental
+  set marked 0
+  dict for {name pins} $pins_after {
+    if {[dict exists $kept $name]} continue
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  puts "eco nets: $marked marked for the incremental global route"
+}
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Read back from the database, the tree's pin-access vias break its non-default rule's

@@ -75,3 +75,6 @@ export TSE_ECO_REPAIR_ARGS = -max_iterations 4000
 # with jumpers and diodes follows
 export TSE_ECO_ROUTE_END_ITERATION = 1
 export TSE_ECO_ANTENNA_ROUNDS = 1
+# With the incremental global route open, the repair stopped with GRT-0703 on the bounded
+# route (pass3-2), so the ECO repairs first and opens the incremental route afterwards.
+export TSE_ECO_REPAIR = before_route
