@@ -251,8 +251,11 @@ close $channel
 # (runs/eco_incremental.rst).
 set rounds $::env(TSE_ECO_ANTENNA_ROUNDS)
 set iteration 0
+# TSE_ECO_ANTENNA_JUMPERS = 1 keeps the last round to jumpers too: on tse3's bounded route the
+# first call that could place diodes crashed the tool in the same place (pass3-2).
+set jumpers_only [expr {[info exists ::env(TSE_ECO_ANTENNA_JUMPERS)] && $::env(TSE_ECO_ANTENNA_JUMPERS)}]
 while {[check_antennas] && $iteration < $rounds} {
-  if {$iteration < $rounds - 1} {
+  if {$iteration < $rounds - 1 || $jumpers_only} {
     puts "eco antenna round $iteration: jumpers only"
     repair_antennas -jumper_only
   } else {

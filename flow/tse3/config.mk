@@ -61,7 +61,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing of the first pass is bounded: in dual-2 (commit 966d8eb) the router came down
 # from 39,797 violations to 2,261 in eight iterations and then by some 8% an iteration, at 9
 # minutes each, at the register box that global route had found near full. The pass ends after
-# five iterations with the violations that are left, and sign-off reports them; antennas are
+# iteration 5 (the sixth, counted from 0) with the violations that are left, and sign-off
+# reports them; antennas are
 # repaired once, by the ECO, rather than in rounds of five more iterations each.
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
@@ -78,3 +79,6 @@ export TSE_ECO_ANTENNA_ROUNDS = 1
 # With the incremental global route open, the repair stopped with GRT-0703 on the bounded
 # route (pass3-2), so the ECO repairs first and opens the incremental route afterwards.
 export TSE_ECO_REPAIR = before_route
+# The one antenna round that could place diodes crashed the tool (signal 11 in
+# grt::RepairAntennas::setDiodeLoc, pass3-2), so the ECO's antenna rounds place jumpers only.
+export TSE_ECO_ANTENNA_JUMPERS = 1
