@@ -75,8 +75,11 @@ route: grt-stage
 # the stock stages gave is kept as 5_route_pre_eco, and a checksum marks the one that the ECO
 # gave, so the ECO runs once for each new route.
 ECO_MARK = $(RESULTS)/5_route_eco.md5
+# A block that sets TSE_ECO_SKIP = 1 goes to fill and GDS with the routed database as it is.
 eco: route
-	@if [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
+	@if [ "$$($(PYTHON) scripts/block_config.py $(BLOCK) setting TSE_ECO_SKIP 2>/dev/null)" = 1 ]; then \
+	  echo "eco: skipped, $(BLOCK) sets TSE_ECO_SKIP = 1"; \
+	elif [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
 	  echo "eco: 5_route.odb is the ECO's own"; \
 	else \
 	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb && \

@@ -82,3 +82,8 @@ export TSE_ECO_REPAIR = before_route
 # The one antenna round that could place diodes crashed the tool (signal 11 in
 # grt::RepairAntennas::setDiodeLoc, pass3-2), so the ECO's antenna rounds place jumpers only.
 export TSE_ECO_ANTENNA_JUMPERS = 1
+# On the bounded route (2,685 violations, every net routed) the ECO, run to its end with the
+# two settings above, rerouted 1,999 changed nets, came out with 11,928 violations and unrouted
+# nets, and stopped (pass3-2). The first pass therefore goes to fill and GDS with the routed
+# database as it is, and its timing misses stand in sign-off.
+export TSE_ECO_SKIP = 1
