@@ -94,108 +94,108 @@ sources.VDD = [
   ["TopMetal1", 41.34, 1237.5], ["TopMetal1", 41.34, 1387.5], ["TopMetal1", 41.34, 1537.5], ["TopMetal1", 104.05, 37.5],
   ["TopMetal1", 104.05, 187.5], ["TopMetal1", 104.05, 337.5], ["TopMetal1", 104.05, 487.5], ["TopMetal1", 104.05, 637.5],
   ["TopMetal1", 104.05, 787.5], ["TopMetal1", 104.05, 937.5], ["TopMetal1", 104.05, 1087.5], ["TopMetal1", 104.05, 1237.5],
-  ["TopMetal1", 104.05, 1387.5], ["TopMetal1", 104.05, 1537.5], ["TopMetal1", 167.38, 37.5], ["TopMetal1", 167.38, 187.5],
-  ["TopMetal1", 167.38, 337.5], ["TopMetal1", 167.38, 487.5], ["TopMetal1", 167.38, 637.5], ["TopMetal1", 167.38, 787.5],
-  ["TopMetal1", 167.38, 937.5], ["TopMetal1", 167.38, 1087.5], ["TopMetal1", 167.38, 1237.5], ["TopMetal1", 167.38, 1387.5],
-  ["TopMetal1", 167.38, 1537.5], ["TopMetal1", 242.71, 37.5], ["TopMetal1", 242.71, 187.5], ["TopMetal1", 242.71, 337.5],
-  ["TopMetal1", 242.71, 487.5], ["TopMetal1", 242.71, 637.5], ["TopMetal1", 242.71, 787.5], ["TopMetal1", 242.71, 937.5],
-  ["TopMetal1", 242.71, 1087.5], ["TopMetal1", 242.71, 1237.5], ["TopMetal1", 242.71, 1387.5], ["TopMetal1", 242.71, 1537.5],
-  ["TopMetal1", 305.42, 37.5], ["TopMetal1", 305.42, 187.5], ["TopMetal1", 305.42, 337.5], ["TopMetal1", 305.42, 487.5],
-  ["TopMetal1", 305.42, 637.5], ["TopMetal1", 305.42, 787.5], ["TopMetal1", 305.42, 937.5], ["TopMetal1", 305.42, 1087.5],
-  ["TopMetal1", 305.42, 1237.5], ["TopMetal1", 305.42, 1387.5], ["TopMetal1", 305.42, 1537.5], ["TopMetal1", 388.74, 37.5],
-  ["TopMetal1", 388.74, 187.5], ["TopMetal1", 388.74, 337.5], ["TopMetal1", 388.74, 487.5], ["TopMetal1", 388.74, 637.5],
-  ["TopMetal1", 388.74, 787.5], ["TopMetal1", 388.74, 937.5], ["TopMetal1", 388.74, 1087.5], ["TopMetal1", 388.74, 1237.5],
-  ["TopMetal1", 388.74, 1387.5], ["TopMetal1", 388.74, 1537.5], ["TopMetal1", 451.45, 37.5], ["TopMetal1", 451.45, 187.5],
-  ["TopMetal1", 451.45, 337.5], ["TopMetal1", 451.45, 487.5], ["TopMetal1", 451.45, 637.5], ["TopMetal1", 451.45, 787.5],
-  ["TopMetal1", 451.45, 937.5], ["TopMetal1", 451.45, 1087.5], ["TopMetal1", 451.45, 1237.5], ["TopMetal1", 451.45, 1387.5],
-  ["TopMetal1", 451.45, 1537.5], ["TopMetal1", 514.78, 37.5], ["TopMetal1", 514.78, 187.5], ["TopMetal1", 514.78, 337.5],
-  ["TopMetal1", 514.78, 487.5], ["TopMetal1", 514.78, 637.5], ["TopMetal1", 514.78, 787.5], ["TopMetal1", 514.78, 937.5],
-  ["TopMetal1", 514.78, 1087.5], ["TopMetal1", 514.78, 1237.5], ["TopMetal1", 514.78, 1387.5], ["TopMetal1", 514.78, 1537.5],
-  ["TopMetal1", 590.11, 37.5], ["TopMetal1", 590.11, 187.5], ["TopMetal1", 590.11, 337.5], ["TopMetal1", 590.11, 487.5],
-  ["TopMetal1", 590.11, 637.5], ["TopMetal1", 590.11, 787.5], ["TopMetal1", 590.11, 937.5], ["TopMetal1", 590.11, 1087.5],
-  ["TopMetal1", 590.11, 1237.5], ["TopMetal1", 590.11, 1387.5], ["TopMetal1", 590.11, 1537.5], ["TopMetal1", 652.82, 37.5],
-  ["TopMetal1", 652.82, 187.5], ["TopMetal1", 652.82, 337.5], ["TopMetal1", 652.82, 487.5], ["TopMetal1", 652.82, 637.5],
-  ["TopMetal1", 652.82, 787.5], ["TopMetal1", 652.82, 937.5], ["TopMetal1", 652.82, 1087.5], ["TopMetal1", 652.82, 1237.5],
-  ["TopMetal1", 652.82, 1387.5], ["TopMetal1", 652.82, 1537.5], ["TopMetal1", 736.14, 37.5], ["TopMetal1", 736.14, 187.5],
-  ["TopMetal1", 736.14, 337.5], ["TopMetal1", 736.14, 487.5], ["TopMetal1", 736.14, 637.5], ["TopMetal1", 736.14, 787.5],
-  ["TopMetal1", 736.14, 937.5], ["TopMetal1", 736.14, 1087.5], ["TopMetal1", 736.14, 1237.5], ["TopMetal1", 736.14, 1387.5],
-  ["TopMetal1", 736.14, 1537.5], ["TopMetal1", 798.85, 37.5], ["TopMetal1", 798.85, 187.5], ["TopMetal1", 798.85, 337.5],
-  ["TopMetal1", 798.85, 487.5], ["TopMetal1", 798.85, 637.5], ["TopMetal1", 798.85, 787.5], ["TopMetal1", 798.85, 937.5],
-  ["TopMetal1", 798.85, 1087.5], ["TopMetal1", 798.85, 1237.5], ["TopMetal1", 798.85, 1387.5], ["TopMetal1", 798.85, 1537.5],
-  ["TopMetal1", 862.18, 37.5], ["TopMetal1", 862.18, 187.5], ["TopMetal1", 862.18, 337.5], ["TopMetal1", 862.18, 487.5],
-  ["TopMetal1", 862.18, 637.5], ["TopMetal1", 862.18, 787.5], ["TopMetal1", 862.18, 937.5], ["TopMetal1", 862.18, 1087.5],
-  ["TopMetal1", 862.18, 1237.5], ["TopMetal1", 862.18, 1387.5], ["TopMetal1", 862.18, 1537.5], ["TopMetal1", 937.51, 37.5],
-  ["TopMetal1", 937.51, 187.5], ["TopMetal1", 937.51, 337.5], ["TopMetal1", 937.51, 487.5], ["TopMetal1", 937.51, 637.5],
-  ["TopMetal1", 937.51, 787.5], ["TopMetal1", 937.51, 937.5], ["TopMetal1", 937.51, 1087.5], ["TopMetal1", 937.51, 1237.5],
-  ["TopMetal1", 937.51, 1387.5], ["TopMetal1", 937.51, 1537.5], ["TopMetal1", 1000.22, 37.5], ["TopMetal1", 1000.22, 187.5],
-  ["TopMetal1", 1000.22, 337.5], ["TopMetal1", 1000.22, 487.5], ["TopMetal1", 1000.22, 637.5], ["TopMetal1", 1000.22, 787.5],
-  ["TopMetal1", 1000.22, 937.5], ["TopMetal1", 1000.22, 1087.5], ["TopMetal1", 1000.22, 1237.5], ["TopMetal1", 1000.22, 1387.5],
-  ["TopMetal1", 1000.22, 1537.5], ["TopMetal1", 1054.88, 937.5], ["TopMetal1", 1054.88, 1087.5], ["TopMetal1", 1054.88, 1237.5],
-  ["TopMetal1", 1054.88, 1387.5], ["TopMetal1", 1054.88, 1537.5], ["TopMetal1", 1130.48, 937.5], ["TopMetal1", 1130.48, 1087.5],
-  ["TopMetal1", 1130.48, 1237.5], ["TopMetal1", 1130.48, 1387.5], ["TopMetal1", 1130.48, 1537.5], ["TopMetal1", 1206.08, 937.5],
-  ["TopMetal1", 1206.08, 1087.5], ["TopMetal1", 1206.08, 1237.5], ["TopMetal1", 1206.08, 1387.5], ["TopMetal1", 1206.08, 1537.5],
-  ["TopMetal1", 1281.68, 937.5], ["TopMetal1", 1281.68, 1087.5], ["TopMetal1", 1281.68, 1237.5], ["TopMetal1", 1281.68, 1387.5],
-  ["TopMetal1", 1281.68, 1537.5], ["TopMetal1", 1357.28, 937.5], ["TopMetal1", 1357.28, 1087.5], ["TopMetal1", 1357.28, 1237.5],
-  ["TopMetal1", 1357.28, 1387.5], ["TopMetal1", 1357.28, 1537.5], ["TopMetal1", 1432.88, 937.5], ["TopMetal1", 1432.88, 1087.5],
-  ["TopMetal1", 1432.88, 1237.5], ["TopMetal1", 1432.88, 1387.5], ["TopMetal1", 1432.88, 1537.5], ["TopMetal1", 1508.48, 937.5],
-  ["TopMetal1", 1508.48, 1087.5], ["TopMetal1", 1508.48, 1237.5], ["TopMetal1", 1508.48, 1387.5], ["TopMetal1", 1508.48, 1537.5],
-  ["TopMetal1", 1584.08, 937.5], ["TopMetal1", 1584.08, 1087.5], ["TopMetal1", 1584.08, 1237.5], ["TopMetal1", 1584.08, 1387.5],
-  ["TopMetal1", 1584.08, 1537.5], ["TopMetal1", 1659.68, 937.5], ["TopMetal1", 1659.68, 1087.5], ["TopMetal1", 1659.68, 1237.5],
-  ["TopMetal1", 1659.68, 1387.5], ["TopMetal1", 1659.68, 1537.5], ["TopMetal1", 1735.28, 937.5], ["TopMetal1", 1735.28, 1087.5],
-  ["TopMetal1", 1735.28, 1237.5], ["TopMetal1", 1735.28, 1387.5], ["TopMetal1", 1735.28, 1537.5], ["TopMetal1", 1810.88, 937.5],
-  ["TopMetal1", 1810.88, 1087.5], ["TopMetal1", 1810.88, 1237.5], ["TopMetal1", 1810.88, 1387.5], ["TopMetal1", 1810.88, 1537.5],
-  ["TopMetal1", 1886.48, 937.5], ["TopMetal1", 1886.48, 1087.5], ["TopMetal1", 1886.48, 1237.5], ["TopMetal1", 1886.48, 1387.5],
-  ["TopMetal1", 1886.48, 1537.5], ["TopMetal1", 1962.08, 937.5], ["TopMetal1", 1962.08, 1087.5], ["TopMetal1", 1962.08, 1237.5],
-  ["TopMetal1", 1962.08, 1387.5], ["TopMetal1", 1962.08, 1537.5], ["TopMetal1", 2037.68, 937.5], ["TopMetal1", 2037.68, 1087.5],
-  ["TopMetal1", 2037.68, 1237.5], ["TopMetal1", 2037.68, 1387.5], ["TopMetal1", 2037.68, 1537.5],
+  ["TopMetal1", 104.05, 1387.5], ["TopMetal1", 104.05, 1537.5], ["TopMetal1", 169.06, 37.5], ["TopMetal1", 169.06, 187.5],
+  ["TopMetal1", 169.06, 337.5], ["TopMetal1", 169.06, 487.5], ["TopMetal1", 169.06, 637.5], ["TopMetal1", 169.06, 787.5],
+  ["TopMetal1", 169.06, 937.5], ["TopMetal1", 169.06, 1087.5], ["TopMetal1", 169.06, 1237.5], ["TopMetal1", 169.06, 1387.5],
+  ["TopMetal1", 169.06, 1537.5], ["TopMetal1", 246.07, 37.5], ["TopMetal1", 246.07, 187.5], ["TopMetal1", 246.07, 337.5],
+  ["TopMetal1", 246.07, 487.5], ["TopMetal1", 246.07, 637.5], ["TopMetal1", 246.07, 787.5], ["TopMetal1", 246.07, 937.5],
+  ["TopMetal1", 246.07, 1087.5], ["TopMetal1", 246.07, 1237.5], ["TopMetal1", 246.07, 1387.5], ["TopMetal1", 246.07, 1537.5],
+  ["TopMetal1", 308.78, 37.5], ["TopMetal1", 308.78, 187.5], ["TopMetal1", 308.78, 337.5], ["TopMetal1", 308.78, 487.5],
+  ["TopMetal1", 308.78, 637.5], ["TopMetal1", 308.78, 787.5], ["TopMetal1", 308.78, 937.5], ["TopMetal1", 308.78, 1087.5],
+  ["TopMetal1", 308.78, 1237.5], ["TopMetal1", 308.78, 1387.5], ["TopMetal1", 308.78, 1537.5], ["TopMetal1", 392.10, 37.5],
+  ["TopMetal1", 392.10, 187.5], ["TopMetal1", 392.10, 337.5], ["TopMetal1", 392.10, 487.5], ["TopMetal1", 392.10, 637.5],
+  ["TopMetal1", 392.10, 787.5], ["TopMetal1", 392.10, 937.5], ["TopMetal1", 392.10, 1087.5], ["TopMetal1", 392.10, 1237.5],
+  ["TopMetal1", 392.10, 1387.5], ["TopMetal1", 392.10, 1537.5], ["TopMetal1", 454.81, 37.5], ["TopMetal1", 454.81, 187.5],
+  ["TopMetal1", 454.81, 337.5], ["TopMetal1", 454.81, 487.5], ["TopMetal1", 454.81, 637.5], ["TopMetal1", 454.81, 787.5],
+  ["TopMetal1", 454.81, 937.5], ["TopMetal1", 454.81, 1087.5], ["TopMetal1", 454.81, 1237.5], ["TopMetal1", 454.81, 1387.5],
+  ["TopMetal1", 454.81, 1537.5], ["TopMetal1", 519.82, 37.5], ["TopMetal1", 519.82, 187.5], ["TopMetal1", 519.82, 337.5],
+  ["TopMetal1", 519.82, 487.5], ["TopMetal1", 519.82, 637.5], ["TopMetal1", 519.82, 787.5], ["TopMetal1", 519.82, 937.5],
+  ["TopMetal1", 519.82, 1087.5], ["TopMetal1", 519.82, 1237.5], ["TopMetal1", 519.82, 1387.5], ["TopMetal1", 519.82, 1537.5],
+  ["TopMetal1", 596.83, 37.5], ["TopMetal1", 596.83, 187.5], ["TopMetal1", 596.83, 337.5], ["TopMetal1", 596.83, 487.5],
+  ["TopMetal1", 596.83, 637.5], ["TopMetal1", 596.83, 787.5], ["TopMetal1", 596.83, 937.5], ["TopMetal1", 596.83, 1087.5],
+  ["TopMetal1", 596.83, 1237.5], ["TopMetal1", 596.83, 1387.5], ["TopMetal1", 596.83, 1537.5], ["TopMetal1", 659.54, 37.5],
+  ["TopMetal1", 659.54, 187.5], ["TopMetal1", 659.54, 337.5], ["TopMetal1", 659.54, 487.5], ["TopMetal1", 659.54, 637.5],
+  ["TopMetal1", 659.54, 787.5], ["TopMetal1", 659.54, 937.5], ["TopMetal1", 659.54, 1087.5], ["TopMetal1", 659.54, 1237.5],
+  ["TopMetal1", 659.54, 1387.5], ["TopMetal1", 659.54, 1537.5], ["TopMetal1", 742.86, 37.5], ["TopMetal1", 742.86, 187.5],
+  ["TopMetal1", 742.86, 337.5], ["TopMetal1", 742.86, 487.5], ["TopMetal1", 742.86, 637.5], ["TopMetal1", 742.86, 787.5],
+  ["TopMetal1", 742.86, 937.5], ["TopMetal1", 742.86, 1087.5], ["TopMetal1", 742.86, 1237.5], ["TopMetal1", 742.86, 1387.5],
+  ["TopMetal1", 742.86, 1537.5], ["TopMetal1", 805.57, 37.5], ["TopMetal1", 805.57, 187.5], ["TopMetal1", 805.57, 337.5],
+  ["TopMetal1", 805.57, 487.5], ["TopMetal1", 805.57, 637.5], ["TopMetal1", 805.57, 787.5], ["TopMetal1", 805.57, 937.5],
+  ["TopMetal1", 805.57, 1087.5], ["TopMetal1", 805.57, 1237.5], ["TopMetal1", 805.57, 1387.5], ["TopMetal1", 805.57, 1537.5],
+  ["TopMetal1", 870.58, 37.5], ["TopMetal1", 870.58, 187.5], ["TopMetal1", 870.58, 337.5], ["TopMetal1", 870.58, 487.5],
+  ["TopMetal1", 870.58, 637.5], ["TopMetal1", 870.58, 787.5], ["TopMetal1", 870.58, 937.5], ["TopMetal1", 870.58, 1087.5],
+  ["TopMetal1", 870.58, 1237.5], ["TopMetal1", 870.58, 1387.5], ["TopMetal1", 870.58, 1537.5], ["TopMetal1", 947.59, 37.5],
+  ["TopMetal1", 947.59, 187.5], ["TopMetal1", 947.59, 337.5], ["TopMetal1", 947.59, 487.5], ["TopMetal1", 947.59, 637.5],
+  ["TopMetal1", 947.59, 787.5], ["TopMetal1", 947.59, 937.5], ["TopMetal1", 947.59, 1087.5], ["TopMetal1", 947.59, 1237.5],
+  ["TopMetal1", 947.59, 1387.5], ["TopMetal1", 947.59, 1537.5], ["TopMetal1", 1010.30, 37.5], ["TopMetal1", 1010.30, 187.5],
+  ["TopMetal1", 1010.30, 337.5], ["TopMetal1", 1010.30, 487.5], ["TopMetal1", 1010.30, 637.5], ["TopMetal1", 1010.30, 787.5],
+  ["TopMetal1", 1010.30, 937.5], ["TopMetal1", 1010.30, 1087.5], ["TopMetal1", 1010.30, 1237.5], ["TopMetal1", 1010.30, 1387.5],
+  ["TopMetal1", 1010.30, 1537.5], ["TopMetal1", 1064.96, 937.5], ["TopMetal1", 1064.96, 1087.5], ["TopMetal1", 1064.96, 1237.5],
+  ["TopMetal1", 1064.96, 1387.5], ["TopMetal1", 1064.96, 1537.5], ["TopMetal1", 1140.56, 937.5], ["TopMetal1", 1140.56, 1087.5],
+  ["TopMetal1", 1140.56, 1237.5], ["TopMetal1", 1140.56, 1387.5], ["TopMetal1", 1140.56, 1537.5], ["TopMetal1", 1216.16, 937.5],
+  ["TopMetal1", 1216.16, 1087.5], ["TopMetal1", 1216.16, 1237.5], ["TopMetal1", 1216.16, 1387.5], ["TopMetal1", 1216.16, 1537.5],
+  ["TopMetal1", 1291.76, 937.5], ["TopMetal1", 1291.76, 1087.5], ["TopMetal1", 1291.76, 1237.5], ["TopMetal1", 1291.76, 1387.5],
+  ["TopMetal1", 1291.76, 1537.5], ["TopMetal1", 1367.36, 937.5], ["TopMetal1", 1367.36, 1087.5], ["TopMetal1", 1367.36, 1237.5],
+  ["TopMetal1", 1367.36, 1387.5], ["TopMetal1", 1367.36, 1537.5], ["TopMetal1", 1442.96, 937.5], ["TopMetal1", 1442.96, 1087.5],
+  ["TopMetal1", 1442.96, 1237.5], ["TopMetal1", 1442.96, 1387.5], ["TopMetal1", 1442.96, 1537.5], ["TopMetal1", 1518.56, 937.5],
+  ["TopMetal1", 1518.56, 1087.5], ["TopMetal1", 1518.56, 1237.5], ["TopMetal1", 1518.56, 1387.5], ["TopMetal1", 1518.56, 1537.5],
+  ["TopMetal1", 1594.16, 937.5], ["TopMetal1", 1594.16, 1087.5], ["TopMetal1", 1594.16, 1237.5], ["TopMetal1", 1594.16, 1387.5],
+  ["TopMetal1", 1594.16, 1537.5], ["TopMetal1", 1669.76, 937.5], ["TopMetal1", 1669.76, 1087.5], ["TopMetal1", 1669.76, 1237.5],
+  ["TopMetal1", 1669.76, 1387.5], ["TopMetal1", 1669.76, 1537.5], ["TopMetal1", 1745.36, 937.5], ["TopMetal1", 1745.36, 1087.5],
+  ["TopMetal1", 1745.36, 1237.5], ["TopMetal1", 1745.36, 1387.5], ["TopMetal1", 1745.36, 1537.5], ["TopMetal1", 1820.96, 937.5],
+  ["TopMetal1", 1820.96, 1087.5], ["TopMetal1", 1820.96, 1237.5], ["TopMetal1", 1820.96, 1387.5], ["TopMetal1", 1820.96, 1537.5],
+  ["TopMetal1", 1896.56, 937.5], ["TopMetal1", 1896.56, 1087.5], ["TopMetal1", 1896.56, 1237.5], ["TopMetal1", 1896.56, 1387.5],
+  ["TopMetal1", 1896.56, 1537.5], ["TopMetal1", 1972.16, 937.5], ["TopMetal1", 1972.16, 1087.5], ["TopMetal1", 1972.16, 1237.5],
+  ["TopMetal1", 1972.16, 1387.5], ["TopMetal1", 1972.16, 1537.5], ["TopMetal1", 2047.76, 937.5], ["TopMetal1", 2047.76, 1087.5],
+  ["TopMetal1", 2047.76, 1237.5], ["TopMetal1", 2047.76, 1387.5], ["TopMetal1", 2047.76, 1537.5],
 ]
 sources.VSS = [
   ["TopMetal1", 72.69, 112.5], ["TopMetal1", 72.69, 262.5], ["TopMetal1", 72.69, 412.5], ["TopMetal1", 72.69, 562.5],
   ["TopMetal1", 72.69, 712.5], ["TopMetal1", 72.69, 862.5], ["TopMetal1", 72.69, 1012.5], ["TopMetal1", 72.69, 1162.5],
-  ["TopMetal1", 72.69, 1312.5], ["TopMetal1", 72.69, 1462.5], ["TopMetal1", 72.69, 1612.5], ["TopMetal1", 179.38, 112.5],
-  ["TopMetal1", 179.38, 262.5], ["TopMetal1", 179.38, 412.5], ["TopMetal1", 179.38, 562.5], ["TopMetal1", 179.38, 712.5],
-  ["TopMetal1", 179.38, 862.5], ["TopMetal1", 179.38, 1012.5], ["TopMetal1", 179.38, 1162.5], ["TopMetal1", 179.38, 1312.5],
-  ["TopMetal1", 179.38, 1462.5], ["TopMetal1", 179.38, 1612.5], ["TopMetal1", 274.07, 112.5], ["TopMetal1", 274.07, 262.5],
-  ["TopMetal1", 274.07, 412.5], ["TopMetal1", 274.07, 562.5], ["TopMetal1", 274.07, 712.5], ["TopMetal1", 274.07, 862.5],
-  ["TopMetal1", 274.07, 1012.5], ["TopMetal1", 274.07, 1162.5], ["TopMetal1", 274.07, 1312.5], ["TopMetal1", 274.07, 1462.5],
-  ["TopMetal1", 274.07, 1612.5], ["TopMetal1", 420.09, 112.5], ["TopMetal1", 420.09, 262.5], ["TopMetal1", 420.09, 412.5],
-  ["TopMetal1", 420.09, 562.5], ["TopMetal1", 420.09, 712.5], ["TopMetal1", 420.09, 862.5], ["TopMetal1", 420.09, 1012.5],
-  ["TopMetal1", 420.09, 1162.5], ["TopMetal1", 420.09, 1312.5], ["TopMetal1", 420.09, 1462.5], ["TopMetal1", 420.09, 1612.5],
-  ["TopMetal1", 526.78, 112.5], ["TopMetal1", 526.78, 262.5], ["TopMetal1", 526.78, 412.5], ["TopMetal1", 526.78, 562.5],
-  ["TopMetal1", 526.78, 712.5], ["TopMetal1", 526.78, 862.5], ["TopMetal1", 526.78, 1012.5], ["TopMetal1", 526.78, 1162.5],
-  ["TopMetal1", 526.78, 1312.5], ["TopMetal1", 526.78, 1462.5], ["TopMetal1", 526.78, 1612.5], ["TopMetal1", 621.47, 112.5],
-  ["TopMetal1", 621.47, 262.5], ["TopMetal1", 621.47, 412.5], ["TopMetal1", 621.47, 562.5], ["TopMetal1", 621.47, 712.5],
-  ["TopMetal1", 621.47, 862.5], ["TopMetal1", 621.47, 1012.5], ["TopMetal1", 621.47, 1162.5], ["TopMetal1", 621.47, 1312.5],
-  ["TopMetal1", 621.47, 1462.5], ["TopMetal1", 621.47, 1612.5], ["TopMetal1", 767.49, 112.5], ["TopMetal1", 767.49, 262.5],
-  ["TopMetal1", 767.49, 412.5], ["TopMetal1", 767.49, 562.5], ["TopMetal1", 767.49, 712.5], ["TopMetal1", 767.49, 862.5],
-  ["TopMetal1", 767.49, 1012.5], ["TopMetal1", 767.49, 1162.5], ["TopMetal1", 767.49, 1312.5], ["TopMetal1", 767.49, 1462.5],
-  ["TopMetal1", 767.49, 1612.5], ["TopMetal1", 874.18, 112.5], ["TopMetal1", 874.18, 262.5], ["TopMetal1", 874.18, 412.5],
-  ["TopMetal1", 874.18, 562.5], ["TopMetal1", 874.18, 712.5], ["TopMetal1", 874.18, 862.5], ["TopMetal1", 874.18, 1012.5],
-  ["TopMetal1", 874.18, 1162.5], ["TopMetal1", 874.18, 1312.5], ["TopMetal1", 874.18, 1462.5], ["TopMetal1", 874.18, 1612.5],
-  ["TopMetal1", 968.87, 112.5], ["TopMetal1", 968.87, 262.5], ["TopMetal1", 968.87, 412.5], ["TopMetal1", 968.87, 562.5],
-  ["TopMetal1", 968.87, 712.5], ["TopMetal1", 968.87, 862.5], ["TopMetal1", 968.87, 1012.5], ["TopMetal1", 968.87, 1162.5],
-  ["TopMetal1", 968.87, 1312.5], ["TopMetal1", 968.87, 1462.5], ["TopMetal1", 968.87, 1612.5], ["TopMetal1", 1044.88, 862.5],
-  ["TopMetal1", 1044.88, 1012.5], ["TopMetal1", 1044.88, 1162.5], ["TopMetal1", 1044.88, 1312.5], ["TopMetal1", 1044.88, 1462.5],
-  ["TopMetal1", 1044.88, 1612.5], ["TopMetal1", 1120.48, 862.5], ["TopMetal1", 1120.48, 1012.5], ["TopMetal1", 1120.48, 1162.5],
-  ["TopMetal1", 1120.48, 1312.5], ["TopMetal1", 1120.48, 1462.5], ["TopMetal1", 1120.48, 1612.5], ["TopMetal1", 1196.08, 862.5],
-  ["TopMetal1", 1196.08, 1012.5], ["TopMetal1", 1196.08, 1162.5], ["TopMetal1", 1196.08, 1312.5], ["TopMetal1", 1196.08, 1462.5],
-  ["TopMetal1", 1196.08, 1612.5], ["TopMetal1", 1271.68, 862.5], ["TopMetal1", 1271.68, 1012.5], ["TopMetal1", 1271.68, 1162.5],
-  ["TopMetal1", 1271.68, 1312.5], ["TopMetal1", 1271.68, 1462.5], ["TopMetal1", 1271.68, 1612.5], ["TopMetal1", 1347.28, 862.5],
-  ["TopMetal1", 1347.28, 1012.5], ["TopMetal1", 1347.28, 1162.5], ["TopMetal1", 1347.28, 1312.5], ["TopMetal1", 1347.28, 1462.5],
-  ["TopMetal1", 1347.28, 1612.5], ["TopMetal1", 1422.88, 862.5], ["TopMetal1", 1422.88, 1012.5], ["TopMetal1", 1422.88, 1162.5],
-  ["TopMetal1", 1422.88, 1312.5], ["TopMetal1", 1422.88, 1462.5], ["TopMetal1", 1422.88, 1612.5], ["TopMetal1", 1498.48, 862.5],
-  ["TopMetal1", 1498.48, 1012.5], ["TopMetal1", 1498.48, 1162.5], ["TopMetal1", 1498.48, 1312.5], ["TopMetal1", 1498.48, 1462.5],
-  ["TopMetal1", 1498.48, 1612.5], ["TopMetal1", 1574.08, 862.5], ["TopMetal1", 1574.08, 1012.5], ["TopMetal1", 1574.08, 1162.5],
-  ["TopMetal1", 1574.08, 1312.5], ["TopMetal1", 1574.08, 1462.5], ["TopMetal1", 1574.08, 1612.5], ["TopMetal1", 1649.68, 862.5],
-  ["TopMetal1", 1649.68, 1012.5], ["TopMetal1", 1649.68, 1162.5], ["TopMetal1", 1649.68, 1312.5], ["TopMetal1", 1649.68, 1462.5],
-  ["TopMetal1", 1649.68, 1612.5], ["TopMetal1", 1725.28, 862.5], ["TopMetal1", 1725.28, 1012.5], ["TopMetal1", 1725.28, 1162.5],
-  ["TopMetal1", 1725.28, 1312.5], ["TopMetal1", 1725.28, 1462.5], ["TopMetal1", 1725.28, 1612.5], ["TopMetal1", 1800.88, 862.5],
-  ["TopMetal1", 1800.88, 1012.5], ["TopMetal1", 1800.88, 1162.5], ["TopMetal1", 1800.88, 1312.5], ["TopMetal1", 1800.88, 1462.5],
-  ["TopMetal1", 1800.88, 1612.5], ["TopMetal1", 1876.48, 862.5], ["TopMetal1", 1876.48, 1012.5], ["TopMetal1", 1876.48, 1162.5],
-  ["TopMetal1", 1876.48, 1312.5], ["TopMetal1", 1876.48, 1462.5], ["TopMetal1", 1876.48, 1612.5], ["TopMetal1", 1952.08, 862.5],
-  ["TopMetal1", 1952.08, 1012.5], ["TopMetal1", 1952.08, 1162.5], ["TopMetal1", 1952.08, 1312.5], ["TopMetal1", 1952.08, 1462.5],
-  ["TopMetal1", 1952.08, 1612.5], ["TopMetal1", 2027.68, 862.5], ["TopMetal1", 2027.68, 1012.5], ["TopMetal1", 2027.68, 1162.5],
-  ["TopMetal1", 2027.68, 1312.5], ["TopMetal1", 2027.68, 1462.5], ["TopMetal1", 2027.68, 1612.5],
+  ["TopMetal1", 72.69, 1312.5], ["TopMetal1", 72.69, 1462.5], ["TopMetal1", 72.69, 1612.5], ["TopMetal1", 181.06, 112.5],
+  ["TopMetal1", 181.06, 262.5], ["TopMetal1", 181.06, 412.5], ["TopMetal1", 181.06, 562.5], ["TopMetal1", 181.06, 712.5],
+  ["TopMetal1", 181.06, 862.5], ["TopMetal1", 181.06, 1012.5], ["TopMetal1", 181.06, 1162.5], ["TopMetal1", 181.06, 1312.5],
+  ["TopMetal1", 181.06, 1462.5], ["TopMetal1", 181.06, 1612.5], ["TopMetal1", 277.43, 112.5], ["TopMetal1", 277.43, 262.5],
+  ["TopMetal1", 277.43, 412.5], ["TopMetal1", 277.43, 562.5], ["TopMetal1", 277.43, 712.5], ["TopMetal1", 277.43, 862.5],
+  ["TopMetal1", 277.43, 1012.5], ["TopMetal1", 277.43, 1162.5], ["TopMetal1", 277.43, 1312.5], ["TopMetal1", 277.43, 1462.5],
+  ["TopMetal1", 277.43, 1612.5], ["TopMetal1", 423.45, 112.5], ["TopMetal1", 423.45, 262.5], ["TopMetal1", 423.45, 412.5],
+  ["TopMetal1", 423.45, 562.5], ["TopMetal1", 423.45, 712.5], ["TopMetal1", 423.45, 862.5], ["TopMetal1", 423.45, 1012.5],
+  ["TopMetal1", 423.45, 1162.5], ["TopMetal1", 423.45, 1312.5], ["TopMetal1", 423.45, 1462.5], ["TopMetal1", 423.45, 1612.5],
+  ["TopMetal1", 531.82, 112.5], ["TopMetal1", 531.82, 262.5], ["TopMetal1", 531.82, 412.5], ["TopMetal1", 531.82, 562.5],
+  ["TopMetal1", 531.82, 712.5], ["TopMetal1", 531.82, 862.5], ["TopMetal1", 531.82, 1012.5], ["TopMetal1", 531.82, 1162.5],
+  ["TopMetal1", 531.82, 1312.5], ["TopMetal1", 531.82, 1462.5], ["TopMetal1", 531.82, 1612.5], ["TopMetal1", 628.19, 112.5],
+  ["TopMetal1", 628.19, 262.5], ["TopMetal1", 628.19, 412.5], ["TopMetal1", 628.19, 562.5], ["TopMetal1", 628.19, 712.5],
+  ["TopMetal1", 628.19, 862.5], ["TopMetal1", 628.19, 1012.5], ["TopMetal1", 628.19, 1162.5], ["TopMetal1", 628.19, 1312.5],
+  ["TopMetal1", 628.19, 1462.5], ["TopMetal1", 628.19, 1612.5], ["TopMetal1", 774.21, 112.5], ["TopMetal1", 774.21, 262.5],
+  ["TopMetal1", 774.21, 412.5], ["TopMetal1", 774.21, 562.5], ["TopMetal1", 774.21, 712.5], ["TopMetal1", 774.21, 862.5],
+  ["TopMetal1", 774.21, 1012.5], ["TopMetal1", 774.21, 1162.5], ["TopMetal1", 774.21, 1312.5], ["TopMetal1", 774.21, 1462.5],
+  ["TopMetal1", 774.21, 1612.5], ["TopMetal1", 882.58, 112.5], ["TopMetal1", 882.58, 262.5], ["TopMetal1", 882.58, 412.5],
+  ["TopMetal1", 882.58, 562.5], ["TopMetal1", 882.58, 712.5], ["TopMetal1", 882.58, 862.5], ["TopMetal1", 882.58, 1012.5],
+  ["TopMetal1", 882.58, 1162.5], ["TopMetal1", 882.58, 1312.5], ["TopMetal1", 882.58, 1462.5], ["TopMetal1", 882.58, 1612.5],
+  ["TopMetal1", 978.95, 112.5], ["TopMetal1", 978.95, 262.5], ["TopMetal1", 978.95, 412.5], ["TopMetal1", 978.95, 562.5],
+  ["TopMetal1", 978.95, 712.5], ["TopMetal1", 978.95, 862.5], ["TopMetal1", 978.95, 1012.5], ["TopMetal1", 978.95, 1162.5],
+  ["TopMetal1", 978.95, 1312.5], ["TopMetal1", 978.95, 1462.5], ["TopMetal1", 978.95, 1612.5], ["TopMetal1", 1054.96, 862.5],
+  ["TopMetal1", 1054.96, 1012.5], ["TopMetal1", 1054.96, 1162.5], ["TopMetal1", 1054.96, 1312.5], ["TopMetal1", 1054.96, 1462.5],
+  ["TopMetal1", 1054.96, 1612.5], ["TopMetal1", 1130.56, 862.5], ["TopMetal1", 1130.56, 1012.5], ["TopMetal1", 1130.56, 1162.5],
+  ["TopMetal1", 1130.56, 1312.5], ["TopMetal1", 1130.56, 1462.5], ["TopMetal1", 1130.56, 1612.5], ["TopMetal1", 1206.16, 862.5],
+  ["TopMetal1", 1206.16, 1012.5], ["TopMetal1", 1206.16, 1162.5], ["TopMetal1", 1206.16, 1312.5], ["TopMetal1", 1206.16, 1462.5],
+  ["TopMetal1", 1206.16, 1612.5], ["TopMetal1", 1281.76, 862.5], ["TopMetal1", 1281.76, 1012.5], ["TopMetal1", 1281.76, 1162.5],
+  ["TopMetal1", 1281.76, 1312.5], ["TopMetal1", 1281.76, 1462.5], ["TopMetal1", 1281.76, 1612.5], ["TopMetal1", 1357.36, 862.5],
+  ["TopMetal1", 1357.36, 1012.5], ["TopMetal1", 1357.36, 1162.5], ["TopMetal1", 1357.36, 1312.5], ["TopMetal1", 1357.36, 1462.5],
+  ["TopMetal1", 1357.36, 1612.5], ["TopMetal1", 1432.96, 862.5], ["TopMetal1", 1432.96, 1012.5], ["TopMetal1", 1432.96, 1162.5],
+  ["TopMetal1", 1432.96, 1312.5], ["TopMetal1", 1432.96, 1462.5], ["TopMetal1", 1432.96, 1612.5], ["TopMetal1", 1508.56, 862.5],
+  ["TopMetal1", 1508.56, 1012.5], ["TopMetal1", 1508.56, 1162.5], ["TopMetal1", 1508.56, 1312.5], ["TopMetal1", 1508.56, 1462.5],
+  ["TopMetal1", 1508.56, 1612.5], ["TopMetal1", 1584.16, 862.5], ["TopMetal1", 1584.16, 1012.5], ["TopMetal1", 1584.16, 1162.5],
+  ["TopMetal1", 1584.16, 1312.5], ["TopMetal1", 1584.16, 1462.5], ["TopMetal1", 1584.16, 1612.5], ["TopMetal1", 1659.76, 862.5],
+  ["TopMetal1", 1659.76, 1012.5], ["TopMetal1", 1659.76, 1162.5], ["TopMetal1", 1659.76, 1312.5], ["TopMetal1", 1659.76, 1462.5],
+  ["TopMetal1", 1659.76, 1612.5], ["TopMetal1", 1735.36, 862.5], ["TopMetal1", 1735.36, 1012.5], ["TopMetal1", 1735.36, 1162.5],
+  ["TopMetal1", 1735.36, 1312.5], ["TopMetal1", 1735.36, 1462.5], ["TopMetal1", 1735.36, 1612.5], ["TopMetal1", 1810.96, 862.5],
+  ["TopMetal1", 1810.96, 1012.5], ["TopMetal1", 1810.96, 1162.5], ["TopMetal1", 1810.96, 1312.5], ["TopMetal1", 1810.96, 1462.5],
+  ["TopMetal1", 1810.96, 1612.5], ["TopMetal1", 1886.56, 862.5], ["TopMetal1", 1886.56, 1012.5], ["TopMetal1", 1886.56, 1162.5],
+  ["TopMetal1", 1886.56, 1312.5], ["TopMetal1", 1886.56, 1462.5], ["TopMetal1", 1886.56, 1612.5], ["TopMetal1", 1962.16, 862.5],
+  ["TopMetal1", 1962.16, 1012.5], ["TopMetal1", 1962.16, 1162.5], ["TopMetal1", 1962.16, 1312.5], ["TopMetal1", 1962.16, 1462.5],
+  ["TopMetal1", 1962.16, 1612.5], ["TopMetal1", 2037.76, 862.5], ["TopMetal1", 2037.76, 1012.5], ["TopMetal1", 2037.76, 1162.5],
+  ["TopMetal1", 2037.76, 1312.5], ["TopMetal1", 2037.76, 1462.5], ["TopMetal1", 2037.76, 1612.5],
 ]
 
 # the committed hand-off views, each rebuilt by make views and make own-loops
