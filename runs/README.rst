@@ -208,6 +208,16 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - tse3_pass.rst
+   * - dual-2 (``tse``)
+     - ``make signoff`` of both blocks from a clean checkout of ``966d8eb``, SIGNOFF PASS; the
+       DEF, netlist, views and sign-off figures of release 1.0.1, GDS with the same shapes
+     - +0.226 (sign-off), equal to release-6
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - tse3_pass.rst
    * - ci-1
      - placement, from a clean copy
      - 
@@ -281,3 +291,48 @@ tse3_placement.rst.
      - not run
      - 1,072,964 um2
      - tse3_placement.rst
+   * - place3-m
+     - placement, logic with its sinks
+     - -0.564
+     - -48.46
+     - -0.221
+     - not run
+     - not run
+     - 1,064,628 um2
+     - tse3_placement.rst
+   * - dual-1 (``tse3``)
+     - global route; detailed route stopped at 5,691 violations
+     - -1.142 at global route
+     - -87.62
+     - +0.048 at the fast corner
+     - 0
+     - 5,691 (router, iteration 3, stopped)
+     - not read
+     - tse3_pass.rst
+   * - place3-n
+     - placement, repair on sign-off's RC scale
+     - -0.230
+     - -3.05
+     - -0.221
+     - not run
+     - not run
+     - 1,066,985 um2
+     - tse3_placement.rst
+   * - dual-2 (``tse3``)
+     - global route; detailed route stopped at 1,577 violations
+     - -0.940 at global route, -0.37 after the tree
+     - -71.64
+     - -0.257 at the fast corner
+     - 0
+     - 1,577 (router, iteration 9, stopped)
+     - 1,158,888 um2 at global route
+     - tse3_pass.rst
+   * - pass3-2
+     - ``dual-2``'s global route taken on: bounded detailed route, no ECO, GDS, views, own checks and the whole sign-off
+     - -6.517 (sign-off)
+     - -976.2 (sign-off, 428 endpoints)
+     - -0.021 (sign-off)
+     - 0
+     - 2,685 (router); 462 (sign-off DRC)
+     - 1,158,888 um2
+     - tse3_pass.rst

@@ -1,12 +1,16 @@
 First full pass of tse3
 =======================
 
+Three runs built ``tse3`` towards its first full pass: ``dual-1`` and ``dual-2`` are ``make
+signoff`` of both blocks from a clean checkout, and ``pass3-2`` took ``dual-2``'s ``tse3`` on from
+its global route, since neither run's detailed routing of ``tse3`` came to an end in its session.
+
+dual-1
+------
+
 ``dual-1`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``13020bb``
 with an empty ``build/``: ``tse`` at 6 threads and ``tse3`` at 8, side by side, each in its own
 build folder and log.
-
-tse
----
 
 ``tse`` ran from synthesis to sign-off in 104 minutes and ended::
 
@@ -21,10 +25,7 @@ of 10, and the figures it recorded equal ``runs/signoff.csv`` line for line. Its
 ``ROTATION_PRESUM``, and the flow changes, which sit behind settings that only ``tse3`` makes,
 left ``tse`` as released.
 
-tse3
-----
-
-Placement gave the database of ``place3-m`` byte for byte (tse3_placement.rst), at -0.564 ns of
+Placement of ``tse3`` gave the database of ``place3-m`` byte for byte (tse3_placement.rst), at -0.564 ns of
 setup before the tree. The clock tree took 10 minutes:
 
 ::
@@ -75,12 +76,146 @@ bounded at 7.0 ns.
 
 Detailed routing started from 39,860 violations, against 10,045 for ``tse``, and came down to
 20,722, 19,722 and 5,691 in the next three iterations, where the build was stopped, so ``tse3``
-reached neither the ECO, GDS, its views nor sign-off in this pass. Its routed database, the own checks that need it and the
-whole sign-off are the open part of the first full pass. The build of ``dual-1`` up to global
-route stays in the build cache, so the next run starts at detailed routing.
+reached neither the ECO, GDS, its views nor sign-off in this run. Taken up again from its global
+route in the next session, the same route went on to 4,682, 3,910, 3,358, 3,073 and 2,776 in
+iterations 4 to 8, 9 to 20 minutes each, and was stopped for ``dual-2``.
 
-What was not run
-----------------
 
-For ``tse3``: detailed routing to the end, the ECO, GDS, the views, the loop report and the other
-own checks on the routed block, power on the workload and ``signoff run signoff/tse3.toml``.
+dual-2
+------
+
+``dual-2`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``966d8eb``,
+which repairs ``tse3``'s placement on sign-off's RC scale (``place3-n``), with an empty
+``build/``, ``tse`` at 6 threads and ``tse3`` at 8, started at 14:30.
+
+``tse`` ran from synthesis to sign-off in 93 minutes and ended::
+
+    SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+against the build of ``release-6``: ``3_place.odb``, ``4_cts.odb``, ``5_route_pre_eco.odb``,
+``6_final.def`` and ``6_final.v`` the same bytes, ``6_final.gds`` the same shapes (``strmcmp``
+exit 0), the eight hand-off views and the loop report equal to the committed ones, own checks 10
+of 10, and the recorded figures equal to ``runs/signoff.csv``. Its lines are in
+``signoff_dual-2_tse.txt``; they are ``dual-1``'s lines, in another order, with other times.
+
+``tse3``'s placed database is ``place3-n``'s byte for byte (``3_place.odb``, md5 ``0fc33553``),
+-0.230 ns before the tree. The tree:
+
+::
+
+    clock tree: registers 2.962 ns mean, SRAMs 1.139 ns latest, lead 1.823 ns
+    worst slack max -0.37
+    worst slack min 0.05
+
+Global route had no overflow, 30.23% of the tracks in use, and its antenna repair placed 35
+diodes and left none. Timed on the global route's parasitics (``make reports STAGE=5_1_grt`` on a
+copy of the stage's database):
+
+::
+
+    utilization over L 61.2%  (NW 60.3%, NE 59.2%, SW 64.1%)
+    clk reg to reg        -0.940     -71.64    279  u_amp_cal.amp[4] -> u_lane_0.lower_q8[23] (tone 0)
+    accumulators           0.380       0.00      0  u_spline_frequency.x[37] -> u_phase.acc_q[46] (tone 2)
+    SRAM read              2.308       0.00      0  u_queue_ram.u_sram/A_DOUT[48] -> u_queue.capture_q[48] (tone 0)
+    inputs                 0.374       0.00      0  s_axis_tvalid -> u_stream_in.data_q[0][102]
+    crossings back        -0.413      -0.93      3  u_apb.held_write -> u_queue.committed_words[8] (tone 1)
+    total  setup WNS -0.940 ns (slow), hold WNS -0.257 ns (fast)
+    clock  registers 2.998 ns mean at slow, SRAMs 1.289 ns latest, lead 1.710 ns
+
+Against ``dual-1`` at the same stage the crossing into the register file went from -1.142 to
+-0.413 ns and the stream inputs from -0.428 to +0.374 ns; the worst path is now tone 0's
+amplitude multiply, whose ``amp`` register drives three ``buf_1`` in a row, and global route
+costs 0.57 ns against the tree's -0.37 ns. The congestion map is near full only in the register
+box on the north edge (x 1590 to 1850 um) and, less, at the stream box's row above the bays.
+
+Detailed routing came down from 39,797 violations to 21,350, 19,719, 5,069, 3,595, 2,685, 2,457,
+2,261, 1,742 and 1,577 in iterations 0 to 9, at 9 to 20 minutes each. At some 10% an iteration it
+would not have ended in the session, so ``tse3`` was stopped in iteration 10, and ``dual-2`` ended
+with ``tse`` signed off and ``tse3`` unrouted.
+
+pass3-2
+-------
+
+``pass3-2`` is ``make signoff-level BLOCK=tse3 NUM_CORES=8 SIGNOFF_ARGS=--record`` on a copy of
+``dual-2``'s ``tse3`` build at its global route, from commit ``fb32399``, which bounds the
+detailed route, and then from the commits that each change below made. No stage before the
+detailed route ran again (``make`` found synthesis to global route up to date).
+
+Detailed routing ended after iteration 5 (``DETAILED_ROUTE_END_ITERATION = 5`` counts from 0) with
+the same counts as ``dual-2``, 39,797 down to 2,685 violations, in 72 minutes, with every net
+routed: 1,878 shorts, 806 metal spacing and 1 cut short. 2,516 of them lie in the register box on
+the north edge (x 1600 to 2000 um, y 1400 to 1600 um), where the global route was near full; the
+rest lie beside it (168 at x 1400 to 1600 um) and one elsewhere.
+
+The ECO did not come through on that route:
+
+- With the incremental global route open (commit ``fb32399``), the repair stopped at its first
+  move with ``GRT-0703`` (no segment of the routing reaches a pin of a changed net). Its input,
+  on sign-off's parasitics, read -6.517 ns at the slow corner: the crossing from the APB address
+  into ``u_regs.flags_q[13]`` (bounded at 7.0 ns), through a ``nor4_1`` and a ``nand2_1`` that
+  drive 76 fF and 199 fF on wires round the crowded register box, with slews of 2.0 ns.
+- Repairing first and opening the incremental route afterwards (``TSE_ECO_REPAIR = before_route``,
+  commit ``55b437d``): setup came to -0.310 ns on the repair's own estimates (150 buffers, 220 cells
+  resized), hold to +0.050 ns (524 buffers), and 1,999 changed nets were routed again. The
+  router's two iterations left 11,928 violations, and the one round of antenna repair that could
+  place diodes crashed the tool (signal 11 in ``grt::RepairAntennas::setDiodeLoc``), as it did in
+  a copy run without repair.
+- With jumpers only (``TSE_ECO_ANTENNA_JUMPERS``, commit ``a10ddcb``) the round left 100 nets over
+  the antenna ratio, and the ECO stopped on its own check: nets left unrouted.
+
+So the first pass went on from the detailed route as it was, without the ECO
+(``TSE_ECO_SKIP = 1``, commit ``63a5496``): fill, GDS, views, own checks and sign-off.
+
+The final stage then showed one fault of the flow's own: ``flow/ports.tcl`` buffers an output by
+moving the port to the buffer's new output net, which leaves the port's name on the net that now
+feeds the buffer, and the netlist as written then read 68 ports (``irq``, ``pready``, ``prdata``,
+``dac_data`` and the rest) at their buffers' inputs. Sign-off's gate-level build stopped on
+``assign irq = irq``, and its workload run on the final netlist never completed an APB access.
+``flow/final_pre.tcl`` now renames such nets before the netlist is written (commit ``bb6a650``);
+``tse`` has none. After it the gate-level runs pass 24 of 24.
+
+The ``[power]`` sources of ``signoff/tse3.toml`` had been written from an earlier floorplan, and
+the routed block's TopMetal1 straps stand 10.08 um east of them, so the static IR drop could not
+run ("lies on no wire of VDD"). ``scripts/power_sources.py`` wrote them again from the routed
+block (commit ``698307b``).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tse3.toml`` ran on the routed block twice: once with its own ``--out``
+beside the own checks, before the views were committed and the power sources written again, and
+once as the last step of ``make signoff-level`` in the clone at commit ``698307b``, with the views
+in ``handoff/``. Both judged the same database. The first gave the figures below; the second
+passed ``rebuilt`` (9 of 9) and ``ir`` (2 of 2) as well, and ended FAIL before ``signoff/pending``
+held the rows of ``tse3``, which now name every check that fails.
+
+::
+
+    FAIL  slack        setup -6.517 ns at the slow corner, 428 of 15,370 endpoints
+                       (u_apb.held_address[8] -> u_regs.flags_q[13]); -0.729 ns at typical;
+                       hold -0.021 ns at the fast corner, 22 endpoints; recovery -0.211 ns
+    FAIL  electrical   4 pins over the slew limit (2.563 ns against 2.507), 1 over the
+                       capacitance limit (u_segment.underrun_event, 401.9 fF against 300)
+    FAIL  clocks       clock-pin slew at typical 253.8 ps against 150, 2 of 7,480 pins
+    FAIL  antenna      101 nets over the ratio, worst 330.9 against 200
+    FAIL  routing      2,558 violations, 685 shorts
+    FAIL  lvs          67 shorts
+    FAIL  drc          462 violations: M2.b 330, M3.b 68, M4.b 51, M2.a 8, M5.b 5
+    PASS  ir           0.39% (4.7 mV) on VDD, 0.31% (3.7 mV) on VSS
+    PASS  power        61.1 mW on the workload at the typical corner (clock tree 26.1 mW,
+                       flops 25.5 mW, logic 6.6 mW, SRAMs 2.9 mW)
+    PASS  gatesim      24 of 24; bench, design, coverage, mutants, equiv, rtl, crossings,
+                       constrained, sdc, exceptions, corners, parasitics, grid, macros,
+                       placement, size, structure, goals all pass
+
+Every short, every DRC marker and the setup miss lie in or beside the register box on the north
+edge (x 1580 to 1860 um, y 1500 to 1570 um). Tone 2's phase accumulator has a bit shorted to VSS
+there, which is also the loop report's one negative loop (-2.628 ns). The own checks passed 9 of
+10: the clock report (SRAM lead 1.909 ns at the slow corner), GDS layers, scan shift on all 8
+chains, four-state reset, the floorplan check (12 of 12 on the routed block), and the Liberty,
+LEF, SDC and integration checks of the views; the loop report failed on that loop, and 16 of its
+30 loops spread over 300 um in one direction.
+
+What the next pass needs: room for the register box (its cells now sit where global route was
+near full), so that detailed routing ends; then the ECO, whose repair reached -0.310 ns on its
+own estimates here, on a route without shorts.

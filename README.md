@@ -8,54 +8,61 @@ is a flat IHP SG13G2 block at 140 MHz with an L-shaped outline around the DAC in
 
 One RTL tree and one flow build two configurations. `tse`, released as 1.0.1, holds 2 tones and
 four SRAMs, a 256x64 queue and a 256x32 calibration table for each tone. `tse3`, the derivative
-at the planned 3 tones, holds six SRAMs in a wider L, and its RTL and outline are frozen with its
-first full pass. Only `tse` is signed off: `tse3` was placed, given its clock tree and routed
-globally, and its detailed routing had not ended when this commit was made.
+at the planned 3 tones, holds six SRAMs in a wider L, and its RTL and outline are frozen. Only
+`tse` is signed off. `tse3` has been through its first full pass, to GDS, its views and the whole
+sign-off, and is not signed off: its detailed route was bounded and left 2,685 violations in the
+register box, and its ECO did not run on that route (below).
 
-![layout of tse](runs/layout.png)
+![layout of tse3](runs/layout_tse3.png)
+
+The picture is `tse3` as routed in `pass3-2`, with its six SRAMs named and the notch marked;
+`tse`'s is `runs/layout.png`.
 
 ## Targets and results
 
-Both blocks were built by the run `dual-1`: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `13020bb` with an empty `build/`, `tse` at 6 threads and `tse3` at 8 side by
-side. It rebuilds each block from the RTL to GDS, the timing ECO included, writes the views, runs
-the own checks and `signoff run`. `tse` ended:
+The run `dual-2` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+`966d8eb` with an empty `build/`, `tse` at 6 threads and `tse3` at 8 side by side. It rebuilds each
+block from the RTL to GDS, writes the views, runs the own checks and `signoff run`. `tse` ended:
 
     SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-`tse3` stopped at global route (GRT-0232 in the incremental route after repair), was continued
-from its clock-tree database with the repair at global route left to the ECO (commit `3bd4581`,
-no earlier stage changed), routed globally without overflow, and was in detailed routing when
-this commit was made (`runs/tse3_pass.rst`).
-
 `tse` came out as release 1.0.1's block: the placed, clock-tree and pre-ECO routed databases, the
 final DEF and netlist are the same bytes as `release-6`'s, the GDS has the same shapes (`strmcmp`),
-and the eight hand-off views and the recorded figures are unchanged. Its figures are therefore those of
-`release-5`, which signed release 1.0.1 (doc/releases.rst), and the `tse` column gives them with
-that run's name. The lock check is not applicable in a clone outside the project's tree; CI runs
-it. Sign-off figures are in `runs/signoff.csv`, the records of `tse3`'s pass in
-`runs/tse3_pass.rst` and `runs/tse3_placement.rst`.
+and the eight hand-off views, the loop report and the recorded figures are unchanged. Its figures
+are therefore those of `release-5`, which signed release 1.0.1 (doc/releases.rst), and the `tse`
+column gives them with that run's name. The lock check is not applicable in a clone outside the
+project's tree; CI runs it.
 
-| target (specification) | limit | `tse` (release-5) | `tse3` (dual-1) |
+`dual-2` placed `tse3` at -0.230 ns before the tree, built its tree and routed it globally without
+overflow, but its detailed route came down by only some 10% an iteration after its eighth, and was
+stopped. `pass3-2` took that build on from its global route: the detailed route bounded to six
+iterations (commit `fb32399`), then fill, GDS, views, own checks and `signoff run
+signoff/tse3.toml`, from commit `698307b` for its last steps. The ECO was tried three ways on the
+bounded route and did not come through, so the pass went on without it (`TSE_ECO_SKIP`), and one
+fault of the netlist writer's naming was mended in the final stage (`runs/tse3_pass.rst`). No
+clean `make signoff` has yet built `tse3` from one commit to its end. Sign-off figures are in
+`runs/signoff.csv`, the records of `tse3` in `runs/tse3_pass.rst` and `runs/tse3_placement.rst`.
+
+| target (specification) | limit | `tse` (release-5) | `tse3` (pass3-2, `dual-2` before the route) |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift | -1.142 ns at global route (crossing into the register file), -0.582 ns register to register; not routed |
-| placed timing before the tree (`tse3`) | WNS within 5% of the period, -0.357 ns | -0.093 ns (grt-2) | -0.564 ns (place3-m), missed by 0.21 ns |
-| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | +0.048 ns at global route |
-| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 54.2 fF against 64 fF | not judged (not routed) |
-| antenna ratio | at most 200 | none over | none left after the global route's repair; not judged on a routed block |
-| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns | 30 loops found; not timed on a routed block (-0.067 ns at global route) |
-| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | 11 clocks, spread 0 (bench, commit `8db98b8`) |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift | -6.517 ns (sign-off), 428 endpoints: the APB address into the register flags, a crossing bounded at 7.0 ns, on wires round the shorted register box; -0.729 ns at the typical corner; -0.940 ns register to register at global route |
+| placed timing before the tree (`tse3`) | WNS within 5% of the period, -0.357 ns | -0.093 ns (grt-2) | -0.230 ns (place3-n, and `dual-2` byte for byte) |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | -0.021 ns (sign-off), 22 endpoints; no ECO hold repair |
+| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 54.2 fF against 64 fF | 4 pins over the slew limit (2.563 ns against 2.507), 1 over the capacitance limit (401.9 fF against 300) |
+| antenna ratio | at most 200 | none over | 101 nets over, worst ratio 330.9 (no antenna repair after the bounded route) |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns | 29 of 30 positive; tone 2's phase accumulator -2.628 ns through the shorted register box; 16 of 30 spread over 300 um (`handoff/tse3_loops.txt`) |
+| trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | 11 clocks, spread 0 (bench; gate-level runs on the final netlist pass) |
 | segment interval, preloaded queue | at most 8 clocks | 8 clocks | 8 clocks (bench) |
 | outline | frozen at RTL freeze, never grows | 1337.28 x 1632.96 um, 2,183,725 um2 (goal) | 2116.80 x 1632.96 um, 3,456,649.728 um2, frozen with the RTL at `8db98b8` |
-| starting utilization over the L | 54% | 54.2% placed | 54.0% placed, 57.6% with repair buffers and ties, 61.2% at global route |
-| SRAM output nets (`tse3`) | at most 100 um | up to 245 um (not a limit of `tse`) | at most 44.7 um (place3-m) |
-| queue write register at its bay's mouth (`tse3`) | within 100 um | not a limit of `tse` | within (place3-m) |
-| global route | no overflow | 0 | 0 (dual-1) |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | 1.802 ns at global route |
-| clock-pin slew at typical | at most 150 ps | 93 ps | not measured (not routed) |
-| static IR drop per rail | 3% | 0.25% (3.0 mV) | not run |
-| DRC and LVS | clean | 0 violations, LVS clean | not run |
-| power on the workload run | (figure only) | 39.6 mW at the typical corner | not run |
+| starting utilization over the L | 54% | 54.2% placed | 54.0% placed, 57.7% with repair buffers and ties (place3-n), 61.2% at global route (`dual-2`) |
+| SRAM output nets (`tse3`) | at most 100 um | up to 245 um (not a limit of `tse`) | at most 44.7 um (place3-n; floorplan check on the routed block passes) |
+| queue write register at its bay's mouth (`tse3`) | within 100 um | not a limit of `tse` | within, at most 76.2 um (place3-n) |
+| global route | no overflow | 0 | 0 (`dual-2`) |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | 1.909 ns (clock report, routed) |
+| clock-pin slew at typical | at most 150 ps | 93 ps | 253.8 ps, 2 of 7,480 pins over |
+| static IR drop per rail | 3% | 0.25% (3.0 mV) | 0.39% (4.7 mV) on VDD, 0.31% on VSS, with the power sources written from the routed block |
+| DRC and LVS | clean | 0 violations, LVS clean | 462 DRC violations (Metal2 to Metal5 spacing, 8 of Metal2 width); routing check 2,558 violations with 685 shorts; LVS 67 shorts; all at the register box |
+| power on the workload run | (figure only) | 39.6 mW at the typical corner | 61.1 mW at the typical corner (26.1 mW of it in the clock tree) |
 | planned size | about 32,000 cells (tse), about 50,000 (tse3), twice that at most | 36,258 logic cells, 44,213 from synthesis | 58,586 logic cells, 7,480 flops (frozen RTL) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% (commit `3b1e0bd`) |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 (commit `3b1e0bd`; CI passes the bars on `3bd4581`) |
@@ -78,23 +85,29 @@ the bench and all 12 runs at three tones, bit-exact, with coverage and mutants a
 (doc/verification.rst); the design review rows DR14 to DR22 (doc/design_review.rst); the floorplan
 designed from the data flow, with tone slices, shared boxes, three bays, every SRAM output captured
 beside its pin and each queue's write register at its bay's mouth, held by
-`scripts/check_floorplan.py` in CI; the first full pass to GDS and the whole sign-off; the RTL
-freeze with the outline (specification, Freeze): W x H = 2116.80 x 1632.96 um, a bounding box of
-3,456,649.728 um2.
+`scripts/check_floorplan.py` in CI and on the routed block; placed timing within 5% of the period
+before the tree (-0.230 ns, `place3-n`); the RTL freeze with the outline (specification, Freeze):
+W x H = 2116.80 x 1632.96 um, a bounding box of 3,456,649.728 um2; the first full pass to GDS, the
+views in `handoff/` and the whole sign-off (`pass3-2`), whose misses stand in `signoff/pending`
+with their figures; the cause of ABC's buffers at three tones (`runs/synthesis_wireload.rst`).
 
 `tse3`, open (each sign-off miss stands in `signoff/pending` with its figure):
-- Placed timing: -0.564 ns before the tree against -0.357 ns. The worst paths run through tone
-  2's SEC-DED decoder, from the stream pins to the stream input, which now stands above the bays'
-  mouths, 780 um below its pins, and into the register file's read response from the bays.
-- The first full pass: detailed routing had not ended, so the ECO, GDS, the views, the own checks
-  on the routed block, power and the whole sign-off of `tse3` have not run, so `signoff/pending`
-  holds the pass and the placed timing as the project's own rows (`tse3_full_pass`,
-  `tse3_placed_wns`) and no sign-off row of `tse3` yet. Its hand-off views are not in `handoff/`;
-  its placed outline is drawn in `runs/layout_tse3_placed.png`.
-- Setup at global route: -1.142 ns on the crossing from the APB address into the register file's
-  flags and -0.582 ns register to register, with 2.5 ns or more on every SRAM path.
-- The register box was congested enough to stop the incremental global route (GRT-0232); the
-  repair at global route is skipped for `tse3`, so its timing rests on the ECO.
+- The register box on the north edge is routed with 2,516 of the 2,685 violations that the
+  bounded detailed route left, and every short of the sign-off's routing and LVS checks lies
+  there. Global route had found it near full. The box must be given more room, or its logic
+  spread, before the next pass; an unbounded route came down by only some 10% an iteration.
+- Setup at sign-off -6.517 ns (428 endpoints) and hold -0.021 ns (22 endpoints), slew,
+  capacitance, clock-pin slew and 101 nets over the antenna ratio: the ECO did not run. On the
+  bounded route it stopped with GRT-0703 with the incremental route open; repaired first, its
+  reroute of 1,999 nets left 11,928 violations, the diode round crashed the tool, and with jumpers
+  only it left nets unrouted (`runs/tse3_pass.rst`).
+- Tone 2's phase accumulator loop has -2.628 ns through the shorted register box, and 16 of 30
+  loops spread over 300 um in one direction (`handoff/tse3_loops.txt`).
+- No clean `make signoff` has built `tse3` from one commit to its end: `pass3-2` continued
+  `dual-2`'s global route, with the flow changed after that run's commit (bounded route, ECO
+  settings, port net names).
+- `flow/ports.tcl` leaves an output port's name on its buffer's input net; the final stage renames
+  such nets before the netlist is written. Mending it at its source changes `tse3`'s placement.
 - The frozen outline joins the locked limits of `tse3` as a goal on the bounding box; the smallest
   whole-number goal that the outline meets is 3,456,650 um2.
 - ABC times with the Liberty's wire-load model chosen by the design's area, the heavier one at
