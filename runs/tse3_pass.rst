@@ -208,6 +208,11 @@ held the rows of ``tse3``, which now name every check that fails.
                        constrained, sdc, exceptions, corners, parasitics, grid, macros,
                        placement, size, structure, goals all pass
 
+With the rows and the views committed (commit ``fe594f1``), ``signoff run signoff/tse3.toml
+--only slack,electrical,clocks,antenna,ir,rebuilt`` with its own ``--out`` on the same block gave
+``rebuilt`` and ``ir`` PASS and the other four OPEN; ``routing``, ``lvs`` and ``drc`` were not run
+again.
+
 Every short, every DRC marker and the setup miss lie in or beside the register box on the north
 edge (x 1580 to 1860 um, y 1500 to 1570 um). Tone 2's phase accumulator has a bit shorted to VSS
 there, which is also the loop report's one negative loop (-2.628 ns). The own checks passed 9 of
