@@ -186,8 +186,12 @@ Sign-off
 beside the own checks, before the views were committed and the power sources written again, and
 once as the last step of ``make signoff-level`` in the clone at commit ``698307b``, with the views
 in ``handoff/``. Both judged the same database. The first gave the figures below; the second
-passed ``rebuilt`` (9 of 9) and ``ir`` (2 of 2) as well, and ended FAIL before ``signoff/pending``
-held the rows of ``tse3``, which now name every check that fails.
+passed ``rebuilt`` (9 of 9) and ``ir`` (2 of 2) as well, and ended, before ``signoff/pending``
+held the rows of ``tse3``, which now name every check that fails (``signoff_pass3-2_tse3.txt``)::
+
+    SIGNOFF FAIL tse3 (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, levels, faults, record
+
+
 
 ::
 
