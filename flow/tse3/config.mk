@@ -62,8 +62,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # from 39,797 violations to 2,261 in eight iterations and then by some 8% an iteration, at 9
 # minutes each, at the register box that global route had found near full. The pass ends after
 # iteration 5 (the sixth, counted from 0) with the violations that are left, and sign-off
-# reports them; antennas are
-# repaired once, by the ECO, rather than in rounds of five more iterations each.
+# reports them. The stage repairs no antennas after routing, since each round would add six
+# more iterations; with the ECO skipped (below) none are repaired after global route, and
+# sign-off reports them.
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

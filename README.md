@@ -129,7 +129,7 @@ with their figures; the cause of ABC's buffers at three tones (`runs/synthesis_w
 | `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
 | `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
 
-CI covers both blocks in about 20 minutes (18 minutes on commit `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes (18.5 minutes on a clean clone of commit `698307b` with an empty HOME, both blocks 4 of 4; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
