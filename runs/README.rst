@@ -218,6 +218,15 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - tse3_pass.rst
+   * - ci-3
+     - ``.ci/run`` on a clean clone of ``698307b`` with an empty HOME, both blocks 4 of 4, 18.5 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tse3_pass.rst
    * - ci-1
      - placement, from a clean copy
      - 
