@@ -7,6 +7,8 @@ tse_cut_resistance
 # reads the port at the buffer's input: tse3's irq, pready, prdata and dac_data in pass3-2, where
 # gate-level simulation saw "assign irq = irq" and the workload's APB never completed. Such nets
 # are renamed before the netlist is written; their wires and connections stay as they are.
+# flow/ports.tcl now renames such a net when it buffers the port, so a database placed since
+# renames none here.
 set block [ord::get_db_block]
 set renamed 0
 foreach bterm [$block getBTerms] {

@@ -27,10 +27,19 @@ proc tse_buffer_ports {cell} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $inner
     } else {
+      # The port moves to the buffer's output, and the logic keeps its net, so that the
+      # constraints that name the net still find the path (a scan chain's last flop drives its
+      # scan_out port on its functional net). A net that bears the port's own name is renamed,
+      # or the netlist would read the port at the buffer's input ("assign irq = irq").
       $bterm disconnect
       $bterm connect $inner
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $inner
+      if {[$net getName] eq [$bterm getName]} {
+        set core_name port_core_$name
+        if {[$block findNet $core_name] ne "NULL"} { error "port buffers: $core_name exists already" }
+        $net rename $core_name
+      }
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
