@@ -2,8 +2,8 @@
 # cell area. A tone's cells are held to its slice through global placement only. The bay cells
 # are held to the arm, which flow/bays.tcl then lays out bay by bay. The shared logic gets what
 # the slices leave, each part sized from its own cells: a strip above the bays' mouths for the
-# stream input, a box on the north edge at the APB pins for the registers and the APB slave, and
-# a box at the notch's inner corner for the tone sum.
+# stream input, the top rows of the middle slice for the registers and the APB slave, and a box
+# at the notch's inner corner for the tone sum.
 #
 # The placer counts every placement blockage of the core into each region's fixed area, so the
 # notch's blockage is lifted while the regions stand; the notch has no rows, so the placer keeps
@@ -63,21 +63,6 @@ proc tse_tone_labels {} {
 
   tse_vote label $open neighbours
   return [array get label]
-}
-
-# boxes of a rectangle less another
-proc tse_box_less {box cut} {
-  lassign $box x0 y0 x1 y1
-  lassign $cut c0 d0 c1 d1
-  if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} { return [list $box] }
-  set pieces {}
-  if {$d1 < $y1} { lappend pieces [list $x0 $d1 $x1 $y1] }
-  if {$d0 > $y0} { lappend pieces [list $x0 $y0 $x1 $d0] }
-  set b0 [expr {max($y0, $d0)}]
-  set b1 [expr {min($y1, $d1)}]
-  if {$c0 > $x0} { lappend pieces [list $x0 $b0 $c0 $b1] }
-  if {$c1 < $x1} { lappend pieces [list $c1 $b0 $x1 $b1] }
-  return $pieces
 }
 
 proc tse_slices {} {
@@ -175,58 +160,88 @@ proc tse_slices {} {
   set rows [expr {int(ceil($stream / $density / ($arm_right - [$core xMin]) / $row_height))}]
   set stream_box [list [$core xMin] $bar_bottom $arm_right [expr {$bar_bottom + $rows * $row_height}]]
 
-  # registers and APB slave in a box on the north edge, centred on the APB pins
-  set sum_x 0.0
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(p[a-z]+|irq)(\[|$)} [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      incr count
-    }
-  }
-  set register_rows $::env(TSE_REGISTER_ROWS)
-  set register_width [expr {int(ceil($registers / $density / ($register_rows * $row_height) / $site)) * $site}]
-  set register_left [expr {int(($sum_x / $count - $register_width / 2.0) / $site) * $site}]
-  set register_left [expr {max($arm_right, min($register_left, [$core xMax] - $register_width))}]
-  set register_box [list $register_left [expr {[$core yMax] - $register_rows * $row_height}] \
-    [expr {$register_left + $register_width}] [$core yMax]]
-
   # tone sum box at the inner corner, on the notch's horizontal inner edge
   set sum_rows $::env(TSE_SUM_ROWS)
   set sum_width [expr {int(ceil($sum / $density / ($sum_rows * $row_height) / $site)) * $site}]
   set sum_left [expr {[$die xMax] / 2}]
   set sum_box [list $sum_left $bar_bottom [expr {$sum_left + $sum_width}] [expr {$bar_bottom + $sum_rows * $row_height}]]
 
-  # slice widths in proportion to area, on the site grid
+  # Every region is one rectangle. The global placer spreads a region's cells over the region's
+  # bounding box, cut-outs included: in dual-2 the tone slices, drawn round the shared boxes,
+  # overlapped the register box, and the placer put tone 2's cells and the registers into the same
+  # rows, legalised at 92 to 99% of their area, where detailed routing did not end
+  # (runs/tse3_pass.rst). Each slice therefore runs from the top of the shared boxes below it to
+  # the core's top, and the registers and the APB slave take the top rows of the middle slice,
+  # which every tone and the stream input reach alike, sized at their own density. Slice widths
+  # give every slice the same density: with h the height of a slice, a its cells and R the
+  # register box's area, the other slices take a/(d h) and the middle one (a/d + R)/h of the
+  # width, which sets d; the heights follow the widths, so the widths are found again until they
+  # stand.
+  set register_density $density
+  if {[info exists ::env(TSE_REGISTER_DENSITY)] && $::env(TSE_REGISTER_DENSITY) ne ""} {
+    set register_density $::env(TSE_REGISTER_DENSITY)
+  }
+  set register_room [expr {$registers / $register_density}]
+  set bottom_boxes [list $stream_box $sum_box]
+  set last [lindex $tones end]
+  set host [lindex $tones [expr {[llength $tones] / 2}]]
+  set widths {}
+  foreach tone $tones { lappend widths [expr {$width * $area($tone) / $total}] }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set left [$core xMin]
+    array unset bottom
+    foreach tone $tones w $widths {
+      set right [expr {$left + $w}]
+      set bottom($tone) $bar_bottom
+      foreach box $bottom_boxes {
+        lassign $box b0 c0 b1 c1
+        if {$b0 < $right && $b1 > $left} { set bottom($tone) [expr {max($bottom($tone), $c1)}] }
+      }
+      set left $right
+    }
+    set weight 0.0
+    foreach tone $tones { set weight [expr {$weight + $area($tone) / ([$core yMax] - $bottom($tone))}] }
+    set d [expr {$weight / ($width - $register_room / ([$core yMax] - $bottom($host)))}]
+    set next {}
+    foreach tone $tones {
+      set w [expr {$area($tone) / $d / ([$core yMax] - $bottom($tone))}]
+      if {$tone == $host} { set w [expr {$w + $register_room / ([$core yMax] - $bottom($tone))}] }
+      lappend next $w
+    }
+    set moved [tcl::mathfunc::max 0 {*}[lmap a $widths b $next { expr {abs($a - $b)} }]]
+    set widths $next
+    if {$moved < $site} break
+  }
+
+  # the slices on the site grid, west to east
   set left [$core xMin]
   set report {}
-  foreach tone $tones {
-    if {$tone == [lindex $tones end]} {
+  set slices {}
+  foreach tone $tones w $widths {
+    if {$tone == $last} {
       set right [$core xMax]
     } else {
-      set right [expr {$left + round($width * $area($tone) / $total / $site) * $site}]
+      set right [expr {$left + round($w / $site) * $site}]
     }
+    dict set slices $tone [list $left $bottom($tone) $right [$core yMax]]
+    set left $right
+  }
+  lassign [dict get $slices $host] x0 y0 x1 y1
+  set register_rows [expr {int(ceil($register_room / ($x1 - $x0) / $row_height))}]
+  set register_box [list $x0 [expr {$y1 - $register_rows * $row_height}] $x1 $y1]
+  dict set slices $host [list $x0 $y0 $x1 [lindex $register_box 1]]
+
+  foreach tone $tones {
+    set box [dict get $slices $tone]
+    lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block tse_tone_$tone]
-    set room 0.0
-    set boxes [list [list $left $bar_bottom $right [$core yMax]]]
-    foreach cut [list $stream_box $register_box $sum_box] {
-      set pieces {}
-      foreach box $boxes { lappend pieces {*}[tse_box_less $box $cut] }
-      set boxes $pieces
-    }
-    foreach box $boxes {
-      odb::dbBox_create $region {*}$box
-      lassign $box x0 y0 x1 y1
-      set room [expr {$room + double($x1 - $x0) * ($y1 - $y0)}]
-    }
+    odb::dbBox_create $region {*}$box
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region tse_tone_$tone]
     foreach inst $members($tone) { $group addInst $inst }
-    lappend report [format "tone %s x %.2f to %.2f um, %d cells, %.0f%% of its slice" $tone \
-      [expr {$left / $unit}] [expr {$right / $unit}] [llength $members($tone)] [expr {100 * $area($tone) / $room}]]
-    set left $right
+    lappend report [format "tone %s x %.2f to %.2f, y %.2f to %.2f um, %d cells, %.0f%% of its slice" $tone \
+      [expr {$x0 / $unit}] [expr {$x1 / $unit}] [expr {$y0 / $unit}] [expr {$y1 / $unit}] \
+      [llength $members($tone)] [expr {100 * $area($tone) / (double($x1 - $x0) * ($y1 - $y0))}]]
   }
   puts "tse slices: [join $report {, }]"
 

@@ -29,7 +29,9 @@ TSE_LOOP_SPREAD_MAX = 300
 export TSE_SLICES = 1
 export TSE_SHARED_DENSITY = 0.5
 export TSE_SUM_ROWS = 16
-export TSE_REGISTER_ROWS = 24
+# The register box takes the top rows of the middle slice at this density, a little under the
+# slices' own (about 0.6).
+export TSE_REGISTER_DENSITY = 0.45
 # The slices start at about 60%, pin density included, so the placer's target sits above that.
 export PLACE_DENSITY = 0.68
 # With the slices, the timing-driven placer's rebuffering stops at once (RSZ-2008, wire step
