@@ -76,19 +76,33 @@ route: grt-stage
 # gave, so the ECO runs once for each new route.
 ECO_MARK = $(RESULTS)/5_route_eco.md5
 # A block that sets TSE_ECO_SKIP = 1 goes to fill and GDS with the routed database as it is.
+# A block that sets TSE_ECO_KEEP_ROUTE = 1 does the same when the ECO stops: the stage then
+# writes 5_route_eco.failed with the ECO log's last lines, says so, and marks the route as done,
+# and the misses that the ECO would have repaired stand in sign-off. Without it a stopped ECO
+# stops the build.
+ECO_FAILED = $(RESULTS)/5_route_eco.failed
 eco: route
 	@if [ "$$($(PYTHON) scripts/block_config.py $(BLOCK) setting TSE_ECO_SKIP 2>/dev/null)" = 1 ]; then \
 	  echo "eco: skipped, $(BLOCK) sets TSE_ECO_SKIP = 1"; \
 	elif [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
-	  echo "eco: 5_route.odb is the ECO's own"; \
+	  if [ -e $(ECO_FAILED) ]; then echo "eco: FAILED on this route, kept as routed ($(ECO_FAILED))"; \
+	  else echo "eco: 5_route.odb is the ECO's own"; fi; \
 	else \
+	  rm -f $(ECO_FAILED); \
 	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb && \
-	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_incremental.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    TSE_ECO_INPUT=5_route_pre_eco && \
-	  cp $(RESULTS)/5_route_eco_incremental.odb $(RESULTS)/5_route.odb && \
-	  cp $(RESULTS)/5_route_eco_incremental.sdc $(RESULTS)/5_route.sdc && \
-	  (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
+	  cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc || exit 1; \
+	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_incremental.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    TSE_ECO_INPUT=5_route_pre_eco; then \
+	    cp $(RESULTS)/5_route_eco_incremental.odb $(RESULTS)/5_route.odb && \
+	    cp $(RESULTS)/5_route_eco_incremental.sdc $(RESULTS)/5_route.sdc && \
+	    (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
+	  elif [ "$$($(PYTHON) scripts/block_config.py $(BLOCK) setting TSE_ECO_KEEP_ROUTE 2>/dev/null)" = 1 ]; then \
+	    { echo "ECO stopped; 5_route.odb is the routed database without it"; tail -20 $(LOGS)/5_4_eco.log; } > $(ECO_FAILED); \
+	    echo "eco: FAILED, $(BLOCK) keeps its route as it is (TSE_ECO_KEEP_ROUTE = 1): $(ECO_FAILED)"; \
+	    (cd $(RESULTS) && md5sum 5_route.odb > $(ECO_MARK)); \
+	  else \
+	    exit 1; \
+	  fi; \
 	fi
 
 # The former ECO, kept for comparison and not in the chain: the same repair, then every wire

@@ -57,36 +57,22 @@ export TSE_PLACE_REPAIR_MARGIN = 0.1
 
 # routing
 # The incremental global routes after the repair at global route stopped with GRT-0232 at the
-# register box (overflow 1 on some 20 gcells) where the first route had none, so tse3 leaves
-# timing repair to the ECO on the routed block.
+# register box (overflow 1 on some 20 gcells) where the first route had none (dual-1), so tse3
+# leaves timing repair to the ECO on the routed block. This was not tried again once the
+# register box had room.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing of the first pass is bounded: in dual-2 (commit 966d8eb) the router came down
-# from 39,797 violations to 2,261 in eight iterations and then by some 8% an iteration, at 9
-# minutes each, at the register box that global route had found near full. The pass ends after
-# iteration 5 (the sixth, counted from 0) with the violations that are left, and sign-off
-# reports them. The stage repairs no antennas after routing, since each round would add six
-# more iterations; with the ECO skipped (below) none are repaired after global route, and
-# sign-off reports them.
-export DETAILED_ROUTE_END_ITERATION = 5
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to its end, with the stock antenna repair after it. Before the register
+# box had its own rows, it came down from 39,797 violations to 1,577 in ten iterations at some 10%
+# an iteration and was stopped (dual-2); with the slices and the box as rectangles of their own
+# it came down from 33,413 to 354 in four iterations and to 23 in five (route3-c).
 
 # ECO
 # The first pass of the derivative starts the ECO well short of its margins, so the ECO keeps
 # 0.1 ns of setup and bounds its repair.
 export TSE_ECO_SETUP_MARGIN = 0.1
 export TSE_ECO_REPAIR_ARGS = -max_iterations 4000
-# the ECO's router routes the changed nets in one iteration, and one round of antenna repair
-# with jumpers and diodes follows
-export TSE_ECO_ROUTE_END_ITERATION = 1
-export TSE_ECO_ANTENNA_ROUNDS = 1
-# With the incremental global route open, the repair stopped with GRT-0703 on the bounded
-# route (pass3-2), so the ECO repairs first and opens the incremental route afterwards.
-export TSE_ECO_REPAIR = before_route
-# The one antenna round that could place diodes crashed the tool (signal 11 in
-# grt::RepairAntennas::setDiodeLoc, pass3-2), so the ECO's antenna rounds place jumpers only.
-export TSE_ECO_ANTENNA_JUMPERS = 1
-# On the bounded route (2,685 violations, every net routed) the ECO, run to its end with the
-# two settings above, rerouted 1,999 changed nets, came out with 11,928 violations and unrouted
-# nets, and stopped (pass3-2). The first pass therefore goes to fill and GDS with the routed
-# database as it is, and its timing misses stand in sign-off.
-export TSE_ECO_SKIP = 1
+# On the crowded route of pass3-2 the ECO stopped three ways (GRT-0703 in the repair, a crash in
+# the antenna round's diode placement, nets left unrouted). Should it stop again, the routed
+# database goes on to fill and GDS as it is, the stage writes 5_route_eco.failed, and the misses
+# stand in sign-off (Makefile, eco).
+export TSE_ECO_KEEP_ROUTE = 1
