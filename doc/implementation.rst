@@ -84,17 +84,26 @@ includes those of ``tse``. Its bar is 2116.80 um wide against 1337.28 um, and th
 bay, its tone's logic and the shared logic cross it, so its placement is designed from the data
 flow rather than left to the placer.
 
-The bar is cut into three slices, west to east in the order of the bays, with widths in
-proportion to each tone's cell area (``flow/slices.tcl``). A tone's cells are those under its
-``u_tone[t]`` scope, and a cell without a name takes the label held by most cells on its nets of
-low fanout. Shared logic takes three boxes, each sized from its own cells at 50%
-(``TSE_SHARED_DENSITY``): the stream input along the north edge above the bays, the register file
-and the APB slave on the north edge, centred on the APB pins and 24 rows tall, and the tone sum on
-the notch's horizontal inner edge at the inner corner, 16 rows tall. The sum's cells are its
-registers and the logic back to the registers that feed them. The rotation presum reads every
-tone's head and feeds every tone's phase, so it goes with the middle tone's slice. The bay cells
-are fenced into the arm. During global placement every cell is held to its fence, and afterwards
-the fences go and the bays are laid out as in ``tse``.
+The bar is cut into three slices, west to east in the order of the bays (``flow/slices.tcl``).
+A tone's cells are those under its ``u_tone[t]`` scope, and a cell without a name takes the label
+held by most cells on its nets of low fanout. Shared logic takes three boxes: the stream input in
+a strip along the bar's south edge above the bays' mouths, and the tone sum on the notch's
+horizontal inner edge at the inner corner, 16 rows tall, each sized from its own cells at 50%
+(``TSE_SHARED_DENSITY``); and the register file and the APB slave in the top rows of the middle
+slice, on the north edge, at 45% (``TSE_REGISTER_DENSITY``). The sum's cells are its registers and
+the logic back to the registers that feed them. The rotation presum reads every tone's head and
+feeds every tone's phase, so it goes with the middle tone's slice. The bay cells are fenced into
+the arm. During global placement every cell is held to its fence, and afterwards the fences go
+and the bays are laid out as in ``tse``.
+
+Every fence is one rectangle, since the global placer spreads a fence's cells over its bounding
+box: slices drawn round the shared boxes took them in again, and ``dual-2`` legalised tone 2's
+cells and the registers together at up to 99% of the area, where detailed routing did not end
+(``runs/tse3_pass.rst``). Each slice therefore runs from the top of the boxes below it to the
+core's top, the middle one to the register box, and the widths give every slice the same
+density: the other slices take a/(d h) of the width and the middle one (a/d + R)/h, with a a
+slice's cells, h its height and R the register box's area, and the widths are found again until
+the heights they give stand. ``place3-e`` started every slice at 55%.
 
 The placer counts every placement blockage of the core against each fence, so the notch's blockage
 is lifted while the fences stand and set again after them. The notch has no rows, so the placer

@@ -345,3 +345,66 @@ tse3_placement.rst.
      - 2,685 (router); 462 (sign-off DRC)
      - 1,158,888 um2
      - tse3_pass.rst
+   * - grt3-a
+     - ``dual-2``'s tree, global route with Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
+     - not timed
+     - not timed
+     - not timed
+     - 2,273
+     - not run
+     - not read
+     - tse3_pass.rst
+   * - place3-b
+     - placement, register box of 32 rows at 0.35, slices as before; output ports' logic moved
+     - -3.372
+     - -1827.65
+     - -0.230
+     - not run
+     - not run
+     - 1,065,160 um2
+     - tse3_pass.rst
+   * - place3-c
+     - placement, every region one rectangle, register box in the east slice; output ports' logic moved
+     - -3.307
+     - -1016.85
+     - -0.231
+     - 0 (global route, 78 s)
+     - not run
+     - 1,064,554 um2
+     - tse3_pass.rst
+   * - route3-c
+     - ``place3-c`` routed in detail, no bound, no antenna repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router, iteration 11, 32 minutes)
+     - not read
+     - tse3_pass.rst
+   * - place3-d
+     - placement, register box in the middle slice; output ports' logic moved
+     - -3.184
+     - -1420.92
+     - -0.225
+     - not run
+     - not run
+     - 1,062,070 um2
+     - tse3_pass.rst
+   * - place3-e
+     - placement, register box in the middle slice, ports as in ``ca4f581``; tree; global route
+     - -0.215 placed; -1.940 at global route
+     - -1.33 placed; -2.28 at global route
+     - -0.225 placed; +0.050 at global route
+     - 0 (global route, 49 s)
+     - not run
+     - 1,062,992 um2 placed; 1,153,478 um2 at global route
+     - tse3_pass.rst
+   * - cts3-e
+     - ``place3-e`` with the tree's rebuffer chains removed; global route
+     - -0.669 at global route
+     - -46.58
+     - -0.087 at the fast corner
+     - 0
+     - not run
+     - not read
+     - tse3_pass.rst

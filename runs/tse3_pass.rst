@@ -228,3 +228,110 @@ LEF, SDC and integration checks of the views; the loop report failed on that loo
 What the next pass needs: room for the register box (its cells now sit where global route was
 near full), so that detailed routing ends; then the ECO, whose repair reached -0.310 ns on its
 own estimates here, on a route without shorts.
+
+Room for the register box
+=========================
+
+The runs below started from ``dual-2``'s floorplan (commit ``966d8eb``'s synthesis and
+floorplan, the same bytes as a clean build gives), each in a copy of that build with the stages
+from placement on removed, at 8 threads, and each judged at placement or global route before
+detailed routing.
+
+Cause
+-----
+
+The density of ``dual-2``'s placement, by 50 um tile, read 92 to 99% of cell area in the east half
+of the register box (x 1550 to 1850 um, y 1500 to 1600 um) and 120% there after global placement,
+where the rest of the bar read 40 to 90%. The global placer's log gives the cause: it places each
+region over its bounding box, and the tone slices were drawn round the shared boxes, so their
+bounding boxes took the boxes in again::
+
+    Region name: tse_tone_2.   Region area: 539667.878 um^2   (x 1435.68 to 2109.12,
+                                                               y 824.04 to 1625.40: the whole slice)
+    Region name: tse_registers. Region area: 61007.386 um^2
+
+Tone 2's cells and the registers were thus spread over the same rows, each region to its own
+target density of 0.68, and the routability pass raised the register region's target to 0.87
+("Target density at minimum routing congestion: 0.8746 (tse_registers)").
+
+grt3-a
+------
+
+Global route alone on ``dual-2``'s tree, with the layer adjustments that the stock guidance gives
+for routing time (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15, in place of 0.3, 0.25, 0.1 and
+0.1): after 29 minutes it ended with overflow 2,273 (Metal2 287, Metal3 354, Metal4 1,150, Metal5
+482), where the stock adjustments give none. Not taken on.
+
+place3-b, place3-c and place3-d
+-------------------------------
+
+``place3-b`` sized the register box at 32 rows and a density of 0.35 with the slices drawn as
+before: the box's east half still legalised at 89 to 102% of cell area. ``place3-c`` made every
+region one rectangle (``flow/slices.tcl``): each slice runs from the top of the shared boxes below
+it to the core's top, with widths that give every slice the same density, and the register box
+took the top rows of the east slice at 0.45. Its global route had no overflow in 78 seconds
+(5:35 in ``dual-2``), 571,517 gcell edges of demand against 615,813, and the register box was
+no longer the hot spot of the congestion map. ``route3-c`` routed it in detail, with neither the
+bound nor the antenna repair after it::
+
+    violations by iteration   33,413  15,515  13,845  354  23  23  5  3  2  2  2  0
+    elapsed                   32 minutes
+
+The three runs also carried a change to ``flow/ports.tcl`` that moved an output port's logic, in
+place of the port, to the new net beside its buffer, so that no net would bear the port's name.
+It placed them at -3.4, -3.3 and -3.2 ns (``make reports STAGE=3_place``), against -0.230 ns
+for ``place3-n``, with the placement repair stopping at -3.4 to -4.1 ns on its own estimates. The
+flow's constraints read from the written SDC gave the cause: ``held_address[10]`` ends scan
+chain 7 and drives ``scan_out[7]`` on its functional net, whose name now stood on the buffer's
+output, so the 7.0 ns crossing bound ``-through u_tse.held_address[10]`` no longer reached the
+register file, and the crossing was timed edge to edge (0.574 ns between a ``pclk`` and a ``clk``
+edge), -3.703 ns. The repair stopped on such paths. ``flow/ports.tcl`` now keeps the logic on
+its net, as before, and renames only a net that bears the port's own name (commit ``ca4f581``).
+``place3-d`` (the register box in the middle slice) was placed with the same fault; the figures
+of ``place3-b`` to ``place3-d`` judge routability only.
+
+place3-e
+--------
+
+``place3-e`` is the committed placement (commit ``d14269e``, with ``ca4f581``): the register box
+in the top rows of the middle slice, which every tone and the stream input reach alike::
+
+    tse slices: tone 0 x 7.68 to 647.04, y 850.50 to 1625.40 um, 17584 cells, 55% of its slice,
+                tone 1 x 647.04 to 1489.92, y 884.52 to 1542.24 um, 19774 cells, 55% of its slice,
+                tone 2 x 1489.92 to 2109.12, y 824.04 to 1625.40 um, 17563 cells, 55% of its slice
+    tse slices: registers box x 647.04 to 1489.92, y 1542.24 to 1625.40 um
+
+The repair before the tree went from -4.931 to -0.205 ns, and the report read:
+
+::
+
+    cells              69515, 1062992 um2; macros 428007 um2
+    clk reg to reg        -0.215      -1.33     15  u_segment.flag_sel_n_q (tone 0) -> u_phase.rot_q[0] (tone 1)
+    inputs                -0.040      -0.25     13  s_axis_tvalid -> u_stream_in.data_q[0][29]
+    crossings back        -0.110      -0.13      2  u_apb.held_write -> u_queue.committed_words[8] (tone 0)
+    total  setup WNS -0.215 ns (slow), hold WNS -0.225 ns (fast)
+
+That is within the target of -0.357 ns. The floorplan check passed 12 of 12 on it (longest SRAM
+output net 41.4 um, write registers at most 74.7 um from their bay's mouth). After the tree
+(lead 2.059 ns, worst slack -0.26 ns) the global route had no overflow, in 49 seconds, and read:
+
+::
+
+    clk reg to reg        -1.940      -2.28      6  u_segment.flag_sel_n_q -> u_segment.trig_drop_event (tone 2)
+    inputs                 0.032       0.00      0  s_axis_tvalid -> u_stream_in.data_q[0][7]
+    crossings back        -0.031      -0.03      1  u_apb.held_write -> u_queue.committed_words[3] (tone 0)
+    total  setup WNS -1.940 ns (slow), hold WNS 0.050 ns (fast)
+
+The one path at -1.940 ns runs through a chain of ``rebuffer`` cells that the tree's repair
+strung; the placement step already removes such chains after its own repair.
+
+``cts3-e`` took those chains out after the tree's repair as well, in a copy of ``place3-e``'s
+build (64 ``rebuffer`` cells removed, then ``repair_design``): the tree's own report was
+unchanged (-0.26 ns), and at global route the worst path came to -0.669 ns, but 242 endpoints
+failed (-46.58 ns, against 6 and -2.28 ns) and hold fell to -0.087 ns at the fast corner. The
+flow was not changed; the ECO on the routed block works on that path instead.
+
+The global-route congestion maps of ``dual-2`` and ``place3-e``, written by ``make reports
+STAGE=5_1_grt`` (``flow/congestion.py``), are ``dual-2_tse3_congestion.png`` and
+``place3-e_congestion.png``: blue is free, yellow half used and red full, 7.2 um a cell, with the
+SRAMs and the notch drawn full.
