@@ -17,3 +17,21 @@ tse,synth_cells,44213
 tse,timed_endpoints,22723
 tse,trigger_latency_spread_clocks,0
 tse,wire_length_um,2.29128e+06
+tse3,bench_segment_interval_clocks,8
+tse3,bench_stream_stall_clocks,8
+tse3,bench_stream_stall_full_queue_clocks,100
+tse3,bench_trigger_latency_clocks,11
+tse3,cell_area_um2,1.15481e+06
+tse3,core_area_um2,3.39979e+06
+tse3,die_area_um2,3.45665e+06
+tse3,excepted_endpoints,2970
+tse3,exceptions,25
+tse3,hold_slack_ns,-0.090201
+tse3,max_delays_ns,7
+tse3,period_ns,7.142
+tse3,power_mw,60.1816
+tse3,setup_slack_ns,-2.05451
+tse3,synth_cells,120668
+tse3,timed_endpoints,34203
+tse3,trigger_latency_spread_clocks,0
+tse3,wire_length_um,4.17721e+06
