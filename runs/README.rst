@@ -218,6 +218,25 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - tse3_pass.rst
+   * - dual-3 (``tse``)
+     - ``make signoff`` of both blocks from a clean checkout of ``3b025b5``, SIGNOFF PASS; the
+       DEF, netlist, views and sign-off figures of release 1.0.1, GDS with the same shapes
+     - +0.226 (sign-off), equal to release-6
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - clean
+     - 725,657 um2
+     - tse3_pass.rst
+   * - ci-4
+     - ``.ci/run`` on a clean clone of ``8d4ecd9`` with an empty HOME, both blocks 4 of 4, 18.7 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tse3_pass.rst
    * - ci-3
      - ``.ci/run`` on a clean clone of ``698307b`` with an empty HOME, both blocks 4 of 4, 18.5 minutes
      - 
@@ -407,4 +426,13 @@ tse3_placement.rst.
      - 0
      - not run
      - not read
+     - tse3_pass.rst
+   * - dual-3 (``tse3``)
+     - ``make signoff`` from a clean checkout of ``3b025b5``: routed clean to GDS, ECO stopped (tool crash), views, own checks 10 of 10, the whole sign-off; misses only in slack
+     - -0.215 placed; -2.055 (sign-off), 98 endpoints
+     - -15.7 (sign-off)
+     - -0.090 (sign-off, slow); -0.078 at the fast corner, 55 endpoints
+     - 0
+     - 0 (router); clean (sign-off DRC, LVS, antenna)
+     - 1,154,810 um2
      - tse3_pass.rst

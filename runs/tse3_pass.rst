@@ -335,3 +335,105 @@ The global-route congestion maps of ``dual-2`` and ``place3-e``, written by ``ma
 STAGE=5_1_grt`` (``flow/congestion.py``), are ``dual-2_tse3_congestion.png`` and
 ``place3-e_congestion.png``: blue is free, yellow half used and red full, 7.2 um a cell, with the
 SRAMs and the notch drawn full.
+
+dual-3
+======
+
+``dual-3`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``3b025b5``
+with an empty ``build/``, ``tse`` at 6 threads and ``tse3`` at 8 side by side. It took 149
+minutes from the clone to the last sign-off line.
+
+tse
+---
+
+``tse`` ended::
+
+    SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``3_place.odb``, ``4_cts.odb``, ``5_route_pre_eco.odb``, ``6_final.def`` and ``6_final.v`` are the
+same bytes as ``release-6``'s, and ``6_final.gds`` has the same shapes (``strmcmp`` exit 0). The
+eight hand-off views and the loop report equal the committed ones byte for byte, the own checks
+passed 10 of 10, and the recorded figures of ``tse`` in ``runs/signoff.csv`` are unchanged. The
+sign-off lines equal ``dual-2``'s apart from their order and times (``signoff_dual-3_tse.txt``).
+The port buffers' change (commit ``ca4f581``) renames only nets that bear a port's name, and
+``tse`` has none; every other change sits behind settings that only ``tse3`` makes.
+
+tse3
+----
+
+Placement gave ``place3-e``'s database byte for byte (``3_place.odb``, md5 ``25678ccf``), at
+-0.215 ns before the tree, and the tree gave its ``4_cts.odb`` byte for byte. Global route had no
+overflow in 46 seconds. Detailed routing, now unbounded, and the stock antenna rounds after it
+took 64 minutes::
+
+    violations by iteration   33,913  15,198  13,745  274  0
+    antenna round 1           97 nets, 168 diodes; then 3,845  803  642  48  0
+    antenna round 2           16 nets, 31 diodes;  then 1,437  343  281  39  7  0
+    antenna round 3           11 nets, 26 diodes;  then 952  252  190  40  0
+    antenna round 4           6 nets, 17 diodes;   then 504  95  85  0
+    antenna round 5           1 net, 3 diodes;     then 150  33  21  0
+
+The ECO read its input at -2.055 ns of setup and -0.090 ns of hold at the slow corner, and its
+first move crashed the tool::
+
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(...)
+    eco: FAILED, tse3 keeps its route as it is (TSE_ECO_KEEP_ROUTE = 1)
+
+The worst path is the one that ``place3-e`` showed at global route, through the chain of
+``rebuffer`` cells that the tree's repair strung, and the crash lies in the move that would remove
+buffers from it. So the routed database went on to fill and GDS as it was. The own checks passed
+10 of 10 (loop report: all 30 loops positive, worst +1.052 ns, 19 of 30 spread over 300 um in one
+direction; clock report: SRAM lead 1.954 ns at the slow corner; floorplan check 12 of 12, the
+longest SRAM output net 41.4 um, write registers at most 74.7 um from their bay's mouth). Sign-off
+ended::
+
+    SIGNOFF FAIL tse3 (not signed off): 21 passed; failed: routing, antenna, drc, lvs, clocks, electrical, rebuilt; open: slack
+
+Every check that failed there failed on one item only, ``pending/*``: "nothing fails under the
+pending row ... remove the row", that is, routing, antenna, DRC, LVS, the clock checks and the
+electrical limits are now clean, and their rows were removed; ``rebuilt`` failed since the
+committed views were ``pass3-2``'s. The figures:
+
+::
+
+    OPEN  slack        setup -2.055 ns at the slow corner in func, 98 of 15,370 endpoints
+                       (u_segment.flag_sel_n_q -> u_segment.trig_drop_event, tone 2);
+                       -0.612 ns in shift (23 endpoints, u_apb.held_address -> u_regs.response_rdata);
+                       hold -0.090 ns (slow), -0.063 ns (typical), -0.078 ns (fast, 55 endpoints),
+                       on scan shift paths into the segment buffers
+    PASS  ir           0.25% (3.0 mV) on VDD, 0.28% (3.35 mV) on VSS
+    PASS  power        60.2 mW on the workload at the typical corner (runs/signoff.csv)
+    PASS  gatesim      24 of 24; bench, design, coverage, mutants, equiv, rtl, crossings,
+                       constrained, sdc, exceptions, corners, parasitics, grid, macros,
+                       placement, size, structure, goals all pass
+
+The lines are in ``signoff_dual-3_tse3.txt``. The views of ``tse3`` in ``handoff/`` and the
+figures of ``tse3`` in ``runs/signoff.csv`` are this run's.
+
+The ECO on dual-3's route
+-------------------------
+
+Five copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
+changed in the copy only, at 4 or 6 threads. None came through, and the flow was not changed:
+
+- ``eco3-a``: the incremental route open, ``-skip_buffer_removal``: ``RSZ-0074``, "Failed to build
+  tree from global routes for pin u_tse.u_apb.held_address[10]/Q ... found route to 1 pins,
+  expected 6" (twice);
+- ``eco3-b``: the incremental route open, the rebuffer chains removed before the repair:
+  ``GRT-0703``, as in ``pass3-2``;
+- ``eco3-c``: repair before the incremental route (``TSE_ECO_REPAIR = before_route``): signal 11
+  in ``rsz::Resizer::makeBufferedNetGroute``, from the buffer-removal move;
+- ``eco3-d``: the same with ``-skip_buffer_removal``: signal 11 in
+  ``grt::GRouteDbCbk::instItermsDirty`` from ``odb::dbInst::swapMaster``;
+- ``eco3-e``: ``eco3-c`` with every net's route guides cleared first: signal 11 in
+  ``grt::GlobalRouter::getPinGridPositions``.
+
+In each the repair stopped at its first move, so the cause lies in the global router's state on
+this database rather than in a move; ``tse``'s ECO, with the same script on its own route, runs.
+The net of ``eco3-a`` is the one that ends scan chain 7 and drives ``scan_out[7]`` through a port
+buffer. What is left open: find why the router's routes of the routed ``tse3`` reach only some of
+a net's pins (the five antenna rounds after routing added 245 diodes), and take the rebuffer chain
+out of the tree's repair without the 242 failing endpoints of ``cts3-e``.

@@ -9,20 +9,22 @@ is a flat IHP SG13G2 block at 140 MHz with an L-shaped outline around the DAC in
 One RTL tree and one flow build two configurations. `tse`, released as 1.0.1, holds 2 tones and
 four SRAMs, a 256x64 queue and a 256x32 calibration table for each tone. `tse3`, the derivative
 at the planned 3 tones, holds six SRAMs in a wider L, and its RTL and outline are frozen. Only
-`tse` is signed off. `tse3` has been through its first full pass, to GDS, its views and the whole
-sign-off, and is not signed off: its detailed route was bounded and left 2,685 violations in the
-register box, and its ECO did not run on that route (below).
+`tse` is signed off. `tse3` has been built by a clean `make signoff` to GDS, its views and the
+whole sign-off, routed clean (DRC, LVS, antenna and the electrical and clock checks pass), and is
+not signed off: its timing ECO stopped with a crash of the tool, and setup and hold misses remain
+(below).
 
 ![layout of tse3](runs/layout_tse3.png)
 
-The picture is `tse3` as routed in `pass3-2`, with its six SRAMs named and the notch marked;
+The picture is `tse3` as routed in `dual-3`, with its six SRAMs named and the notch marked;
 `tse`'s is `runs/layout.png`.
 
 ## Targets and results
 
-The run `dual-2` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-`966d8eb` with an empty `build/`, `tse` at 6 threads and `tse3` at 8 side by side. It rebuilds each
-block from the RTL to GDS, writes the views, runs the own checks and `signoff run`. `tse` ended:
+The run `dual-3` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+`3b025b5` with an empty `build/`, `tse` at 6 threads and `tse3` at 8 side by side, 149 minutes in
+all. It rebuilds each block from the RTL to GDS, writes the views, runs the own checks and
+`signoff run`. `tse` ended:
 
     SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
@@ -33,36 +35,36 @@ are therefore those of `release-5`, which signed release 1.0.1 (doc/releases.rst
 column gives them with that run's name. The lock check is not applicable in a clone outside the
 project's tree; CI runs it.
 
-`dual-2` placed `tse3` at -0.230 ns before the tree, built its tree and routed it globally without
-overflow, but its detailed route came down by only some 10% an iteration after its eighth, and was
-stopped. `pass3-2` took that build on from its global route: the detailed route bounded to six
-iterations (commit `fb32399`), then fill, GDS, views, own checks and `signoff run
-signoff/tse3.toml`, from commit `698307b` for its last steps. The ECO was tried three ways on the
-bounded route and did not come through, so the pass went on without it (`TSE_ECO_SKIP`), and one
-fault of the netlist writer's naming was mended in the final stage (`runs/tse3_pass.rst`). No
-clean `make signoff` has yet built `tse3` from one commit to its end. Sign-off figures are in
-`runs/signoff.csv`, the records of `tse3` in `runs/tse3_pass.rst` and `runs/tse3_placement.rst`.
+`dual-3` placed `tse3` at -0.215 ns before the tree, routed it globally without overflow and in
+detail to 0 violations in five iterations, with five rounds of antenna repair after it (64
+minutes). The ECO's first repair move crashed the tool, so the routed database went to fill and
+GDS as it was (`TSE_ECO_KEEP_ROUTE`). Sign-off of `tse3` ended with every check passing but
+`slack`, which is OPEN under its pending row, and `rebuilt`, which passed once the run's views
+were committed (a `--only` run, below); its other failing lines were pending rows that no longer
+had a miss under them, and were removed. The earlier passes `dual-2` and `pass3-2` and the runs
+between them are in `runs/tse3_pass.rst` and `runs/tse3_placement.rst`, the sign-off figures in
+`runs/signoff.csv`.
 
-| target (specification) | limit | `tse` (release-5) | `tse3` (pass3-2, `dual-2` before the route) |
+| target (specification) | limit | `tse` (release-5) | `tse3` (`dual-3`) |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift | -6.517 ns (sign-off), 428 endpoints: the APB address into the register flags, a crossing bounded at 7.0 ns, on wires round the shorted register box; -0.729 ns at the typical corner; -0.940 ns register to register at global route |
-| placed timing before the tree (`tse3`) | WNS within 5% of the period, -0.357 ns | -0.093 ns (grt-2) | -0.230 ns (place3-n, and `dual-2` byte for byte) |
-| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | -0.021 ns (sign-off), 22 endpoints; no ECO hold repair |
-| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 54.2 fF against 64 fF | 4 pins over the slew limit (2.563 ns against 2.507), 1 over the capacitance limit (401.9 fF against 300) |
-| antenna ratio | at most 200 | none over | 101 nets over, worst ratio 330.9 (no antenna repair after the bounded route) |
-| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns | 29 of 30 positive; tone 2's phase accumulator -2.628 ns through the shorted register box; 16 of 30 spread over 300 um (`handoff/tse3_loops.txt`) |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.226 ns in func, +0.479 ns in shift | -2.055 ns (sign-off), 98 endpoints: tone 2's `flag_sel_n_q` to `trig_drop_event` through a chain of rebuffer cells that the tree's repair strung; -0.612 ns in shift (23 endpoints, the APB address into the read response) |
+| placed timing before the tree (`tse3`) | WNS within 5% of the period, -0.357 ns | -0.093 ns (grt-2) | -0.215 ns (`dual-3`, the database of `place3-e` byte for byte) |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.040 ns | -0.078 ns (sign-off), 55 endpoints, scan shift paths into the segment buffers; -0.090 ns at the slow corner; no ECO hold repair |
+| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 54.2 fF against 64 fF | none over |
+| antenna ratio | at most 200 | none over | none over (five antenna rounds after routing, 245 diodes) |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.399 ns | all 30 positive, worst +1.052 ns; 19 of 30 spread over 300 um in one direction, up to 595.8 um (`handoff/tse3_loops.txt`) |
 | trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | 11 clocks, spread 0 (bench; gate-level runs on the final netlist pass) |
 | segment interval, preloaded queue | at most 8 clocks | 8 clocks | 8 clocks (bench) |
 | outline | frozen at RTL freeze, never grows | 1337.28 x 1632.96 um, 2,183,725 um2 (goal) | 2116.80 x 1632.96 um, 3,456,649.728 um2, frozen with the RTL at `8db98b8` |
-| starting utilization over the L | 54% | 54.2% placed | 54.0% placed, 57.7% with repair buffers and ties (place3-n), 61.2% at global route (`dual-2`) |
-| SRAM output nets (`tse3`) | at most 100 um | up to 245 um (not a limit of `tse`) | at most 44.7 um (place3-n; floorplan check on the routed block passes) |
-| queue write register at its bay's mouth (`tse3`) | within 100 um | not a limit of `tse` | within, at most 76.2 um (place3-n) |
-| global route | no overflow | 0 | 0 (`dual-2`) |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | 1.909 ns (clock report, routed) |
-| clock-pin slew at typical | at most 150 ps | 93 ps | 253.8 ps, 2 of 7,480 pins over |
-| static IR drop per rail | 3% | 0.25% (3.0 mV) | 0.39% (4.7 mV) on VDD, 0.31% on VSS, with the power sources written from the routed block |
-| DRC and LVS | clean | 0 violations, LVS clean | 462 DRC violations (Metal2 to Metal5 spacing, 8 of Metal2 width); routing check 2,558 violations with 685 shorts; LVS 67 shorts; all at the register box |
-| power on the workload run | (figure only) | 39.6 mW at the typical corner | 61.1 mW at the typical corner (26.1 mW of it in the clock tree) |
+| starting utilization over the L | 54% | 54.2% placed | 54.0% placed, 57.5% with repair buffers and ties (`place3-e`, the same database) |
+| SRAM output nets (`tse3`) | at most 100 um | up to 245 um (not a limit of `tse`) | at most 41.4 um (floorplan check on the routed block) |
+| queue write register at its bay's mouth (`tse3`) | within 100 um | not a limit of `tse` | within, at most 74.7 um (floorplan check on the routed block) |
+| global route | no overflow | 0 | 0 (`dual-3`) |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.783 ns | 1.954 ns (clock report, routed) |
+| clock-pin slew at typical | at most 150 ps | 93 ps | within (sign-off `clocks` passes) |
+| static IR drop per rail | 3% | 0.25% (3.0 mV) | 0.25% (3.0 mV) on VDD, 0.28% (3.35 mV) on VSS |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 DRC violations, LVS clean, routing check clean |
+| power on the workload run | (figure only) | 39.6 mW at the typical corner | 60.2 mW at the typical corner |
 | planned size | about 32,000 cells (tse), about 50,000 (tse3), twice that at most | 36,258 logic cells, 44,213 from synthesis | 58,586 logic cells, 7,480 flops (frozen RTL) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% (commit `3b1e0bd`) |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 (commit `3b1e0bd`; CI passes the bars on `3bd4581`) |
@@ -86,28 +88,26 @@ the bench and all 12 runs at three tones, bit-exact, with coverage and mutants a
 designed from the data flow, with tone slices, shared boxes, three bays, every SRAM output captured
 beside its pin and each queue's write register at its bay's mouth, held by
 `scripts/check_floorplan.py` in CI and on the routed block; placed timing within 5% of the period
-before the tree (-0.230 ns, `place3-n`); the RTL freeze with the outline (specification, Freeze):
-W x H = 2116.80 x 1632.96 um, a bounding box of 3,456,649.728 um2; the first full pass to GDS, the
-views in `handoff/` and the whole sign-off (`pass3-2`), whose misses stand in `signoff/pending`
-with their figures; the cause of ABC's buffers at three tones (`runs/synthesis_wireload.rst`).
+before the tree (-0.215 ns); the RTL freeze with the outline (specification, Freeze): W x H =
+2116.80 x 1632.96 um, a bounding box of 3,456,649.728 um2; a clean `make signoff` of both blocks
+from one commit (`dual-3`): `tse3` routed to GDS with no DRC, LVS, antenna, routing, electrical
+or clock-check miss, its views in `handoff/`, own checks 10 of 10, and the whole sign-off, whose
+one open check stands in `signoff/pending` with its figures; the register box's crowding, found
+to be the placer's overlapping regions (`runs/tse3_pass.rst`); output port buffers that keep the
+logic's net names (commit `ca4f581`); the cause of ABC's buffers at three tones
+(`runs/synthesis_wireload.rst`).
 
 `tse3`, open (each sign-off miss stands in `signoff/pending` with its figure):
-- The register box on the north edge is routed with 2,516 of the 2,685 violations that the
-  bounded detailed route left, and every short of the sign-off's routing and LVS checks lies
-  there. Global route had found it near full. The box must be given more room, or its logic
-  spread, before the next pass; an unbounded route came down by only some 10% an iteration.
-- Setup at sign-off -6.517 ns (428 endpoints) and hold -0.021 ns (22 endpoints), slew,
-  capacitance, clock-pin slew and 101 nets over the antenna ratio: the ECO did not run. On the
-  bounded route it stopped with GRT-0703 with the incremental route open; repaired first, its
-  reroute of 1,999 nets left 11,928 violations, the diode round crashed the tool, and with jumpers
-  only it left nets unrouted (`runs/tse3_pass.rst`).
-- Tone 2's phase accumulator loop has -2.628 ns through the shorted register box, and 16 of 30
-  loops spread over 300 um in one direction (`handoff/tse3_loops.txt`).
-- No clean `make signoff` has built `tse3` from one commit to its end: `pass3-2` continued
-  `dual-2`'s global route, with the flow changed after that run's commit (bounded route, ECO
-  settings, port net names).
-- `flow/ports.tcl` leaves an output port's name on its buffer's input net; the final stage renames
-  such nets before the netlist is written. Mending it at its source changes `tse3`'s placement.
+- Setup -2.055 ns at the slow corner (98 endpoints) and -0.612 ns in shift, hold -0.078 ns at the
+  fast corner (55 endpoints): the ECO stopped. Its first repair move crashed the tool (signal 11
+  in `rsz::Resizer::stitchTrees`, from the buffer-removal move), and five other modes tried on
+  copies of the same route stopped at their first move too (`runs/tse3_pass.rst`, `eco3-a` to
+  `eco3-e`). The worst path runs through a chain of rebuffer cells that the tree's repair strung;
+  removing such chains after the tree (`cts3-e`) mended that path but left 242 endpoints failing
+  at global route, so it is not in the flow.
+- 19 of the 30 accumulator loops spread over 300 um in one direction, up to 595.8 um, though all
+  have positive slack (+1.052 ns at worst): the slices are 775 um tall and the placer keeps no
+  cascade together (`handoff/tse3_loops.txt`).
 - The frozen outline joins the locked limits of `tse3` as a goal on the bounding box; the smallest
   whole-number goal that the outline meets is 3,456,650 um2.
 - ABC times with the Liberty's wire-load model chosen by the design's area, the heavier one at
@@ -115,6 +115,8 @@ with their figures; the cause of ABC's buffers at three tones (`runs/synthesis_w
   The flow removes the buffers, but the upsizing that comes with them costs 5.0% of logic area and
   widened the frozen outline by 65.28 um; synthesis without wire loads was measured but is not in
   the flow (`runs/synthesis_wireload.rst`, study `synth-wl`).
+- The final stage still renames any net that bears a port's name; since commit `ca4f581` the port
+  buffers do it at the source, and `dual-3`'s final stage renamed none.
 
 ## Using the repository
 
@@ -129,7 +131,7 @@ with their figures; the cause of ABC's buffers at three tones (`runs/synthesis_w
 | `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
 | `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
 
-CI covers both blocks in about 20 minutes (18.5 minutes on a clean clone of commit `698307b` with an empty HOME, both blocks 4 of 4; 18 minutes on `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes (18.7 minutes on a clean clone of commit `8d4ecd9` with an empty HOME, both blocks 4 of 4, `ci-4`; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
