@@ -416,7 +416,7 @@ figures of ``tse3`` in ``runs/signoff.csv`` are this run's.
 The ECO on dual-3's route
 -------------------------
 
-Five copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
+Six copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
 changed in the copy only, at 4 or 6 threads. None came through, and the flow was not changed:
 
 - ``eco3-a``: the incremental route open, ``-skip_buffer_removal``: ``RSZ-0074``, "Failed to build
@@ -430,10 +430,14 @@ changed in the copy only, at 4 or 6 threads. None came through, and the flow was
   ``grt::GRouteDbCbk::instItermsDirty`` from ``odb::dbInst::swapMaster``;
 - ``eco3-e``: ``eco3-c`` with every net's route guides cleared first: signal 11 in
   ``grt::GlobalRouter::getPinGridPositions``.
+- ``eco3-f``: the committed ECO with the diodes of nets over the fanout limit kept (the ECO
+  otherwise removes 108 of them first): ``GRT-0703`` at the first move of the repair.
 
 In each the repair stopped at its first move, so the cause lies in the global router's state on
 this database rather than in a move; ``tse``'s ECO, with the same script on its own route, runs.
 The net of ``eco3-a`` is the one that ends scan chain 7 and drives ``scan_out[7]`` through a port
-buffer. What is left open: find why the router's routes of the routed ``tse3`` reach only some of
-a net's pins (the five antenna rounds after routing added 245 diodes), and take the rebuffer chain
+buffer. The diodes that the ECO removes are not the cause (``eco3-f``), nor the antenna rounds after
+routing, which ``pass3-2`` did not run and which met ``GRT-0703`` as well. What is left open:
+find why the global router's routes of the routed ``tse3`` reach only some of a net's pins, and
+take the rebuffer chain
 out of the tree's repair without the 242 failing endpoints of ``cts3-e``.
