@@ -416,7 +416,7 @@ figures of ``tse3`` in ``runs/signoff.csv`` are this run's.
 The ECO on dual-3's route
 -------------------------
 
-Six copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
+Eight copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
 changed in the copy only, at 4 or 6 threads. None came through, and the flow was not changed:
 
 - ``eco3-a``: the incremental route open, ``-skip_buffer_removal``: ``RSZ-0074``, "Failed to build
@@ -432,11 +432,18 @@ changed in the copy only, at 4 or 6 threads. None came through, and the flow was
   ``grt::GlobalRouter::getPinGridPositions``.
 - ``eco3-f``: the committed ECO with the diodes of nets over the fanout limit kept (the ECO
   otherwise removes 108 of them first): ``GRT-0703`` at the first move of the repair.
+- ``eco3-g``: the committed ECO with a full global route of the block run in its session before
+  the incremental route opens (50 seconds): ``repair_design`` then ran, and the first setup move
+  crashed the tool as in ``dual-3`` (signal 11 in ``stitchTrees``, from the buffer-removal move);
+- ``eco3-h``: ``eco3-g`` with ``-skip_buffer_removal``: ``RSZ-0074`` on ``u_tse.held_address[10]``
+  again, "found route to 1 pins, expected 6".
 
 In each the repair stopped at its first move, so the cause lies in the global router's state on
 this database rather than in a move; ``tse``'s ECO, with the same script on its own route, runs.
-The net of ``eco3-a`` is the one that ends scan chain 7 and drives ``scan_out[7]`` through a port
-buffer. The diodes that the ECO removes are not the cause (``eco3-f``), nor the antenna rounds after
+The net of ``eco3-a`` and ``eco3-h`` ends scan chain 7: its driver ``u_apb.held_address[10]``
+and its five loads stand within 16 um of each other in the register box, and its sixth pin, the
+buffer of ``scan_out[7]``, 1,030 um east at the port. A fresh global route cures ``GRT-0703``
+(``eco3-g``) but not ``RSZ-0074`` on that net. The diodes that the ECO removes are not the cause (``eco3-f``), nor the antenna rounds after
 routing, which ``pass3-2`` did not run and which met ``GRT-0703`` as well. What is left open:
 find why the global router's routes of the routed ``tse3`` reach only some of a net's pins, and
 take the rebuffer chain
