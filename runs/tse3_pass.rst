@@ -413,6 +413,20 @@ committed views were ``pass3-2``'s. The figures:
 The lines are in ``signoff_dual-3_tse3.txt``. The views of ``tse3`` in ``handoff/`` and the
 figures of ``tse3`` in ``runs/signoff.csv`` are this run's.
 
+With the views and the pending rows committed, ``signoff run signoff/tse3.toml --only
+rebuilt,slack,antenna,electrical,clocks,routing,lvs,drc`` with its own ``--out`` ran on the same
+block from the clone (pending rows as in commit ``8f77341``)::
+
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  electrical   19 of 19 items passed, 114 s
+    OPEN  slack        28 of 36 items passed, 114 s
+    PASS  clocks       16 of 16 items passed, 221 s
+    PASS  routing      6 of 6 items passed, 311 s
+    PASS  lvs          11 of 11 items passed, 505 s
+    PASS  drc          3 of 3 items passed, 1998 s
+    SIGNOFF PARTIAL tse3 (not signed off): 7 passed; open: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, levels, goals, faults, record
+
 The ECO on dual-3's route
 -------------------------
 

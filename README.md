@@ -38,10 +38,13 @@ project's tree; CI runs it.
 `dual-3` placed `tse3` at -0.215 ns before the tree, routed it globally without overflow and in
 detail to 0 violations in five iterations, with five rounds of antenna repair after it (64
 minutes). The ECO's first repair move crashed the tool, so the routed database went to fill and
-GDS as it was (`TSE_ECO_KEEP_ROUTE`). Sign-off of `tse3` ended with every check passing but
-`slack`, which is OPEN under its pending row, and `rebuilt`, which passed once the run's views
-were committed (a `--only` run, below); its other failing lines were pending rows that no longer
-had a miss under them, and were removed. The earlier passes `dual-2` and `pass3-2` and the runs
+GDS as it was (`TSE_ECO_KEEP_ROUTE`). Sign-off of `tse3` ended SIGNOFF FAIL, with `slack` OPEN
+under its pending row, `rebuilt` failing on the committed views of the earlier pass, and routing,
+antenna, DRC, LVS, clocks and electrical failing only on their pending rows, which no longer had a
+miss under them and were removed. With this run's views and the rows committed (commit `8f77341`),
+`signoff run signoff/tse3.toml --only rebuilt,slack,antenna,electrical,clocks,routing,lvs,drc`
+with its own `--out` on the same block passed seven and left `slack` OPEN ("SIGNOFF PARTIAL tse3
+(not signed off): 7 passed; open: slack"). The earlier passes `dual-2` and `pass3-2` and the runs
 between them are in `runs/tse3_pass.rst` and `runs/tse3_placement.rst`, the sign-off figures in
 `runs/signoff.csv`.
 
@@ -131,7 +134,7 @@ logic's net names (commit `ca4f581`); the cause of ABC's buffers at three tones
 | `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
 | `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
 
-CI covers both blocks in about 20 minutes (18.7 minutes on a clean clone of commit `8d4ecd9` with an empty HOME, both blocks 4 of 4, `ci-4`; 18 minutes on `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes (17.0 minutes on a clean clone of commit `8f77341` with an empty HOME, both blocks 4 of 4, `ci-5`; 18.7 minutes on `8d4ecd9`, `ci-4`; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
