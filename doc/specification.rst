@@ -603,7 +603,10 @@ the figures above.
 The RTL of ``tse3`` is frozen with its first full pass, at commit ``8db98b8``, the last commit that
 changed a file in ``rtl/``. Its outline is frozen with it at W x H = 2116.80 x 1632.96 um, a
 bounding box of 3,456,649.728 um2 (run ``place3-h``). The outline joins the specification's
-limits of ``tse3`` as a goal on the bounding box area, and never grows after that.
+limits of ``tse3`` as a goal on the bounding box area, and never grows after that. No file in
+``rtl/`` has changed since; the first clean ``make signoff`` of both blocks from one commit on
+this RTL is the run ``dual-3`` (commit ``3b025b5``), which built ``tse3`` to GDS at this outline
+(``runs/tse3_pass.rst``).
 
 Both blocks build from the one RTL tree, so any later change to it needs a reason from a report, a
 review row or a failing test, given in its commit message.
