@@ -430,7 +430,7 @@ block from the clone (pending rows as in commit ``8f77341``)::
 The ECO on dual-3's route
 -------------------------
 
-Eight copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
+Nine copies of ``dual-3``'s ``tse3`` build at its route ran ``make eco`` with the ECO's settings
 changed in the copy only, at 4 or 6 threads. None came through, and the flow was not changed:
 
 - ``eco3-a``: the incremental route open, ``-skip_buffer_removal``: ``RSZ-0074``, "Failed to build
@@ -451,6 +451,8 @@ changed in the copy only, at 4 or 6 threads. None came through, and the flow was
   crashed the tool as in ``dual-3`` (signal 11 in ``stitchTrees``, from the buffer-removal move);
 - ``eco3-h``: ``eco3-g`` with ``-skip_buffer_removal``: ``RSZ-0074`` on ``u_tse.held_address[10]``
   again, "found route to 1 pins, expected 6".
+- ``eco3-i``: ``eco3-h`` with that net set dont-touch: ``RSZ-0074`` on another net (``_061406_``,
+  "found route to 1 pins, expected 2"), so the fault is not that net's own.
 
 In each the repair stopped at its first move, so the cause lies in the global router's state on
 this database rather than in a move; ``tse``'s ECO, with the same script on its own route, runs.
