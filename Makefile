@@ -75,16 +75,13 @@ route: grt-stage
 # the stock stages gave is kept as 5_route_pre_eco, and a checksum marks the one that the ECO
 # gave, so the ECO runs once for each new route.
 ECO_MARK = $(RESULTS)/5_route_eco.md5
-# A block that sets TSE_ECO_SKIP = 1 goes to fill and GDS with the routed database as it is.
-# A block that sets TSE_ECO_KEEP_ROUTE = 1 does the same when the ECO stops: the stage then
-# writes 5_route_eco.failed with the ECO log's last lines, says so, and marks the route as done,
-# and the misses that the ECO would have repaired stand in sign-off. Without it a stopped ECO
-# stops the build.
+# A block that sets TSE_ECO_KEEP_ROUTE = 1 goes to fill and GDS with the routed database as it
+# is when the ECO stops: the stage then writes 5_route_eco.failed with the ECO log's last lines,
+# says so on every later make, and marks the route as done, and the misses that the ECO would
+# have repaired stand in sign-off. Without it a stopped ECO stops the build.
 ECO_FAILED = $(RESULTS)/5_route_eco.failed
 eco: route
-	@if [ "$$($(PYTHON) scripts/block_config.py $(BLOCK) setting TSE_ECO_SKIP 2>/dev/null)" = 1 ]; then \
-	  echo "eco: skipped, $(BLOCK) sets TSE_ECO_SKIP = 1"; \
-	elif [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
+	@if [ -e $(ECO_MARK) ] && (cd $(RESULTS) && md5sum --status -c $(ECO_MARK)); then \
 	  if [ -e $(ECO_FAILED) ]; then echo "eco: FAILED on this route, kept as routed ($(ECO_FAILED))"; \
 	  else echo "eco: 5_route.odb is the ECO's own"; fi; \
 	else \

@@ -64,15 +64,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing runs to its end, with the stock antenna repair after it. Before the register
 # box had its own rows, it came down from 39,797 violations to 1,577 in ten iterations at some 10%
 # an iteration and was stopped (dual-2); with the slices and the box as rectangles of their own
-# it came down from 33,413 to 354 in four iterations and to 23 in five (route3-c).
+# it reached 0 in five iterations, and five antenna rounds after it, in 64 minutes (dual-3).
 
 # ECO
 # The first pass of the derivative starts the ECO well short of its margins, so the ECO keeps
 # 0.1 ns of setup and bounds its repair.
 export TSE_ECO_SETUP_MARGIN = 0.1
 export TSE_ECO_REPAIR_ARGS = -max_iterations 4000
-# On the crowded route of pass3-2 the ECO stopped three ways (GRT-0703 in the repair, a crash in
-# the antenna round's diode placement, nets left unrouted). Should it stop again, the routed
-# database goes on to fill and GDS as it is, the stage writes 5_route_eco.failed, and the misses
-# stand in sign-off (Makefile, eco).
+# The ECO stops on tse3's routes: three ways on the crowded route of pass3-2, and at its first
+# repair move on the clean route of dual-3 (a crash of the tool; runs/tse3_pass.rst). The routed
+# database then goes on to fill and GDS as it is, the stage writes 5_route_eco.failed, and the
+# misses stand in sign-off (Makefile, eco).
 export TSE_ECO_KEEP_ROUTE = 1

@@ -118,8 +118,6 @@ logic's net names (commit `ca4f581`); the cause of ABC's buffers at three tones
   The flow removes the buffers, but the upsizing that comes with them costs 5.0% of logic area and
   widened the frozen outline by 65.28 um; synthesis without wire loads was measured but is not in
   the flow (`runs/synthesis_wireload.rst`, study `synth-wl`).
-- The final stage still renames any net that bears a port's name; since commit `ca4f581` the port
-  buffers do it at the source, and `dual-3`'s final stage renamed none.
 
 ## Using the repository
 
