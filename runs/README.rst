@@ -445,3 +445,12 @@ tse3_placement.rst.
      - 0 (router); clean (sign-off DRC, LVS, antenna)
      - 1,154,810 um2
      - tse3_pass.rst
+   * - eco3-a to eco3-i
+     - nine ECO variants on copies of ``dual-3``'s ``tse3`` route; each stopped at its first repair move (GRT-0703, RSZ-0074 or signal 11)
+     - not reached
+     - not reached
+     - not reached
+     - 
+     - not run
+     - not read
+     - tse3_pass.rst

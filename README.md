@@ -103,16 +103,16 @@ logic's net names (commit `ca4f581`); the cause of ABC's buffers at three tones
 `tse3`, open (each sign-off miss stands in `signoff/pending` with its figure):
 - Setup -2.055 ns at the slow corner (98 endpoints) and -0.612 ns in shift, hold -0.078 ns at the
   fast corner (55 endpoints): the ECO stopped. Its first repair move crashed the tool (signal 11
-  in `rsz::Resizer::stitchTrees`, from the buffer-removal move), and seven other modes tried on
+  in `rsz::Resizer::stitchTrees`, from the buffer-removal move), and eight other modes tried on
   copies of the same route stopped at their first move too (`runs/tse3_pass.rst`, `eco3-a` to
-  `eco3-h`). The worst path runs through a chain of rebuffer cells that the tree's repair strung;
+  `eco3-i`). The worst path runs through a chain of rebuffer cells that the tree's repair strung;
   removing such chains after the tree (`cts3-e`) mended that path but left 242 endpoints failing
   at global route, so it is not in the flow.
 - 19 of the 30 accumulator loops spread over 300 um in one direction, up to 595.8 um, though all
   have positive slack (+1.052 ns at worst): the slices are 775 um tall and the placer keeps no
   cascade together (`handoff/tse3_loops.txt`).
-- The frozen outline joins the locked limits of `tse3` as a goal on the bounding box; the smallest
-  whole-number goal that the outline meets is 3,456,650 um2.
+- The frozen outline is not yet a goal in the locked limits of `tse3`; the smallest whole-number
+  goal on the bounding box that the outline meets is 3,456,650 um2.
 - ABC times with the Liberty's wire-load model chosen by the design's area, the heavier one at
   three tones, so it buffers nearly every net of `tse3` (62,080 buffers against 7,949 in `tse`).
   The flow removes the buffers, but the upsizing that comes with them costs 5.0% of logic area and
