@@ -228,6 +228,15 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - tse3_pass.rst
+   * - ci-6
+     - ``.ci/run`` on a clean clone of ``f730dae`` with an empty HOME, both blocks 4 of 4, 17.3 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tse3_pass.rst
    * - ci-5
      - ``.ci/run`` on a clean clone of ``8f77341`` with an empty HOME, both blocks 4 of 4, 17.0 minutes
      - 

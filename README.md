@@ -132,7 +132,7 @@ logic's net names (commit `ca4f581`); the cause of ABC's buffers at three tones
 | `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
 | `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
 
-CI covers both blocks in about 20 minutes (17.0 minutes on a clean clone of commit `8f77341` with an empty HOME, both blocks 4 of 4, `ci-5`; 18.7 minutes on `8d4ecd9`, `ci-4`; 18 minutes on `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes (17.3 minutes on a clean clone of commit `f730dae` with an empty HOME, both blocks 4 of 4, `ci-6`; 17.0 minutes on `8f77341`, `ci-5`; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
