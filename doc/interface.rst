@@ -54,9 +54,28 @@ Port                       Dir    Width   Clock    Function
 
 A stream transfer takes place at a ``clk`` edge that samples ``s_axis_tvalid`` and
 ``s_axis_tready`` high. APB transfers follow AMBA APB4 with wait states: ``pready`` stays low until
-the ``clk`` domain has performed the access and its acknowledge has returned. An access phase
-takes 3 to 6 ``pclk`` periods, and back-to-back accesses follow about every 160 ns, because each
-handshake must return to idle before the next request.
+the ``clk`` domain has performed the access and its acknowledge has returned. Each handshake
+must return to idle before the next request is passed on, so an access that starts as soon as the
+previous one ends waits for that too. The access phase, counted in ``pclk`` periods from its first
+clock to the edge that samples ``pready`` high, is bounded as follows with ``pclk`` at 50 MHz and
+``clk`` at 140 MHz. APB4 allows these wait states.
+
+=====================================================  ==================
+Access                                                 ``pclk`` periods
+=====================================================  ==================
+Register, previous handshake idle                      4 to 5
+Calibration write, previous handshake idle             5 to 6
+Calibration read, previous handshake idle              6
+Any of these, started as soon as the previous ends     one or two more, 8 at most
+Calibration write that waits for its tone's write      10 at most
+register (specification, Tone queue)
+Any access while the ``clk`` domain is in reset        2, with ``PSLVERR``
+Access that meets a reset of either domain             11 at most
+=====================================================  ==================
+
+A calibration write is acknowledged at the edge at which its SRAM writes, two ``clk`` edges after
+it takes the write register, so a ``clk`` reset that cancels the write also withholds its
+``OKAY``.
 
 ``s_axis_tdest`` selects the tone's queue. A word whose TDEST has no queue is taken in the clock in
 which it reaches the head of the skid buffer, discarded and flagged with ``BAD_DEST``, whatever
@@ -87,8 +106,10 @@ Address                  Name                Access  Reset     Contents
                                                                ``20+t`` ``UNCORRECTABLE``, bit ``24+t``
                                                                ``CORRECTED``, bit 28 ``BAD_DEST``
 ``0x010``                ``IRQ_ENABLE``      RW      0         one enable for each sticky flag, at the same bit
-``0x020`` ``+ 0x10*t``   ``QUEUE_t``         RO      0         bits 8:0 committed words not yet read, bits
-                                                               17:16 complete segments in the buffers
+``0x020`` ``+ 0x10*t``   ``QUEUE_t``         RO      0         bits 8:0 committed words whose prefetch read
+                                                               has not been issued, bits 17:16 segment
+                                                               buffers whose word 7 has been written and
+                                                               that have not been loaded
 ``0x024`` ``+ 0x10*t``   ``COUNT_t``         RO,     0         bits 7:0 dropped triggers, 15:8 underruns, 23:16
                                              write             corrected words, 31:24 uncorrectable segments;
                                              clears            each saturates at 255; any write clears all four
@@ -115,6 +136,24 @@ Item                         Tone 0              Tone 1              Tone 2
 Calibration table            ``0x400`` to        ``0x800`` to        ``0xC00`` to
                              ``0x7FC``           ``0xBFC``           ``0xFFC``
 ===========================  ==================  ==================  ==================
+
+A read of ``STATUS`` shows all its bits as they stood after one ``clk`` edge. Bit ``t`` follows
+the tone's state as the specification defines it (Segment control): it is set from the state after
+a segment's load edge ``L`` and clears at the edge after the last ``RUN`` or ``HOLD`` state. Flags
+and counts follow their events at these edges:
+
+=================================================  ============================================
+Flag and count                                     Set or counted at
+=================================================  ============================================
+``UNDERRUN``, ``TRIG_DROP``, ``UNCORRECTABLE``     the edge after the decision edge
+and their counts
+``CORRECTED`` and its count                        the edge after the decoder's register
+``BAD_DEST``                                       the edge after the word leaves the skid buffer
+``FRAMING``                                        the edge at which the failing word moves
+=================================================  ============================================
+
+A tone that underruns therefore clears bit ``t`` and sets ``UNDERRUN`` at the same edge, and every
+read from the segment's start until the flag is cleared shows one of the two.
 
 Tone 2 exists only in ``tse3``. In ``tse`` its bits in ``CTRL``, ``BEAM``, ``STATUS`` and
 ``IRQ_ENABLE`` are reserved, ``0x040`` and ``0x044`` are unlisted, and its calibration page ends

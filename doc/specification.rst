@@ -144,8 +144,12 @@ sets the ``BAD_DEST`` flag, so it never holds the stream. It has no count.
 Each tone counts the words of the segment being received. A word with TLAST that is not word 7
 (early TLAST), or a word 7 without TLAST (missing TLAST), discards every word of the segment
 received so far, including itself, and sets the tone's ``FRAMING`` flag. The next word is word 0
-of a new segment. A segment is committed, and becomes visible to the reader, when its word 7 with
-TLAST is written.
+of a new segment. A word that fails the check moves like any other: it waits for an empty write
+register and room in the queue, and is discarded at the edge at which it moves. A segment is
+committed, and becomes visible to the reader, when its word 7 with TLAST is written. Into an empty
+skid buffer and write register with no read pending, word 7 transferred at edge ``k`` is committed
+at ``k`` + 1, and the segment's first read issues at ``k`` + 2. A segment without the wait flag
+that reaches a ``SILENT`` tone with a free buffer therefore loads at ``k`` + 15.
 
 A single error on ``s_axis_tdest`` or ``s_axis_tlast`` is caught by these two checks while the
 sequencer sends the eight words of each segment together. A word that a wrong TDEST sends to no
@@ -165,8 +169,8 @@ room for a word while fewer than 256 places are occupied or being written.
 
 The prefetch reader copies committed segments, in order, into the tone's two segment buffers,
 which are used in turn. It runs whether or not the tone is enabled, so a stopped tone's buffers
-fill from its queue. It starts a segment's eight reads as soon as a buffer is free and a
-committed segment is waiting, issues one read a clock, and each decoded word is written into its
+fill from its queue. A segment's first read issues at the edge after a buffer is free and the
+segment is committed, one read follows each clock, and each decoded word is written into its
 buffer. The read pipeline ``P`` is 4 clocks from address to buffer: read address register, SRAM
 clock edge, capture register beside the SRAM pins, decoder register and the buffer write. A segment
 is therefore complete in its buffer 8 + ``P`` = 12 clocks after its first read was issued.
@@ -235,11 +239,11 @@ bits as zeros, but is muted: its tone feeds zero amplitude to the lanes while it
 ``HOLD`` that follows it, and it contributes no frame rotation to any tone. Its frame flag, if word 7 is intact, still keeps
 the phase offset cascade's ``x``. An uncorrectable word
 7 therefore gives duration 8 and no wait, frame or clear flag. The tone's ``UNCORRECTABLE`` flag
-and count record the segment.
+and count record the segment when it starts, so a muted segment that never starts is not counted.
 
 With a preloaded queue, back-to-back segments start every ``D'`` clocks, and at least every 8. The
-buffer of a segment is freed at its load edge, so reads for the segment after next start at once
-and complete 12 clocks later, before that segment can load (at least 16 clocks later). The same
+buffer of a segment is freed at its load edge ``L``, so reads for the segment after next start at
+``L`` + 1 and complete at ``L`` + 13, before that segment can load (at ``L`` + 16 or later). The same
 spacing makes every trigger that would load a segment 8 or more clocks after the previous load
 find its segment complete when the queue was preloaded. A segment committed while its tone runs
 is complete 12 clocks after a buffer is free for it, and a trigger before that is dropped.

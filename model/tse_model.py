@@ -1,5 +1,5 @@
 import math
-from collections import deque
+from collections import defaultdict, deque
 
 TONES = 2
 ID_VALUE = 0x54534500
@@ -14,6 +14,7 @@ RUN = "RUN"
 HOLD = "HOLD"
 
 READ_PIPELINE = 4
+CORRECTED_DELAY = 5
 SEGMENT_WORDS = 8
 QUEUE_WORDS = 256
 
@@ -261,6 +262,7 @@ class Engine:
         self.flags = 0
         self.irq_enable = 0
         self.counts = [[0, 0, 0, 0] for _ in range(self.tones)]
+        self.scheduled = defaultdict(list)
         self.skid = deque()
         self.tready = False
         for tone in self.tone:
@@ -281,6 +283,9 @@ class Engine:
 
     def _count(self, tone, which, amount=1):
         self.counts[tone][which] = min(255, self.counts[tone][which] + amount)
+
+    def _later(self, n, bit, tone=None, which=None):
+        self.scheduled[n].append((bit, tone, which))
 
     def status(self):
         value = self.flags
@@ -381,6 +386,11 @@ class Engine:
             value = 0
         else:
             self.in_reset = False
+            # flags and counts registered from an earlier edge's event
+            for bit, tone, which in self.scheduled.pop(n, []):
+                self._flag(bit, tone)
+                if which is not None:
+                    self._count(tone, which)
             self._reader(n)
             self._stream(n)
             self._tones(n)
@@ -399,12 +409,6 @@ class Engine:
                 segment, corrected = segment_from_codewords(codes)
                 complete = tone.read_start + SEGMENT_WORDS + READ_PIPELINE
                 tone.buffers.append(Buffer(segment, complete))
-                if corrected:
-                    self._flag(CORRECTED, t)
-                    self._count(t, 2, corrected)
-                if segment.bad:
-                    self._flag(UNCORRECTABLE, t)
-                    self._count(t, 3)
                 tone.reading = None
             if tone.reading is None and len(tone.buffers) < 2 and tone.committed:
                 codes, visible = tone.committed[0]
@@ -412,6 +416,10 @@ class Engine:
                     tone.committed.popleft()
                     tone.reading = codes
                     tone.read_start = n
+                    # each corrected word counts one edge after its decoder register
+                    for w, code in enumerate(codes):
+                        if decode(code)[1] == "corrected":
+                            self._later(n + CORRECTED_DELAY + w, CORRECTED, t, 2)
 
     def _reads_now(self, tone, n):
         return tone.reading is not None and tone.read_start <= n < tone.read_start + SEGMENT_WORDS
@@ -429,11 +437,6 @@ class Engine:
                 continue
             last, code = tone.write_register
             tone.write_register = None
-            index = len(tone.partial)
-            if last != (index == SEGMENT_WORDS - 1):
-                tone.partial = []
-                self._flag(FRAMING, t)
-                continue
             tone.partial.append(code)
             if last:
                 tone.committed.append((tone.partial, n + 1 + self.commit_delay))
@@ -444,12 +447,17 @@ class Engine:
             dest, last, code = self.skid[0]
             if dest >= self.tones:
                 self.skid.popleft()
-                self._flag(BAD_DEST)
+                self._later(n + 1, BAD_DEST)
             else:
+                # a word that fails the framing check is discarded as it enters
                 tone = self.tone[dest]
                 if tone.write_register is None and self._occupied(tone, n) < QUEUE_WORDS:
                     self.skid.popleft()
-                    tone.write_register = (last, code)
+                    if last != (len(tone.partial) == SEGMENT_WORDS - 1):
+                        tone.partial = []
+                        self._flag(FRAMING, dest)
+                    else:
+                        tone.write_register = (last, code)
 
         # transfer
         slow = self.refuse_every > 1 and n % self.refuse_every == 0
@@ -490,7 +498,7 @@ class Engine:
             tone.next_muted = tone.muted
             if not (self.ctrl >> t) & 1:
                 if event:
-                    self._drop(t)
+                    self._drop(t, n)
                 tone.next_state = STOPPED
                 tone.next_muted = False
                 tone.run_last = None
@@ -505,7 +513,7 @@ class Engine:
                 if head is not None and head.wait and spaced:
                     start = head
                 else:
-                    self._drop(t)
+                    self._drop(t, n)
             if start is None and head is not None and not head.wait and spaced and (state == SILENT or ending):
                 start = head
 
@@ -517,6 +525,8 @@ class Engine:
                 tone.last_load = n + 1
                 tone.run_last = n + start.length
                 starts.append((t, start))
+                if start.bad:
+                    self._later(n + 1, UNCORRECTABLE, t, 3)
             elif ending:
                 tone.run_last = None
                 if head is not None and head.wait:
@@ -525,8 +535,7 @@ class Engine:
                     assert head is None
                     tone.next_state = SILENT
                     tone.next_muted = False
-                    self._flag(UNDERRUN, t)
-                    self._count(t, 1)
+                    self._later(n + 1, UNDERRUN, t, 1)
             elif state == RUN:
                 tone.action = "advance"
             else:
@@ -540,9 +549,8 @@ class Engine:
                 if (self.beam >> (2 * t)) & 3 == beam:
                     tone.rotation = (tone.rotation + segment.p[0]) & MASK32
 
-    def _drop(self, t):
-        self._flag(TRIG_DROP, t)
-        self._count(t, 0)
+    def _drop(self, t, n):
+        self._later(n + 1, TRIG_DROP, t, 0)
 
     def _samples(self, n):
         sums = [0, 0]
