@@ -43,6 +43,7 @@ module tse_tb;
   localparam logic [3:0] DATA_REMEMBERED = 4'd4;
   localparam logic [3:0] DATA_OLD_IF_ERROR = 4'd5;
   localparam logic [3:0] DATA_BY_RESPONSE = 4'd6;
+  localparam logic [3:0] DATA_TONES_SHOWN = 4'd7;
 
   logic clk;
   logic pclk;
@@ -615,6 +616,10 @@ module tse_tb;
             if (!got_err && !remembered_error[slot] && !remembered_okay[slot] && got !== want_a && got !== want_b)
               fail($sformatf("edge %0d read %03x: %08x expected %08x or %08x", cycle, paddr, got, want_a, want_b));
           end
+          // each tone t in want_a shows bit t or bit 8+t, and no bit outside want_b is set
+          DATA_TONES_SHOWN: if (!got_err && ((((got | (got >> 8)) & want_a) !== want_a) || (got & ~want_b) !== '0))
+            fail($sformatf("edge %0d read %03x: %08x shows a tone of %08x in neither bit t nor 8+t, or a bit outside %08x",
+                           cycle, paddr, got, want_a, want_b));
           default: ;
         endcase
         if (flags[0]) begin

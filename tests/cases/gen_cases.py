@@ -26,7 +26,8 @@ STREAM, TRIG, RSTN, FLUSH, LAT, IVAL_BEGIN, IVAL_END, STALL_BEGIN, STALL_END, TE
 # apb op codes and checks
 WRITE, READ, IRQ = 0x01, 0x02, 0x03
 ERR_ANY, ERR_OKAY, ERR_SLVERR = 0, 1, 2
-DATA_NONE, DATA_EQ, DATA_EITHER, DATA_EQ_IF_OKAY, DATA_REMEMBERED, DATA_OLD_IF_ERROR, DATA_BY_RESPONSE = range(7)
+(DATA_NONE, DATA_EQ, DATA_EITHER, DATA_EQ_IF_OKAY, DATA_REMEMBERED, DATA_OLD_IF_ERROR, DATA_BY_RESPONSE,
+ DATA_TONES_SHOWN) = range(8)
 
 APB_EARLY = 2
 APB_LATE = 24
@@ -75,6 +76,12 @@ def setup_time(at):
     while last_edge(t) < at:
         t += PCLK_PS
     return t
+
+
+def sample_edge(at):
+    """The clk edge at which a register read that the idle master starts for edge at is performed. The request
+    rises at the pclk edge after the setup phase, crosses to clk in two edges, and is served at the third."""
+    return last_edge(setup_time(at) + PCLK_PS // 2) + 3
 
 
 def clear_of_edges(t):
@@ -668,8 +675,53 @@ def underrun():
     for t in range(TONES):
         case.read(end, count_address(t))
     case.read(case.apb_free, STATUS)
+
+    time = status_across_underrun(case, case.apb_free + 40)
+    for t in range(TONES):
+        case.read(time, count_address(t))
+    case.read(case.apb_free, STATUS)
     case.finish(case.apb_free + 60)
     return case
+
+
+def status_across_underrun(case, time):
+    """STATUS read back to back across the end of an underrunning segment on every tone, with the first read
+    taken from 5 states before the segment's last state to 10 after it. The segment is triggered from SILENT,
+    or has no flags and follows a triggered one. Every read must show each tone in RUN or HOLD, or with
+    UNDERRUN."""
+
+    # tone 1 still holds its long level, so every tone stops and starts again from SILENT
+    case.write(time, CTRL, 0, timed=True)
+    case.settle(time, time + 45)
+    case.write(time + 60, CTRL, ALL, timed=True)
+    time = case.apb_free + 20
+    shown = ALL | (ALL << tm.UNDERRUN)
+    for follows in (False, True, False, True):
+        for shift in range(-5, 11):
+            # the slow stream takes a word every third clock, and the first read meets pclk at three phases
+            words = 8 * TONES * (2 if follows else 1)
+            read = time + 3 * words + 80 + shift % 3
+
+            # the read shows the state after the edge before the one that performs it, and the segment's last
+            # state is the one after edge load + duration - 1
+            duration = 8 + shift % 8
+            load = sample_edge(read) - shift - duration
+            for t in range(TONES):
+                if follows:
+                    case.segment(t, level(t % 3, wait=True), time)
+                    case.segment(t, level((t + 1) % 3, duration=duration, wait=False, clear=False), time)
+                    case.pulse(t, load - 10)
+                else:
+                    case.segment(t, level((t + 1) % 3, duration=duration, wait=True), time)
+                    case.pulse(t, load - 2)
+            case.write(read - 50, STATUS, 0xFFFFFFFF, timed=True)
+            case.read(read, STATUS, timed=True, model=False, err=ERR_OKAY, check=DATA_TONES_SHOWN, expect=ALL,
+                      other=shown)
+            for _ in range(2):
+                case.read(0, STATUS, follow=True, model=False, err=ERR_OKAY, check=DATA_TONES_SHOWN, expect=ALL,
+                          other=shown)
+            time = read + 20
+    return case.apb_free + 20
 
 
 def clear():
@@ -1295,6 +1347,7 @@ def clk_reset():
     for step in range(24):
         kind = STREAM_PHASES[step % 3]
         time = reset_in_stream(case, time, step, kind, 250 + step * 6640 // 23, 1 + step % 4)
+
     case.finish(max(time, case.apb_free) + 60)
     return case
 
