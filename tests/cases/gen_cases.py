@@ -1348,6 +1348,14 @@ def clk_reset():
         kind = STREAM_PHASES[step % 3]
         time = reset_in_stream(case, time, step, kind, 250 + step * 6640 // 23, 1 + step % 4)
 
+    # rst_n entering reset at each edge around a calibration write, with the write register free or held
+    time = max(time, case.apb_free + 40)
+    case.write(time, CTRL, 0)
+    time = case.apb_free + 20
+    for held in (False, True):
+        for offset in range(-3, 6):
+            for phase in range(6):
+                time = reset_at_calibration_write(case, time, held, 6 * (offset + 3) + phase, offset, phase)
     case.finish(max(time, case.apb_free) + 60)
     return case
 
@@ -1752,6 +1760,52 @@ def reset_in_stream(case, time, step, kind, offset_ps, hold):
         case.pulse(t, go + 3 * t)
         case.latency(t, go + 3 * t, optional=t > 0)
     return go + 80
+
+
+def pclk_phase(n):
+    """How long after the last rising edge of pclk clk edge n comes, in ps."""
+    return (edge_ps(n) - PCLK_RISE_PS) % PCLK_PS
+
+
+def reset_at_calibration_write(case, time, held, step, offset, phase):
+    """rst_n at its minimum length, with the clk domain entering reset offset edges after a calibration write of
+    the last tone takes its write register. The phase, 0 to 5, sets where that take falls against pclk. With
+    held set, the write waits while the prefetch reads of a first segment keep word 0 of a second one in that
+    register, and takes it in the first clock without a read."""
+    rng = random.Random(70 + 100 * held + step)
+    tone = TONES - 1
+    entry = 0x40 + (5 * step + 18) % 32
+    old, new = rng.sample(range(1 << 32), 2)
+    case.write(time, cal_address(tone, entry), old, model=False, err=ERR_OKAY)
+    base = case.apb_free + 10
+    if held:
+        # the first segment's eight reads keep word 0 of the second in the register until 17 edges after the
+        # first word is offered, and the waiting write takes it at the next edge. The segments start so that
+        # the take falls at one of six points spread over the pclk period.
+        target = (2 * phase + 1) * PCLK_PS // 12
+        begin = min(range(base, base + 14),
+                    key=lambda n: abs((pclk_phase(n + 18) - target + PCLK_PS // 2) % PCLK_PS - PCLK_PS // 2))
+        case.segment(tone, level(step % 3, wait=True), begin)
+        case.segment(tone, level((step + 1) % 3, wait=True), begin)
+        at = begin + 8
+        take = begin + 18
+    else:
+        # the register is taken at the edge after the one that performs the access. Each phase starts one pclk
+        # period later than the one before.
+        at = base + 3 * phase
+        take = sample_edge(at) + 1
+    slot = case.new_slot()
+    case.write(at, cal_address(tone, entry), new, model=False, err=ERR_ANY, remember=True, slot=slot, timed=True,
+               deadline=False)
+
+    # the domain enters reset at the third edge after the one that samples rst_n low
+    first = take + offset - 3
+    fraction = (40, 128, 216)[step % 3]
+    _, first, after = place_reset(case, RST_N, edge_ps(first - 1) + fraction * PERIOD_PS // 256, RST_N_MIN_PS)
+    case.flush(first)
+    case.read(after + 60, cal_address(tone, entry), model=False, err=ERR_OKAY, check=DATA_REMEMBERED, expect=new,
+              other=old, slot=slot)
+    return case.apb_free + 20
 
 
 def presetn_traffic(case, time):
