@@ -80,7 +80,10 @@ First round
      - Both resets are synchronized in assertion too, so every reset change follows a clock
        edge; ``s_axis_tready`` falls one edge before the stream logic resets (see R2-4).
      - bench run ``clk_reset``: ``rst_n`` at 7 phases during calibration writes and stream
-       transfers; the table reads back intact. Pass.
+       transfers passed, but missed a write that ends with ``OKAY`` and is lost when the ``clk``
+       domain enters reset at the edge after the write takes the tone's write register. The case
+       ``rst_n`` at a calibration write in the same run enters reset at each edge from 3 before
+       that take to 5 after it, and fails on the present RTL of both blocks. Open.
    * - DR9
      - A remap between edges 1 and 2 of a frame segment's start gives the rotation to the wrong
        tone.

@@ -45,7 +45,8 @@ workload           32 preloaded 8-clock segments a tone, triggered chirps, holds
 trigger_offsets    triggers 0 to 12 edges after a triggered and after a natural start, on each
                    tone; drop counts and 26 latencies a tone
 underrun           underrun, exact silence, a triggered segment with no stale sample; ``HOLD``
-                   with a late trigger; triggers on an empty and a stopped tone
+                   with a late trigger; triggers on an empty and a stopped tone; ``STATUS`` read
+                   across 64 underruns on every tone (below)
 clear              clears after six frequencies; two rotations on one beam in one clock; a muted
                    frame segment on a shared beam; on every tone, one unit of each of the 16 low
                    frequency bits moving ``dac_data``
@@ -61,16 +62,16 @@ apb_reset          ``presetn`` in each cycle of a write and a read, ``rst_n`` at
                    cases below
 clk_reset          ``rst_n`` at 7 phases of stream and calibration traffic, reset values of the
                    cascades, both triggers held high through ``rst_n`` (no drop, no start until
-                   the next rising edge), the ``test_mode`` bypass, and the ``rst_n`` and
-                   combined cases below
+                   the next rising edge), the ``test_mode`` bypass, the ``rst_n`` and combined
+                   cases below, and ``rst_n`` at each edge around a calibration write
 states             ``STOPPED``, ``SILENT``, ``RUN`` and ``HOLD`` on every tone, stops at non-zero
                    amplitude, durations 0 to 9, a trigger against a rule-2 start, and ``rst_n``
                    in a stream transfer in each state (below)
 rounding           exact ties of both signs in the scale rounding
 =================  =============================================================================
 
-At three tones, underrun, secded, rounding and the first two parts of stall drive tones 0 and 1
-only, and tone 2 stays stopped or silent in them.
+At three tones, secded, rounding, the first two parts of stall and underrun up to its ``STATUS``
+case drive tones 0 and 1 only, and tone 2 stays stopped or silent in them.
 
 Stream upsets
 ~~~~~~~~~~~~~
@@ -110,6 +111,18 @@ check for a missing TLAST.
 so the run shows that each kind of upset was seen, not how many words were dropped. Two upsets
 that cancel, one word moved out of a tone's segment and another moved into it, complete the
 segment with a wrong word. Neither SEC-DED nor the framing check can see that, and no run tries it.
+
+Status at an underrun
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit ``t`` is set while tone ``t`` is in ``RUN`` or ``HOLD``, and an underrun is counted
+at the decision edge of the segment's last state. From the start of a segment until its
+``UNDERRUN`` flag is cleared, every state therefore shows bit ``t`` or bit ``8+t``. The end of the
+underrun run plays 64 underrunning segments on every tone at once, 32 triggered from ``SILENT`` and
+32 without flags after a triggered one. ``STATUS`` is cleared before each segment, and three reads
+follow back to back. The first read shows a state from 5 before the segment's last state to 10
+after it, one edge a step, and each step is made four times. Every read must show each tone with
+one of its two bits, and no other bit. The underrun counts are then read against the model.
 
 Reset cases
 ~~~~~~~~~~~
@@ -181,6 +194,14 @@ transfer                           ``clk`` edge, 8 each while words flow       o
 state                              each with every tone ``STOPPED``,           reset shows whether the tones run or
                                    ``SILENT``, ``RUN`` and ``HOLD``, spread    hold
                                    over the clock period
+``rst_n`` at a          clk_reset  108 resets that enter the ``clk`` domain    the entry read back after each reset:
+calibration write                  from 3 edges before to 5 edges after the    its new value after ``OKAY``, the old or
+                                   edge at which a calibration write of the    the new one after ``PSLVERR``
+                                   last tone takes its write register, with
+                                   the take at 6 points of the ``pclk``
+                                   period, and with the register free or
+                                   holding word 0 of a second segment behind
+                                   the prefetch reads of a first
 ======================  =========  ==========================================  ==========================================
 
 The seeds stand in the header of ``tests/cases/clk_reset.clk.hex`` and
@@ -212,6 +233,37 @@ Some outcomes are not visible to these cases:
 - A copy of the RTL in which ``s_axis_tready`` falls with the stream logic, and one in which the
   skid buffer takes the ``rst_n`` port directly while ``s_axis_tready`` falls a clock later, each
   fail ``clk_reset`` and ``states`` on both configurations.
+- The generator places the take of a calibration write, and the edge at which a ``STATUS`` read is
+  performed, from its own count of the stream and handshake delays, which the specification does
+  not give. A run of the present RTL with its internal signals printed found both at the counted
+  edges in every step. An RTL that is slower there by more than the sweep's margin would move the
+  resets away from the take without failing.
+- Every calibration write in these cases stores a new value in an entry that no segment plays, so
+  a write performed twice would not be seen.
+
+Cases that fail on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases fail on the RTL of commit ``8db98b8``, unchanged since, in both configurations, and with
+them the runs underrun and clk_reset. The other ten runs pass. Both cases pass, and so do all 12
+runs, on a scratch copy of the RTL with the repair given below. That copy is not part of this
+repository.
+
+============================  =========  ======================================  ======================================
+Case                          Run        Failure on the present RTL              Repair in the scratch copy
+============================  =========  ======================================  ======================================
+Status at an underrun         underrun   4 reads of ``0x00000000``, one in each  the ``RUN`` or ``HOLD`` status
+                                         pass, each showing the segment's last   registered one edge later
+                                         state, in which the tone is already
+                                         out of ``RUN`` and its ``UNDERRUN``
+                                         flag is not yet set
+``rst_n`` at a calibration    clk_reset  2 writes end with ``OKAY`` and are      the acknowledge held until the SRAM
+write                                    lost, both with the register held,      edge has passed, two edges after the
+                                         when the domain enters reset at the     take, with no new access taken
+                                         edge after the take while the           meanwhile
+                                         acknowledge is high at a ``pclk``
+                                         rising edge
+============================  =========  ======================================  ======================================
 
 Results
 -------
