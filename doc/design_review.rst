@@ -78,12 +78,14 @@ First round
        hold window and ``s_axis_tready`` drops mid-cycle.
      - medium
      - Both resets are synchronized in assertion too, so every reset change follows a clock
-       edge; ``s_axis_tready`` falls one edge before the stream logic resets (see R2-4).
-     - bench run ``clk_reset``: ``rst_n`` at 7 phases during calibration writes and stream
-       transfers passed, but missed a write that ends with ``OKAY`` and is lost when the ``clk``
-       domain enters reset at the edge after the write takes the tone's write register. The case
-       ``rst_n`` at a calibration write in the same run enters reset at each edge from 3 before
-       that take to 5 after it, and fails on the present RTL of both blocks. Open.
+       edge; ``s_axis_tready`` falls one edge before the stream logic resets (see R2-4). A
+       calibration write is acknowledged at the edge at which its SRAM writes, so a reset that
+       cancels the write also withholds its ``OKAY``.
+     - bench run ``clk_reset``, case ``rst_n`` at a calibration write: the ``clk`` domain enters
+       reset at each edge from 3 before the take of the write register to 5 after it, with the
+       register free and held by prefetch reads; every write that ends with ``OKAY`` reads back
+       its new data. Pass on both blocks (the 7 phases of stream and calibration traffic alone
+       missed this case).
    * - DR9
      - A remap between edges 1 and 2 of a frame segment's start gives the rotation to the wrong
        tone.

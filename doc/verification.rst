@@ -234,44 +234,25 @@ Some outcomes are not visible to these cases:
   skid buffer takes the ``rst_n`` port directly while ``s_axis_tready`` falls a clock later, each
   fail ``clk_reset`` and ``states`` on both configurations.
 - The generator places the take of a calibration write, and the edge at which a ``STATUS`` read is
-  performed, from its own count of the stream and handshake delays, which the specification does
-  not give. A run of the present RTL with its internal signals printed found both at the counted
-  edges in every step. An RTL that is slower there by more than the sweep's margin would move the
+  performed, from its own count of the stream and handshake delays. A scratch run of the RTL of
+  commit ``8db98b8`` with its internal signals printed found both at the counted edges in every
+  step, and the repair of commit ``233a629`` moves neither. An RTL that is slower there by more than the sweep's margin would move the
   resets away from the take without failing.
 - Every calibration write in these cases stores a new value in an entry that no segment plays, so
   a write performed twice would not be seen.
-
-Cases that fail on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Two cases fail on the RTL of commit ``8db98b8``, unchanged since, in both configurations, and with
-them the runs underrun and clk_reset. The other ten runs pass. Both cases pass, and so do all 12
-runs, on a scratch copy of the RTL with the repair given below. That copy is not part of this
-repository.
-
-============================  =========  ======================================  ======================================
-Case                          Run        Failure on the present RTL              Repair in the scratch copy
-============================  =========  ======================================  ======================================
-Status at an underrun         underrun   4 reads of ``0x00000000``, one in each  the ``RUN`` or ``HOLD`` status
-                                         pass, each showing the segment's last   registered one edge later
-                                         state, in which the tone is already
-                                         out of ``RUN`` and its ``UNDERRUN``
-                                         flag is not yet set
-``rst_n`` at a calibration    clk_reset  2 writes end with ``OKAY`` and are      the acknowledge held until the SRAM
-write                                    lost, both with the register held,      edge has passed, two edges after the
-                                         when the domain enters reset at the     take, with no new access taken
-                                         edge after the take while the           meanwhile
-                                         acknowledge is high at a ``pclk``
-                                         rising edge
-============================  =========  ======================================  ======================================
+- Only the variant with the write register held by prefetch reads can lose a write at the
+  bench's clocks: with the register free, the take lands 1.4 to 8.6 ns after a ``pclk`` rising
+  edge, so the acknowledge is never high across one. The free variant guards other timings.
+- The ``STATUS`` case reads only around the end of a segment, not around its load.
 
 Results
 -------
 
 Figures from ``signoff run signoff/tse.toml`` and ``signoff run signoff/tse3.toml``, each with
-``--only lock,design,bench,coverage,mutants``, on commit ``3b1e0bd``, in which ``tse3`` takes the
-rotation presum (``ROTATION_PRESUM``). Both end ``SIGNOFF PARTIAL`` with all five checks passed.
-Each configuration has its own mutant draw.
+``--only design,bench,coverage,mutants`` (``tse``) and ``--only lock,design,bench,coverage,mutants``
+(``tse3``), on commit ``233a629``, whose RTL holds the calibration-write acknowledge at the SRAM
+edge and the registered ``RUN``/``HOLD`` status. Both end ``SIGNOFF PARTIAL`` with every check
+run passed. Each configuration has its own mutant draw.
 
 ==================================  ===========  ===========  ==================================
 Figure                              ``tse``      ``tse3``     Bound
@@ -281,13 +262,11 @@ trigger latency                     11 clocks    11 clocks    at most 14, equal 
 segment interval (workload)         8 clocks     8 clocks     at most 8
 stream hold, tone 1 behind tone 0   8 clocks     8 clocks     none; specified as up to about 256
 stream hold, busy tone's own words  100 clocks   100 clocks   none
-processor time of the 12 runs       0.52 s       0.69 s       40 s
+processor time of the 12 runs       0.50 s       0.57 s       40 s
 line and branch coverage            100%, 100%   100%, 100%   90%
 mutants caught, all modules         29 of 30     29 of 30     85%
 mutants caught, control logic       17 of 20     18 of 20     70%
 ==================================  ===========  ===========  ==================================
-
-The 12 runs one after the other take 0.58 s of wall time at two tones and 0.68 s at three.
 
 Four mutants of the ``tse`` draw survive. No bench stimulus within the interface's protocol shows
 them, for these reasons:
