@@ -5,7 +5,8 @@ CI_CORES ?= 7
 CI_ROOT ?= build/ci
 CI_OUT ?= $(CI_ROOT)/$(BLOCK)
 CI_PLACED = $(RESULTS)/3_place.odb
-CI_SETTINGS = --settings flow/$(BLOCK)/config.mk --settings $(WORK)/outline.mk
+# the outline is frozen in the block's config; outline.mk holds only what the netlist would give
+CI_SETTINGS = --settings flow/$(BLOCK)/config.mk
 CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
 CI_LAYOUT_STEPS = ci-place ci-early ci-floorplan
 
