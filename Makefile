@@ -281,8 +281,8 @@ liberty-check:
 	sed -f tests/cases/liberty_check/trig_setup.sed $(VIEWS)/$(BLOCK)_typ.lib > $(VIEW_CHECK_OUT)/edited_typ.lib
 	@if $(PYTHON) scripts/liberty_check.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
 	  --corners typ --lib typ=$(VIEW_CHECK_OUT)/edited_typ.lib --work $(VIEW_CHECK_OUT)/edited \
-	  > $(VIEW_CHECK_OUT)/edited.txt; then echo "liberty check passed an edited view"; exit 1; fi
-	grep -q '^fail: typ: trig\[0\] setup (rise)' $(VIEW_CHECK_OUT)/edited.txt
+	  > $(VIEW_CHECK_OUT)/edited_liberty.txt; then echo "liberty check passed an edited view"; exit 1; fi
+	grep -q '^fail: typ: trig\[0\] setup (rise)' $(VIEW_CHECK_OUT)/edited_liberty.txt
 	$(PYTHON) scripts/liberty_check.py --block $(BLOCK) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef --views $(VIEWS) \
 	  --work $(VIEW_CHECK_OUT)/liberty > $(VIEW_CHECK_OUT)/liberty_check.txt; status=$$?; \
 	  cat $(VIEW_CHECK_OUT)/liberty_check.txt; exit $$status
@@ -292,9 +292,9 @@ lef-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@for edit in tests/cases/lef_check/*.sed; do \
 	  sed -f $$edit $(VIEWS)/$(BLOCK).lef > $(VIEW_CHECK_OUT)/edited.lef; \
-	  if $(LEF_CHECK) --block $(BLOCK) --lef $(VIEW_CHECK_OUT)/edited.lef > $(VIEW_CHECK_OUT)/edited.txt; then \
+	  if $(LEF_CHECK) --block $(BLOCK) --lef $(VIEW_CHECK_OUT)/edited.lef > $(VIEW_CHECK_OUT)/edited_lef.txt; then \
 	    echo "check_lef passed $$edit"; exit 1; fi; \
-	  echo "$$edit:"; grep '^fail' $(VIEW_CHECK_OUT)/edited.txt || exit 1; \
+	  echo "$$edit:"; grep '^fail' $(VIEW_CHECK_OUT)/edited_lef.txt || exit 1; \
 	done
 	$(LEF_CHECK) --block $(BLOCK) --lef $(VIEWS)/$(BLOCK).lef
 

@@ -8,12 +8,11 @@ the slow, typical and fast corners, constraints of each mode at the slow and fas
 ``make views`` writes the GDS, the netlist and the parasitics beside them. The views and their checks are described in
 doc/views.rst.
 
-The figures below come from ``release-5``, the block built by ``make signoff`` from a clean
-checkout of commit ``28f11fa``, and from the script named with each. Figures marked *views* come
+The figures below come from ``dual-4``, the block built by ``make signoff`` from a clean
+checkout of commit ``5a75fe9``, and from the script named with each. Figures marked *views* come
 from the views that ``flow/views.tcl`` wrote in that run, which are the views committed in
-``handoff/``. The routed block of ``release-5`` is the layout of ``release-3`` (release 1.0), with
-the same DEF, netlist and GDS shapes, so every figure of the block is release 1.0's
-(runs/closing.rst).
+``handoff/``. The routed block of ``dual-4`` is a new layout of the RTL of commit ``233a629``, whose
+RTL, constraints and flow ``5a75fe9`` shares, on the frozen outline of 1337.28 x 1632.96 um.
 
 Outline
 -------
@@ -68,7 +67,7 @@ Every signal pin is a 0.3 x 1.0 um rectangle on Metal4, at the edge of the outli
 track. North pins span y 1631.96 to 1632.96 um. Notch pins span y 816.48 to 817.48 um, on the bar's
 lower edge facing the DAC interface macro. Within each group the pins stand from west to east in
 the order of their names, bus bits in rising order. The table is printed by
-``scripts/check_lef.py`` (*views*, ``release-5``).
+``scripts/check_lef.py`` (*views*, ``dual-4``).
 
 ========================  ======  ====  ===========  ======================================================
 Group                     Edge    Pins  x (um)       Order from west to east
@@ -107,15 +106,16 @@ Figure                   Pins  Range (um2)        Note
 Gate area, inputs        138   0 to 0.2132        0 on the five unconnected inputs
                                                   (``paddr[1:0]``, ``pprot[2:0]``)
 Diffusion area, outputs  76    0.7068 and 0.7086  one buffer drives each output
-Diffusion area, inputs   22    2.0154             an antenna diode on the net
+Diffusion area, inputs   23    2.0154             an antenna diode on the net
 Metal area, Metal1       209   0.0609 to 0.1827
-Metal area, Metal2       209   0.1459 to 73.03
-Metal area, Metal3       209   0.1459 to 97.60
-Metal area, Metal4       214   0.3000 to 81.95    the pin's own 0.3 um2 included
-Metal area, Metal5       16    2.746 to 92.22
+Metal area, Metal2       209   0.1459 to 62.76
+Metal area, Metal3       209   0.1459 to 80.70
+Metal area, Metal4       214   0.3000 to 96.23    the pin's own 0.3 um2 included
+Metal area, Metal5       28    0.4420 to 71.77
 Cut area, Via1           209   0.0361 to 0.1083
-Cut area, Via2 and Via3  209   0.0361 to 0.2527
-Cut area, Via4           16    0.0722 to 0.1444
+Cut area, Via2           209   0.0361 to 0.3249
+Cut area, Via3           209   0.0361 to 0.2527
+Cut area, Via4           28    0.0722
 =======================  ====  =================  ================================
 
 Power
@@ -126,7 +126,7 @@ the west arm run the whole height of the block. Over each SRAM column they are t
 that feed the macro's VDD!, VDDARRAY! and VSS! bars, and each channel has a VDD and a VSS strap.
 The straps in the bar start at its lower edge (y 818.12 um) and stand in VDD and VSS pairs at a
 75.6 um pitch. The block contains no TopMetal2 and no TopVia2 (``scripts/check_gds_layers.py``,
-``release-5``).
+``dual-4``).
 
 ===  ======  =======  ======  ====================================================================
 Net  Straps  In arm   In bar  Centres (x, um)
@@ -141,7 +141,7 @@ VSS  15      6        9       72.69, 171.46, 258.23, 404.25, 503.02, 589.79, 665
 The chip's TopMetal2 straps run east-west over the block in pairs every 150 um, VDD at
 y = 37.5 + 150k um and VSS at y = 112.5 + 150k um, and connect to the straps of their own net by
 TopVia2 where they cross them. That gives 155 VDD and 120 VSS crossings, and every strap is crossed
-at least once by its own net (``scripts/check_lef.py``, *views*, ``release-5``). These crossings are
+at least once by its own net (``scripts/check_lef.py``, *views*, ``dual-4``). These crossings are
 the sources of the block's IR analysis (``[power]`` in ``signoff/tse.toml``), so the chip's pairs
 must stand at exactly these heights, or the analysis must be run again with the new positions.
 The spacing of TopMetal2 lines (the kit's rule TM2.bR) is the chip's to meet.
@@ -160,13 +160,13 @@ The limit of 3% on each rail covers the drop from the chip's supply to every cel
 the chip's grid and of the block's grid add. The block keeps 1% for itself, measured from the
 TopMetal2 crossings above, and the chip's grid may drop the remaining 2% between its supply and
 those crossings. The block's own sign-off still holds the whole 3% (``signoff/tse.limits.toml``),
-so the 1% share is a figure of this document, which ``release-5`` meets on both rails.
+so the 1% share is a figure of this document, which ``dual-4`` meets on both rails.
 
 ======  ======================  ========================================================
-Rail    Drop on ``release-5``   Source
+Rail    Drop on ``dual-4``      Source
 ======  ======================  ========================================================
-VSS     3.00 mV, 0.25%          ``signoff run``, ir check, ``release-5``: 1.2 V, 39.6 mW
-VDD     2.17 mV, 0.18%          on the workload run at the typical corner
+VSS     2.58 mV, 0.21%          ``signoff run``, ir check, ``dual-4``: 1.2 V, 39.2 mW
+VDD     2.39 mV, 0.20%          on the workload run at the typical corner
 ======  ======================  ========================================================
 
 Clocks
@@ -177,27 +177,27 @@ inside the block, so the chip's tree ends at the two pins. The ``clk`` tree take
 pins early, from its root, and delays the register tree behind them, so the earliest sinks are the
 four SRAM clock pins and the latest are registers. The insertion delays below are the Liberty
 views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge), which
-``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``release-5``):
+``scripts/liberty_check.py`` finds equal to the block's own within 1 ps (*views*, ``dual-4``):
 from the pin, with sign-off's parasitics for the corner, without OCV.
 
 =======  ======  ===========  ===========
 Clock    Corner  Min (ns)     Max (ns)
 =======  ======  ===========  ===========
-clk      slow    0.739        2.642
-clk      typ     0.467        1.636
-clk      fast    0.314        1.100
-pclk     slow    1.063        1.112
-pclk     typ     0.651        0.681
-pclk     fast    0.423        0.442
+clk      slow    0.746        2.283
+clk      typ     0.470        1.429
+clk      fast    0.315        0.960
+pclk     slow    0.983        1.040
+pclk     typ     0.605        0.642
+pclk     fast    0.395        0.421
 =======  ======  ===========  ===========
 
 The chip's tree should treat each pin as a sink with the maximum figure as its insertion delay,
 because that is where the registers are clocked. The SRAMs lead the registers on purpose, by at
-least 1.0 ns at the slow corner (1.783 ns on ``release-5``, ``scripts/clock_report.py``), and the
+least 1.0 ns at the slow corner (1.360 ns on ``dual-4``, ``scripts/clock_report.py``), and the
 minimum figure belongs to them. Note that OpenSTA, with ideal clocks at the chip, takes the views'
-clock-to-output less the maximum insertion delay (0.510 ns instead of 3.152 ns for
-``dac_data[0]`` at the slow corner, *views*), so port timing at the chip means something only once
-its clocks are propagated.
+clock-to-output less the maximum insertion delay (0.804 ns instead of 3.087 ns for
+``dac_data[0]`` at the slow corner and 10 fF, *views*), so port timing at the chip means something
+only once its clocks are propagated.
 
 Port budgets
 ------------
@@ -249,8 +249,8 @@ run at 25 MHz (40 ns) and every port takes half the period.
 
 The views carry no OCV, because ``write_timing_model`` sets the derates aside. The chip must apply
 its own derates to the block's arcs, and the block's own figures with its 5% OCV are given beside
-the views' in doc/views.rst. At the slow corner, OCV makes the setup at the inputs 0.07 to 0.23 ns
-larger and the clock-to-output 0.08 to 0.16 ns later.
+the views' in doc/views.rst. At the slow corner, OCV makes the setup at the inputs 0.09 to 0.21 ns
+larger and the clock-to-output 0.08 to 0.15 ns later (*views*, ``dual-4``).
 
 Resets and test
 ---------------
@@ -273,17 +273,17 @@ While ``clk`` is in reset, ``s_axis_tready`` is low and every APB access ends wi
 For scan shift, ``test_mode`` and ``scan_en`` are 1, ``rst_n`` and ``presetn`` are held at 1, and
 both clocks run at 25 MHz. The chains are mux-scan, stitched by location, and no chain mixes the
 two clock domains. The longest chain needs 694 shift cycles, 27.8 us at 25 MHz. Lengths are from
-``scripts/scan_shift.sh`` on ``release-5``, which shifts a pattern through every chain.
+``scripts/scan_shift.sh`` on ``dual-4``, which shifts a pattern through every chain.
 
-=========  =====  =======  ===========================
-Chain      Clock  Flops    Ports
-=========  =====  =======  ===========================
-0 to 5     clk    693      ``scan_in[n]``, ``scan_out[n]``
-6          clk    694      ``scan_in[6]``, ``scan_out[6]``
-7          pclk   94       ``scan_in[7]``, ``scan_out[7]``
-=========  =====  =======  ===========================
+=============  =====  =======  ===========================
+Chain          Clock  Flops    Ports
+=============  =====  =======  ===========================
+0 and 3        clk    693      ``scan_in[n]``, ``scan_out[n]``
+1, 2, 4 to 6   clk    694      ``scan_in[n]``, ``scan_out[n]``
+7              pclk   94       ``scan_in[7]``, ``scan_out[7]``
+=============  =====  =======  ===========================
 
-The shift mode meets setup on ``release-5``, by 0.479 ns at the slow corner.
+The shift mode meets setup on ``dual-4``, by 0.545 ns at the slow corner.
 
 SRAM pins
 ---------
@@ -311,29 +311,39 @@ stream and ``dac_data`` for the queues).
 What was checked
 ----------------
 
-The block was checked on ``release-5`` by the whole ``signoff run`` and by the project's own checks
-(``make own-checks``), both run by ``make signoff``. The own checks pass 10 of 10, and the sign-off
-report ends with this verdict::
+The block was checked on ``dual-4`` by the whole ``signoff run`` and by the project's own checks
+(``make own-checks``), both run by ``make signoff``. The sign-off report ends with this verdict::
 
-  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+  SIGNOFF FAIL tse (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
 
-The views were checked by ``scripts/liberty_check.py``, ``scripts/check_lef.py``,
+The one failing check, ``rebuilt``, compares the views in ``handoff/`` with the views of the run,
+and in that run ``handoff/`` held the views of the block of ``release-5``. The views now in
+``handoff/`` and the loop report ``handoff/tse_loops.txt`` are byte for byte those of ``dual-4``
+(``cmp``). ``rebuilt`` was not run again on them.
+
+The own checks passed 9 of 10 in that run. The floorplan check failed on the outline alone,
+because it compared the frozen outline with the width that ``flow/outline.py`` derives from the
+netlist (1340.16 um). ``scripts/check_floorplan.py`` reads the frozen outline from
+``flow/tse/config.mk`` alone, and run by hand on the routed database of ``dual-4`` it passes 10 of
+10. The views were checked by ``scripts/liberty_check.py``, ``scripts/check_lef.py``,
 ``scripts/sdc_check.py`` and the integration trial (doc/views.rst).
 
 =========================================  ==========================================================
-Check                                      Result on ``release-5``
+Check                                      Result on ``dual-4``
 =========================================  ==========================================================
 DRC and LVS, the kit's rules               clean; the SRAMs' insides are the kit's and not checked
 Antennas inside the block                  none over the ratio of 200
-Static IR drop                             0.25% on VSS, 0.18% on VDD, from the chip's crossings
-Setup at the slow corner, 5% OCV           met in func, +0.226 ns
-                                           (``u_tone[1].u_tone.u_queue.used_q[8]`` to
-                                           ``u_tone[1].u_tone.u_queue.write_q[18]``);
-                                           met in shift, +0.479 ns
-Hold at the fast corner                    met, +0.040 ns
-Capacitance                                met: 54.2 fF at most, on a queue SRAM output, against 64 fF
+Static IR drop                             0.21% on VSS, 0.20% on VDD, from the chip's crossings
+Setup at the slow corner, 5% OCV           met in func, +0.425 ns
+                                           (``u_tone[0].u_tone.u_queue.capture_q[61]`` to
+                                           ``u_tone[0].u_tone.u_queue.read_data[55]``);
+                                           met in shift, +0.545 ns
+Hold at the fast corner                    met, +0.044 ns
+Capacitance                                met: 63.0 fF at most, on a queue SRAM output
+                                           (``u_tone[1]``, ``A_DOUT[27]``), against 64 fF
 TopMetal2 in the layout                    none
-Liberty views against the block            within 1.2 ps at every corner
+Floorplan check on the routed block        10 of 10, run by hand (above)
+Liberty views against the block            within 1.6 ps at every corner
 Hand-off SDC in a plain STA session        every class of both modes at the slow and fast corners
                                            equal to the block's within 1 ps
 Abstract LEF                               passes, with the L and the notch free, every signal pin
@@ -341,7 +351,8 @@ Abstract LEF                               passes, with the L and the notch free
                                            TopMetal1
 Integration trial                          155 VDD and 120 VSS crossings joined, 214 of 214 pins
                                            routed, no router violation, no antenna violation
-Views in ``handoff/``                      equal to the views of this run (``rebuilt``, 9 of 9)
+Views in ``handoff/``                      equal to the views of this run, byte for byte (``cmp``),
+                                           and not yet compared by ``rebuilt``
 =========================================  ==========================================================
 
 Every note of that sign-off run is listed below with what covers the item instead. A note says
@@ -370,10 +381,6 @@ what a check left out or estimated.
        netlists.
    * - ``scan_out[0]`` to ``scan_out[7]`` are not compared.
      - The scan shift simulation checks each chain at its ``scan_out``.
-   * - The RTL comparison is not a full proof at 20 of 15,858 points, which rest on 20,000 random
-       cycles.
-     - The sign-off run's random cycles found no difference, and the ``secded`` bench run passes on
-       the final netlist. See below.
    * - Five unread inputs are listed.
      - Each has its reason under ``[[allow]]`` in ``signoff/tse.toml`` (``paddr[1:0]`` select no
        register, ``pprot`` is not decoded).
@@ -395,9 +402,6 @@ what a check left out or estimated.
      - The kit's KLayout deck checks the same enclosures and finds no violation: V1.c to V4.c,
        TV1.c, TV1.d, TV2.c and TV2.d among its main rules, and M1.c to M5.c, M1.c1 to M5.c1 and
        V1.c1 to V4.c1 among its extra rules.
-   * - The DRC of ``signoff run --release`` leaves the kit's extra rules out for a block of over
-       10,000 cells.
-     - The DRC of ``make signoff`` runs them and finds no violation.
    * - Nets with a non-default rule were held to the LEF's spacing, not to the rule's.
      - The rule doubles the spacing of the upper clock tree's nets. Nothing checks the doubled
        spacing. Their coupling enters timing through the extracted parasitics, and crosstalk on
@@ -424,18 +428,10 @@ what a check left out or estimated.
    * - The recorded figures were written to ``runs/signoff.csv`` and not compared.
      - ``signoff run --release`` compares them with the committed record.
 
-The 20 points left to random cycles are registers of the queues' SEC-DED decoders: ``read_bad``
-and bits 0, 1 and 10 to 19 of ``read_data`` in tone 0, and bits 1 and 19 to 24 of ``read_data``
-in tone 1. The logs of the comparison show that its SAT step stopped on these 20 outputs at its
-conflict limit with no counterexample, and that each depends only on the 64 bits of the queue's
-captured word. Synthesis maps each decoder's exclusive-OR trees in its own way, so the proof finds
-few internal points to match and must take each output whole. In the synthesized and the final
-netlists the decoders are the same cells, apart from buffers and scan flops, so the points are not
-left open by a change after synthesis. The ``secded`` bench run, which places a single error at
-each of the 64 positions of tone 0's words and double errors on both tones, passes on the final
-netlist. Which of the decoders' bits stay undecided follows the solver's course and was not traced
-further. These findings were read from the sign-off run and the netlists of ``release-3``, whose
-compare points and notes ``release-5`` repeats.
+The comparison of the final netlist with the RTL proved every compare point in ``dual-4`` (68
+outputs, 5006 register next states and 872 macro inputs), so none rests on random cycles.
+``signoff run --release`` leaves the kit's extra DRC rules out for a block of over 10,000 cells,
+and the DRC of ``make signoff`` runs them and finds no violation.
 
 These were not checked either:
 

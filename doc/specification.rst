@@ -399,13 +399,10 @@ that a mask can select changes in that clock:
 A tone in a mask starts at that edge, so its head has held the same field for at least two clocks,
 and the sum registered one edge before the decision is the sum that the decision selects. The
 outputs, the trigger latency of 11 clocks and every sample are therefore the same as without the
-parameter. On the frozen RTL (commit ``8db98b8``) all 12 bench runs of ``tse3`` match the model
-bit for bit in a Verilator build of the bench, with a latency of 11 clocks in each of the 7 runs
-that trigger a segment.
+parameter. On the RTL of commit ``233a629`` all 12 bench runs of ``tse3`` match the model bit for
+bit, with a trigger latency of 11 clocks (Verification, Results).
 
-``tse`` is built without the parameter. Its synthesized netlist is unchanged: the netlist that
-``make synth`` writes for ``tse`` at commit ``8db98b8`` equals that of release 1.0.1 apart from
-source-path attributes.
+``tse`` is built without the parameter, so the presum adds nothing to its netlist.
 
 The bar of ``tse3`` is cut into one slice a tone, with boxes for the shared logic, and the presum
 goes with the middle tone's slice, since it reads every tone's head and feeds every tone's phase
@@ -487,17 +484,19 @@ nearer 32,000, so ``tse`` holds 2 tones, with two bays and four SRAMs in the wes
 holds the planned 3 tones, with three bays and six SRAMs. Per-tone throughput and every rule above
 are the same at both sizes.
 
-The frozen RTL of each block was synthesized by ``make synth`` and counted in the same way from
-its synthesis report. The ``tse`` row is the RTL of commit ``4166b32``, synthesized in the working
-tree of commit ``38e43e5``, and its netlist has not changed since (Three-tone derivative). The
-``tse3`` row is the RTL of commit ``8db98b8``, synthesized in run ``place3-h``.
+The present RTL of both blocks (commit ``233a629``) was synthesized by ``make synth`` in run
+``dual-4`` and counted by ``flow/outline.py``. The buffers are ABC's, which the flow removes.
 
 ========  =====  ===========  ========  ==========  =====
 Block     TONES  Logic cells  Buffers   Flip-flops  SRAMs
 ========  =====  ===========  ========  ==========  =====
-``tse3``  3      58,586       62,080    7,480       6
-``tse``   2      36,262       7,949     4,946       4
+``tse3``  3      58,515       62,009    7,485       6
+``tse``   2      36,625       8,148     4,950       4
 ========  =====  ===========  ========  ==========  =====
+
+The RTL at the freeze of ``tse3`` (commit ``8db98b8``, run ``place3-h``) gave 58,586 logic cells and
+7,480 flip-flops at three tones, and the repair of ``233a629`` added one flip-flop a tone and two
+in the register file.
 
 Before the presum, the synthesis of commit ``38e43e5``'s working tree gave ``tse3`` 53,158 logic
 cells and 7,250 flip-flops, 6.8% above the first synthesis, and these set its first outline
@@ -511,17 +510,17 @@ shortens the design's longest path tightens the mapping of every path: at a fixe
 presum adds 406 cells, and about 4,900 cells of the rise come from the tighter mapping (study
 ``synth-wl``, ``runs/synthesis_wireload.rst``).
 
-The two-tone count is four cells above that of ``release-3`` below. The buffers are ABC's, which
-the flow removes, so they enter neither the count nor the outline. ABC inserts nearly eight times
+ABC's buffers enter neither the count nor the outline. ABC inserts nearly eight times
 as many at three tones as at two because it times with the Liberty's wire-load model chosen by the
 design's area: ``tse3`` maps to 451,869 um2 and gets the ``100k`` model, ``tse`` to 280,021 um2 and
 the ``50k`` model. The upsizing that comes with those buffers stays after their removal and costs
 ``tse3`` 5.0% of logic area, which widened its outline by 65.28 um (``synth-wl``). This specification
 limits ``tse`` to 64,000 cells and ``tse3`` to 100,000, twice each block's planned size.
 
-As built (``release-3``), ``tse`` holds 44,213 cells from synthesis, 36,258 of them logic, and
-4,946 flip-flops. Placement starts at 54.2% of the L (602,597 um2 of cells with scan, and
-285,338 um2 of SRAM), and the tree, repair and ties take the routed block to 61.7%.
+As built in ``dual-4``, ``tse`` holds 44,775 cells from synthesis, 36,623 of them logic, and 4,950
+flip-flops. Placement starts at 54.3% of the L (604,660 um2 of cells with scan, and 285,338 um2 of
+SRAM), and the tree, repair and ties take the routed block to 61.3% (floorplan check on the
+routed block).
 
 Outline
 -------
@@ -552,6 +551,11 @@ the synthesis of the frozen RTL of ``tse3`` (run ``place3-h``, commit ``8db98b8`
 So W = 4/3 x 1,399,620 / 0.54 / 1632.96 = 2116.31 um, which becomes 2116.80 um. The RTL before
 the presum gave 882,746 um2 with scan and W = 1982.40 um by the same formula. The ``tse`` figures
 are those of its frozen outline, and the ``tse3`` figures those of run ``place3-h``.
+
+A frozen outline does not follow the netlist. On the RTL of commit ``233a629`` the formula gives
+W = 1340.16 um for ``tse`` and 2110.08 um for ``tse3`` (run ``dual-4``: 600,441 and 967,453 um2
+of cells with scan), and both blocks keep the W of the table below, at a starting utilization of
+54.08% and 53.83%. The floorplan check holds each block to its frozen W.
 
 =================================  =========================  =========================
 Figure                             ``tse``                    ``tse3``
@@ -599,21 +603,19 @@ the channel widens to 221.98 um in ``tse3``.
 Freeze
 ------
 
-The RTL of ``tse`` is frozen at commit ``4166b32``. Commits ``6e68804`` and ``8db98b8`` added
-``ROTATION_PRESUM`` and the registers behind it, which ``tse`` leaves out, and its synthesized
-netlist is unchanged (Three-tone derivative). The outline of ``tse`` is frozen with its RTL, at
-the figures above.
+The outline of ``tse`` was frozen with its RTL at commit ``4166b32``, and that of ``tse3`` with its
+first full pass at commit ``8db98b8``, at the figures above. Each outline is a goal of the
+specification's limits on the bounding box area, at most 2,183,725 um2 for ``tse`` and 3,456,650
+um2 for ``tse3``, and never grows.
 
-The RTL of ``tse3`` is frozen with its first full pass, at commit ``8db98b8``, the last commit that
-changed a file in ``rtl/``. Its outline is frozen with it at W x H = 2116.80 x 1632.96 um, a
-bounding box of 3,456,649.728 um2 (run ``place3-h``). The outline joins the specification's
-limits of ``tse3`` as a goal on the bounding box area, and never grows after that. No file in
-``rtl/`` has changed since; the first clean ``make signoff`` of both blocks from one commit on
-this RTL is the run ``dual-3`` (commit ``3b025b5``), which built ``tse3`` to GDS at this outline
-(``runs/tse3_pass.rst``).
-
-Both blocks build from the one RTL tree, so any later change to it needs a reason from a report, a
-review row or a failing test, given in its commit message.
+After a freeze, a change to the RTL needs a reason from a report, a review row or a failing test,
+given in its commit message. Both blocks build from the one RTL tree. Commits ``6e68804`` and
+``8db98b8`` added ``ROTATION_PRESUM``, which ``tse`` leaves out. Commit ``233a629`` acknowledges a
+calibration write at its SRAM edge and registers the ``RUN``/``HOLD`` status one edge later, for
+the two bench cases that its message names, and is the last commit that changed a file in
+``rtl/``. Both blocks were laid out again from it at their frozen outlines, by a clean ``make
+signoff`` of commit ``5a75fe9``, whose RTL, constraints and flow are those of ``233a629`` (run
+``dual-4``, ``runs/rtl_repair.rst``).
 
 Test
 ----

@@ -38,55 +38,54 @@ The tolerance is small against the 215 ps setup uncertainty of ``clk``, and view
 same parasitics and constraints are reproduced to 2 ps (table below). The block is timed without derates, as the views are
 written, and with the constraints' 5% OCV for the margin that the views do not carry.
 
-The table below is the driver's output for the views of ``release-5``, the block built by
-``make signoff`` from a clean checkout of commit ``28f11fa``. These are the views committed in
-``handoff/``, and the output is the same as for the views of ``release-3`` (release 1.0), which
-were the same files. Each cell holds the later of the rising and falling edge in ns, the larger
+The table below is the driver's output for the views of ``dual-4``, the block built by
+``make signoff`` from a clean checkout of commit ``5a75fe9``. These are the views committed in
+``handoff/``. Each cell holds the later of the rising and falling edge in ns, the larger
 difference in ps, and the block's figure with OCV in ns.
 
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 port             check          clock slow view diff ps OCV    typ view  diff ps OCV    fast view diff ps OCV
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
-s_axis_tdata[0]  setup          clk      -0.730     0.0 -0.533    -0.523     0.0 -0.402    -0.414     0.0 -0.336
-s_axis_tdata[63] setup          clk      -0.353     0.0 -0.139    -0.268     0.0 -0.136    -0.218     0.0 -0.131
-s_axis_tvalid    setup          clk      -0.026     0.0  0.201    -0.068     0.0  0.072    -0.108     0.0 -0.017
-s_axis_tlast     setup          clk      -0.293    -0.0 -0.088    -0.240     0.0 -0.114    -0.205     0.0 -0.122
-s_axis_tdest[1]  setup          clk      -0.470     0.0 -0.261    -0.344     0.0 -0.215    -0.269     0.0 -0.184
-trig[0]          setup          clk      -1.195     0.0 -1.019    -0.785     0.0 -0.676    -0.549     0.0 -0.477
-trig[1]          setup          clk      -1.398     0.0 -1.241    -0.875     0.0 -0.778    -0.601     0.0 -0.535
-paddr[2]         setup          pclk      0.071     0.0  0.166     0.025    -0.0  0.083    -0.011     0.0  0.025
-psel             setup          pclk      2.631     0.0  2.852     1.503     0.0  1.633     0.908     0.0  0.991
-penable          setup          pclk      1.180     0.0  1.328     0.712     0.0  0.803     0.437     0.0  0.495
-pwrite           setup          pclk      1.343     0.0  1.499     0.710     0.0  0.801     0.364     0.0  0.419
-pwdata[31]       setup          pclk     -0.416     0.0 -0.347    -0.244     0.0 -0.201    -0.162     0.0 -0.134
-pstrb[0]         setup          pclk      0.240     0.0  0.345     0.113    -0.0  0.175     0.031     0.0  0.070
-dac_data[0]      output         clk       3.152    -0.5  3.310     1.957    -0.2  2.055     1.303    -0.2  1.369
-dac_data[15]     output         clk       3.125    -0.5  3.282     1.942    -0.4  2.039     1.295    -0.4  1.360
-dac_data[16]     output         clk       3.266    -0.4  3.430     2.023    -0.5  2.124     1.342    -0.4  1.410
-dac_data[31]     output         clk       3.152    -0.5  3.310     1.958    -0.5  2.056     1.305    -0.6  1.371
-s_axis_tready    output         clk       3.042    -0.3  3.194     1.893    -0.4  1.988     1.262    -0.4  1.325
-pready           output         pclk      1.750    -0.4  1.838     1.073    -0.4  1.127     0.693    -0.5  0.729
-pslverr          output         pclk      1.873    -0.9  1.967     1.141    -1.2  1.199     0.733    -1.1  0.770
-prdata[0]        output         pclk      1.649    -0.3  1.731     1.013    -0.5  1.064     0.659    -0.3  0.692
-prdata[31]       output         pclk      1.786    -0.4  1.876     1.093    -0.4  1.148     0.706    -0.4  0.742
-irq              output         pclk      1.746    -0.4  1.833     1.067    -0.4  1.121     0.688    -0.4  0.723
-clk              insertion min  clk       0.739     0.0      -     0.467     0.0      -     0.314     0.0      -
-clk              insertion max  clk       2.642     0.0      -     1.636     0.0      -     1.100     0.0      -
-pclk             insertion min  pclk      1.063     0.0      -     0.651    -0.0      -     0.423     0.0      -
-pclk             insertion max  pclk      1.112     0.0      -     0.681     0.0      -     0.442     0.0      -
+s_axis_tdata[0]  setup          clk      -0.129     0.0  0.061    -0.158     0.0 -0.043    -0.177     0.0 -0.103
+s_axis_tdata[63] setup          clk      -0.116     0.0  0.074    -0.105     0.0  0.012    -0.092     0.0 -0.014
+s_axis_tvalid    setup          clk       0.182     0.0  0.376     0.069     0.0  0.193     0.000     0.0  0.081
+s_axis_tlast     setup          clk      -0.240    -0.0 -0.056    -0.176     0.0 -0.062    -0.135     0.0 -0.059
+s_axis_tdest[1]  setup          clk      -0.233     0.0 -0.048    -0.180     0.0 -0.067    -0.145     0.0 -0.070
+trig[0]          setup          clk      -1.339     0.0 -1.215    -0.875     0.0 -0.798    -0.609     0.0 -0.558
+trig[1]          setup          clk      -1.062     0.0 -0.918    -0.667     0.0 -0.578    -0.458     0.0 -0.399
+paddr[2]         setup          pclk      0.079     0.0  0.167     0.031    -0.0  0.084    -0.005     0.0  0.029
+psel             setup          pclk      2.604     0.0  2.815     1.455     0.0  1.579     0.839     0.0  0.914
+penable          setup          pclk      1.238     0.0  1.383     0.741     0.0  0.829     0.453     0.0  0.510
+pwrite           setup          pclk      0.843     0.0  0.967     0.447     0.0  0.520     0.222     0.0  0.266
+pwdata[31]       setup          pclk      0.394     0.0  0.497     0.203     0.0  0.265     0.095     0.0  0.134
+pstrb[0]         setup          pclk      0.614     0.0  0.727     0.322     0.0  0.389     0.150     0.0  0.191
+dac_data[0]      output         clk       3.087    -0.2  3.242     1.897    -0.4  1.992     1.242    -0.3  1.304
+dac_data[15]     output         clk       2.841    -0.3  2.983     1.756    -0.4  1.845     1.160    -0.3  1.218
+dac_data[16]     output         clk       2.843    -0.5  2.986     1.757    -0.5  1.845     1.159    -0.5  1.218
+dac_data[31]     output         clk       2.807    -0.9  2.948     1.740    -0.6  1.828     1.153    -0.7  1.212
+s_axis_tready    output         clk       2.722    -0.5  2.859     1.694    -0.4  1.780     1.129    -0.3  1.185
+pready           output         pclk      1.861    -0.4  1.955     1.135    -0.5  1.192     0.731    -0.4  0.768
+pslverr          output         pclk      1.848    -1.1  1.941     1.130    -1.0  1.188     0.726    -1.1  0.763
+prdata[0]        output         pclk      1.728    -0.6  1.815     1.063    -0.6  1.117     0.690    -0.5  0.725
+prdata[31]       output         pclk      1.714    -1.3  1.801     1.056    -1.5  1.110     0.685    -1.6  0.720
+irq              output         pclk      1.560    -0.2  1.638     0.962    -0.3  1.011     0.630    -0.3  0.662
+clk              insertion min  clk       0.746     0.0      -     0.470     0.0      -     0.315     0.0      -
+clk              insertion max  clk       2.283     0.0      -     1.429     0.0      -     0.960     0.0      -
+pclk             insertion min  pclk      0.983     0.0      -     0.605     0.0      -     0.395    -0.0      -
+pclk             insertion max  pclk      1.040     0.0      -     0.642     0.0      -     0.421     0.0      -
 ================ ============== ===== ========= ======= ====== ========= ======= ====== ========= ======= ======
 
-Every figure of the views lies within 1.2 ps of the block's (clock-to-output of ``pslverr``), and
-the insertion delays agree to the 0.1 ps that the table prints.
+Every figure of the views lies within 1.6 ps of the block's (clock-to-output of ``prdata[31]`` at
+the fast corner), and the insertion delays agree to the 0.1 ps that the table prints.
 
 Each corner's every edge, with the load used, is written to ``liberty_check.txt`` in the work
 folder. The check was seen to fail on a typical view in which ``tests/cases/liberty_check/trig_setup.sed``
 raised the rising setup of ``trig[0]`` to 0.5 ns (``make liberty-check`` runs this first). On
-``release-5`` it reports::
+the views of ``dual-4`` it reports::
 
   port             check          clock typ view  diff ps OCV
-  trig[0]          setup          clk       0.500  1285.2 -0.676
-  fail: typ: trig[0] setup (rise) differs by 1285.2 ps
+  trig[0]          setup          clk       0.500  1375.0 -0.798
+  fail: typ: trig[0] setup (rise) differs by 1375.0 ps
   liberty check: FAIL
 
 Constraints
@@ -111,27 +110,28 @@ The port delays are referred to the register clock pin whose latency is nearest 
 clock's registers, and the procedures of the sign-off installation choose that pin from the
 corners loaded in the session.
 Sign-off times each corner in a session of its own and so refers the fast corner's budgets to
-another pin, as the first table shows. Timed at the fast corner with the pins chosen at the slow
-corner, the functional constraints gave setup and output setup slacks 26.4 ps away from
-sign-off's (second table), so each corner has a file of its own, written with that corner's
-parasitics alone.
+another pin, as the first table shows for ``dual-4``. Timed at the fast corner with the pins chosen
+at the slow corner, the functional constraints gave setup and output setup slacks 17.0 ps away
+from sign-off's and a hold slack 4.6 ps smaller (second table), so each corner has a file of its
+own, written with that corner's parasitics alone. The second table was made by hand on ``dual-4``
+with ``scripts/sdc_check.py``, given ``tse_func_slow.sdc`` as the file of the fast corner.
 
 =====  ======  ================================================================================
 Clock  Corner  Reference pin
 =====  ======  ================================================================================
-clk    slow    ``u_stream_in.data_q[0][83]$_DFFE_PP_/CLK``
-clk    fast    ``u_tone[1].u_tone.u_segment.g_buffer[1].g_word[5].word_q[28]$_DFF_P_/CLK``
-pclk   slow    ``u_apb.held_wdata[7]$_DFFE_PP_/CLK``
-pclk   fast    ``u_apb.u_sync_acknowledge.stage_q$_DFF_PN0_/CLK``
+clk    slow    ``u_tone[1].u_tone.u_segment.g_buffer[0].g_word[0].word_q[24]$_DFF_P_/CLK``
+clk    fast    ``u_tone[0].u_tone.u_segment.g_buffer[1].g_word[6].word_q[39]$_DFF_P_/CLK``
+pclk   slow    ``u_apb.prdata[27]$_DFFE_PN0P_/CLK``
+pclk   fast    ``u_apb.held_wdata[16]$_DFFE_PP_/CLK``
 =====  ======  ================================================================================
 
 ============  ==================  =======================  =========
 Class         Sign-off fast (ns)  Slow corner's pins (ns)  Diff (ps)
 ============  ==================  =======================  =========
-setup         2.2719              2.2455                   -26.37
-hold          0.040053            0.0441                   +4.02
-output setup  2.6309              2.6572                   +26.37
-output hold   0.15681             0.1556                   -1.18
+setup         2.346               2.36293                  +16.96
+hold          0.044062            0.03945                  -4.61
+output setup  2.6604              2.64348                  -16.96
+output hold   0.16059             0.157761                 -2.83
 ============  ==================  =======================  =========
 
 ``write_sdc`` keeps ``-ignore_clock_latency``, ``-reference_pin``, the hold false paths and the
@@ -149,13 +149,15 @@ the PDK (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``). The platform's copy
 SRAM model differs from the PDK's only in one ``max_capacitance``, which it gives in farads, and
 sign-off reads a corrected copy that equals the PDK's file. The PDK's own standard-cell Liberty
 (revision 0.1.4) has other tables, and a plain session with it gave a functional setup slack of
-0.088 ns at the slow corner instead of 0.226 ns.
+0.198 ns at the slow corner instead of 0.425 ns (``scripts/sdc_check.py`` run by hand on
+``dual-4`` with that file in place of the platform's).
 
-The flow's own netlist leaves out the 90 antenna diodes, which it treats as physical-only cells.
-A plain session on it missed their input capacitance on the nets that they protect, and the hold
-check from ``s_axis_tdata[51]`` at the fast corner, whose net carries ``ANTENNA_12``, read 0.93 ps
-less slack than sign-off. ``tse.v`` therefore keeps the diodes, and the plain session then finds
-every pin of the SPEF.
+The flow's own netlist leaves out the antenna diodes (102 in ``dual-4``), which it treats as
+physical-only cells. A plain session on it misses their input capacitance on the nets that they
+protect. On the block of ``release-5``, the hold check from ``s_axis_tdata[51]`` at the fast
+corner, whose net carried ``ANTENNA_12``, read 0.93 ps less slack than sign-off. That comparison
+was not repeated on ``dual-4``. ``tse.v`` therefore keeps the diodes, and the plain session then
+finds every pin of the SPEF.
 
 ``scripts/sdc_check.py`` runs ``scripts/sdc_check.tcl`` in two sessions for each mode and
 corner. One is a plain ``sta`` session with the corner's libraries, ``tse.v``, the corner's SPEF
@@ -166,29 +168,32 @@ removal and clock gating checks. Each session gives the worst slack over every e
 check class, and the check fails where a class differs by more than 1 ps or is timed in one session
 only, and where a session stops, prints an error or a warning other than the missing common
 period of ``clk`` and ``pclk``. ``make sdc-check`` runs it with
-``NUM_CORES`` threads. On ``release-5`` it reports::
+``NUM_CORES`` threads. On ``dual-4`` it reports::
 
+  ===== ====== ============ ========= ========= =======
   mode  corner class        sta ns    block ns  diff ps
-  func  slow   setup           0.2261    0.2261    0.00
-  func  slow   hold            0.1907    0.1907    0.00
-  func  slow   output_setup    1.6005    1.6005    0.00
-  func  slow   output_hold     0.4487    0.4487    0.00
-  func  slow   recovery        0.6333    0.6333    0.00
-  func  slow   removal         0.9014    0.9014    0.00
-  func  fast   setup           2.2719    2.2719    0.00
-  func  fast   hold            0.0401    0.0401    0.00
-  func  fast   output_setup    2.6309    2.6309    0.00
-  func  fast   output_hold     0.1568    0.1568    0.00
-  func  fast   recovery        4.6408    4.6408    0.00
-  func  fast   removal         0.3104    0.3104    0.00
-  shift slow   setup           0.4792    0.4792    0.00
-  shift slow   hold            0.1908    0.1908    0.00
-  shift slow   output_setup   17.0446   17.0446    0.00
-  shift slow   output_hold     0.4488    0.4488    0.00
-  shift fast   setup           4.6550    4.6550    0.00
-  shift fast   hold            0.0401    0.0401    0.00
-  shift fast   output_setup   18.0748   18.0748    0.00
-  shift fast   output_hold     0.1568    0.1568    0.00
+  ===== ====== ============ ========= ========= =======
+  func  slow   setup           0.4250    0.4250    0.00
+  func  slow   hold            0.1747    0.1747    0.00
+  func  slow   output_setup    1.5817    1.5817    0.00
+  func  slow   output_hold     0.4679    0.4679    0.00
+  func  slow   recovery        0.5636    0.5636    0.00
+  func  slow   removal         0.6472    0.6472    0.00
+  func  fast   setup           2.3460    2.3460    0.00
+  func  fast   hold            0.0441    0.0441    0.00
+  func  fast   output_setup    2.6604    2.6604    0.00
+  func  fast   output_hold     0.1606    0.1606    0.00
+  func  fast   recovery        4.6595    4.6595    0.00
+  func  fast   removal         0.2301    0.2301    0.00
+  shift slow   setup           0.5446    0.5446    0.00
+  shift slow   hold            0.1748    0.1748    0.00
+  shift slow   output_setup   17.0258   17.0258    0.00
+  shift slow   output_hold     0.4680    0.4680    0.00
+  shift fast   setup           4.6016    4.6016    0.00
+  shift fast   hold            0.0441    0.0441    0.00
+  shift fast   output_setup   18.1043   18.1043    0.00
+  shift fast   output_hold     0.1606    0.1606    0.00
+  ===== ====== ============ ========= ========= =======
   sdc check: PASS
 
 The shift mode holds both resets released, so it has no recovery or removal check. The check was
@@ -196,34 +201,34 @@ seen to fail on a functional slow file in which ``tests/cases/sdc_check/dac_data
 raised the output delay of ``dac_data`` from 2.5 to 4.5 ns (``make sdc-check`` runs this
 first)::
 
-  fail: func slow: output_setup differs by -122.27 ps (dac_data[23] against scan_out[6])
+  fail: func slow: output_setup differs by -379.68 ps (dac_data[4] against scan_out[6])
 
-The table below sets the plain session's figures beside sign-off's own run in ``release-5``,
-which reports five significant digits. The differences of up to 0.36 ps come from that rounding.
+The table below sets the plain session's figures beside sign-off's own run in ``dual-4``,
+which reports five significant digits. The differences of up to 0.33 ps come from that rounding.
 
 =====  ======  ============  =============  ========  =========
 Mode   Corner  Class         Sign-off (ns)  sta (ns)  Diff (ps)
 =====  ======  ============  =============  ========  =========
-func   slow    setup         0.22614        0.226136  -0.00
-func   slow    hold          0.19071        0.190711  +0.00
-func   slow    output setup  1.6005         1.60053   +0.03
-func   slow    output hold   0.4487         0.448704  +0.00
-func   slow    recovery      0.63325        0.633251  +0.00
-func   slow    removal       0.90144        0.901438  -0.00
-func   fast    setup         2.2719         2.27189   -0.01
-func   fast    hold          0.040053       0.040053  +0.00
-func   fast    output setup  2.6309         2.63087   -0.03
-func   fast    output hold   0.15681        0.156807  -0.00
-func   fast    recovery      4.6408         4.64076   -0.04
-func   fast    removal       0.31044        0.310435  -0.00
-shift  slow    setup         0.47925        0.479246  -0.00
-shift  slow    hold          0.19078        0.190782  +0.00
-shift  slow    output setup  17.045         17.0446   -0.36
-shift  slow    output hold   0.44876        0.448759  -0.00
-shift  fast    setup         4.655          4.65501   +0.01
-shift  fast    hold          0.040053       0.040053  +0.00
-shift  fast    output setup  18.075         18.0748   -0.22
-shift  fast    output hold   0.15681        0.156811  +0.00
+func   slow    setup         0.42498        0.424983  +0.00
+func   slow    hold          0.17472        0.174716  -0.00
+func   slow    output setup  1.5817         1.5817    -0.00
+func   slow    output hold   0.46794        0.467936  -0.00
+func   slow    recovery      0.56358        0.563577  -0.00
+func   slow    removal       0.64722        0.647224  +0.00
+func   fast    setup         2.346          2.34597   -0.03
+func   fast    hold          0.044062       0.044062  +0.00
+func   fast    output setup  2.6604         2.66044   +0.04
+func   fast    output hold   0.16059        0.160593  +0.00
+func   fast    recovery      4.6595         4.65952   +0.02
+func   fast    removal       0.23014        0.230136  -0.00
+shift  slow    setup         0.5446         0.544599  -0.00
+shift  slow    hold          0.1748         0.174795  -0.01
+shift  slow    output setup  17.026         17.0258   -0.18
+shift  slow    output hold   0.46797        0.467973  +0.00
+shift  fast    setup         4.6016         4.6016    +0.00
+shift  fast    hold          0.044087       0.044087  +0.00
+shift  fast    output setup  18.104         18.1043   +0.33
+shift  fast    output hold   0.1606         0.160601  +0.00
 =====  ======  ============  =============  ========  =========
 
 No SDC is written for the typical corner, whose SPEF is not among the views, and the check does
@@ -298,10 +303,9 @@ blocks ahead of each ``PORT``.
 - a TopMetal1 obstruction that keeps the tech LEF's TopMetal1 spacing clear of every strap pin and
   covers the rest of the L.
 
-The figures below come from the abstract of ``release-5``, which is the one in ``handoff/``. The
+The figures below come from the abstract of ``dual-4``, which is the one in ``handoff/``. The
 check's output on it::
 
-  lef build/tse/views/tse.lef
   outline 1337.28 x 1632.96 um, notch x 668.64 to 1337.28, y 0.0 to 816.48
   outline on OVERLAP: 2 rectangles, 1637794 of 1637794 um2 of the L, 0 um2 in the notch
 
@@ -315,15 +319,15 @@ check's output on it::
 
   antenna figure                        pins above 0   min um2   max um2
   ANTENNAPARTIALMETALAREA Metal1         209     209    0.0609    0.1827
-  ANTENNAPARTIALMETALAREA Metal2         209     209    0.1459   73.0333
-  ANTENNAPARTIALMETALAREA Metal3         209     209    0.1459   97.5969
-  ANTENNAPARTIALMETALAREA Metal4         214     214    0.3000   81.9450
-  ANTENNAPARTIALMETALAREA Metal5          16      16    2.7460   92.2180
+  ANTENNAPARTIALMETALAREA Metal2         209     209    0.1459   62.7647
+  ANTENNAPARTIALMETALAREA Metal3         209     209    0.1459   80.7009
+  ANTENNAPARTIALMETALAREA Metal4         214     214    0.3000   96.2250
+  ANTENNAPARTIALMETALAREA Metal5          28      28    0.4420   71.7700
   ANTENNAPARTIALCUTAREA Via1             209     209    0.0361    0.1083
-  ANTENNAPARTIALCUTAREA Via2             209     209    0.0361    0.2527
+  ANTENNAPARTIALCUTAREA Via2             209     209    0.0361    0.3249
   ANTENNAPARTIALCUTAREA Via3             209     209    0.0361    0.2527
-  ANTENNAPARTIALCUTAREA Via4              16      16    0.0722    0.1444
-  ANTENNADIFFAREA (input)                 22      22    2.0154    2.0154
+  ANTENNAPARTIALCUTAREA Via4              28      28    0.0722    0.0722
+  ANTENNADIFFAREA (input)                 23      23    2.0154    2.0154
   ANTENNADIFFAREA (output)                76      76    0.7068    0.7086
   ANTENNAGATEAREA (input)                138     133    0.0000    0.2132
 
@@ -347,11 +351,12 @@ check's output on it::
 All 214 signal pins carry their figures. The 138 inputs include ``clk`` and ``pclk``. Five
 inputs reach no cell, because the design leaves them unconnected (``paddr[0]``, ``paddr[1]`` and
 ``pprot[0]`` to ``[2]``), and carry a gate area of 0 with the metal of their pin alone. The other
-133 inputs each drive one cell: 95 an ``sg13g2_buf_1`` (0.1807 um2), 10 an ``sg13g2_buf_2``
-(0.2132 um2) and 28 an ``sg13g2_dlygate4sd3_1`` (0.1092 um2). Of them, 22 also carry an antenna
+133 inputs each drive one cell: 91 an ``sg13g2_buf_1`` (0.1807 um2), 10 an ``sg13g2_buf_2``
+(0.2132 um2) and 32 an ``sg13g2_dlygate4sd3_1`` (0.1092 um2). Of them, 23 also carry an antenna
 diode of 2.0154 um2. The 76 outputs are each driven by one ``sg13g2_buf_1`` (0.7086 um2, 68 pins)
-or ``sg13g2_buf_2`` (0.7068 um2, 8 pins). Metal5 is used by the nets of 16 inputs (``presetn``,
-``rst_n``, ``scan_en``, ``pstrb[1]`` and twelve ``pwdata`` bits).
+or ``sg13g2_buf_2`` (0.7068 um2, 8 pins). Metal5 is used by the nets of 28 pins: 26 inputs
+(``rst_n``, ``scan_en``, ``pstrb[0]``, four ``s_axis_tdata`` bits and nineteen ``pwdata`` bits) and
+the outputs ``prdata[6]`` and ``prdata[31]``.
 
 Nine edits under ``tests/cases/lef_check/`` were each seen to fail on this abstract (``make
 lef-check`` runs them first and prints their failures): the OVERLAP shapes removed, ``dac_data[5]``
@@ -362,9 +367,7 @@ it, and the first TopMetal1 obstruction rectangle removed.
 
 The check builds no chip grid or route and runs no antenna check, which the integration trial
 below does. It rebuilds the metal areas from the DEF that the same database wrote, so a fault
-shared by the database and its DEF would pass. The KLayout merge replaced a copy of the writer's
-own sweep after ``release-6``. ``make lef-check`` with it passes on the views of release-5's
-database and fails on the same nine edits.
+shared by the database and its DEF would pass.
 
 Integration trial
 -----------------
@@ -410,13 +413,14 @@ The trial passes only when all of these hold:
 A session error, a missing report or figure, or a line of the antenna report that the driver
 cannot read is a failure.
 
-The trial was run on two abstracts of the same routed block, with the netlist of ``release-5``.
-The first is the abstract of ``release-5``, which is the one in ``handoff/``, with its antenna
-figures and its TopMetal1 obstruction cut 1.64 um clear of the supply straps. The second is the
-abstract of release 1.0 (``release-3``), which has neither, run by hand with the same script.
+``make signoff`` ran the trial on the abstract of ``dual-4``, which is the one in ``handoff/``,
+with its antenna figures and its TopMetal1 obstruction cut 1.64 um clear of the supply straps, and
+with the netlist of ``dual-4``. The second column belongs to the earlier block: the abstract of
+release 1.0 (``release-3``), which has neither, was run by hand with the same script and the
+netlist of ``release-5``. That run was not repeated on ``dual-4``.
 
 ==========================================  ===========================  ==========================
-Check                                       ``release-5`` abstract       release 1.0 abstract
+Check                                       ``dual-4`` abstract          release 1.0 abstract
                                             (``handoff/``)               (``release-3``)
 ==========================================  ===========================  ==========================
 Crossings joined by TopVia2, VDD            155 of 155                   155 of 155
@@ -433,9 +437,11 @@ Verdict                                     PASS                         FAIL
 
 The five nets without a gate are those of ``paddr[0]``, ``paddr[1]`` and ``pprot[0]`` to
 ``pprot[2]``, which the block does not use, so their pins give a gate area of 0 and the chip's
-antenna check has nothing to judge on them. The session takes about 3 s, and ``make own-trial``
-with its failing case about 7 s. Two runs gave the same log apart from run times. The trial's
-output on the abstract with antenna figures::
+antenna check has nothing to judge on them. Each of the two sessions of ``make own-trial``, the
+trial and its failing case below, took 3 s in ``dual-4``. The trial was run again by hand on the
+abstract and netlist of ``dual-4`` with four threads. Its report differed only in the paths that
+it names, and its log only in run times and memory figures. The trial's output on the abstract with antenna
+figures::
 
   lef build/tse/views/tse.lef
   log build/tse/own/trial/trial/trial.log, 3 s with 4 threads
