@@ -198,9 +198,10 @@ route. The record is ``runs/eco_incremental.rst``.
 
 ``tse3`` keeps 0.1 ns of setup in the ECO and bounds its repair to 4,000 iterations. Its global
 route repairs nothing (``SKIP_INCREMENTAL_REPAIR``), and its detailed route runs to its end with
-the stock antenna rounds after it. On ``tse3``'s routed block the ECO has not yet come through:
-in ``dual-3`` its repair crashed the tool (signal 11 in ``rsz::Resizer::stitchTrees``, reached
-from the buffer-removal move), and in copies of that route the other modes stopped too
+the stock antenna rounds after it. On ``tse3``'s routed block the ECO has not yet come through.
+In ``dual-4`` its first repair move stopped with GRT-0703 (the incremental global route finds no
+segment at a pin). In ``dual-3`` it crashed the tool (signal 11 in ``rsz::Resizer::stitchTrees``,
+reached from the buffer-removal move), and in copies of that route the other modes stopped too
 (``runs/tse3_pass.rst``). ``TSE_ECO_KEEP_ROUTE = 1`` lets a stopped ECO leave the routed database
 to fill and GDS as it is: the stage writes ``5_route_eco.failed`` with the ECO log's last lines and
 says so on every later ``make``, and the misses that the ECO would have repaired stand in sign-off.

@@ -347,11 +347,11 @@ names of the views and the top from the block's name.
 
 The four-state simulation covers the RTL only, at one phase between the clocks. The scan shift
 simulation is functional, with no capture cycle and no delays. ``make own-checks`` runs all ten
-on the routed database and its views, and on ``release-5`` all ten pass (``runs/own_checks.txt``).
-On ``tse3``'s routed block of ``dual-3`` (a clean ``make signoff`` at commit ``3b025b5``) all ten
-pass: the loop report gives all 30 loops positive, the worst +1.052 ns, and lists 19 of the 30 as
-spread over 300 um in one direction; the clock report an SRAM lead of 1.954 ns at the slow
-corner; the floorplan check 12 of 12 (``runs/tse3_pass.rst``).
+on the routed database and its views. In ``signoff-4`` (``make signoff`` in the build folder of
+``dual-4``, README) all ten pass on both blocks (``runs/own_checks.txt``). On ``tse3`` the loop
+report gives all 30 loops positive, the worst +0.238 ns, and lists 20 of the 30 as spread over
+300 um in one direction, the clock report an SRAM lead of 1.818 ns at the slow corner, and the
+floorplan check 12 of 12.
 doc/views.rst gives the output of the four checks of the views.
 
 The notes of the sign-off run, and what covers each item that a note leaves out, are listed in

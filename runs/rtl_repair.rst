@@ -74,3 +74,47 @@ the design. Flag traces of the model (first timing variant) and of the repaired 
 its variants, and the clears by the APB timing. The model's first variant starts the reads of a
 streamed segment 2 edges later than the design does. The cases are built so that no checked output depends on that timing, and every
 generated case was unchanged by the model's new edges.
+
+Layout
+------
+
+``dual-4`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``5a75fe9`` with an
+empty ``build/``, ``tse`` at 6 threads and ``tse3`` at 8. Both outlines stayed frozen, although
+``flow/outline.py`` derives W = 1340.16 um (``tse``) and 2110.08 um (``tse3``) from the new
+netlists. The floorplan check compared the die with those widths and failed both blocks
+(``FAIL outline: W x H = 1337.28 x 1632.96 um ... against W x H = 1340.16 x 1632.96``), and now
+reads the frozen width from the block's config alone (``6a0a6bf``). The own SDC check passed its
+bad input on ``tse3``, whose ``dac_data`` paths kept more slack than its worst output path after
+a 2 ns rise, and the bad input now raises the delay by 4 ns (``1e7618f``).
+
+=====================================  ====================  ====================  ====================
+Figure (slow corner unless named)      ``tse`` earlier       ``tse`` dual-4        ``tse3`` dual-4
+=====================================  ====================  ====================  ====================
+logic cells, flip-flops                36,258, 4,946         36,623, 4,950         58,515, 7,485
+setup, func (sign-off)                 +0.226 ns             +0.425 ns             -0.413 ns, 121 endpts
+setup, shift (sign-off)                +0.479 ns             +0.545 ns             -0.413 ns, 28 endpts
+hold, fast corner (sign-off)           +0.040 ns             +0.044 ns             -0.020 ns, 3 endpts
+placed WNS before the tree             \-                    \-                    -0.625 ns
+global route overflow                  0                     0                     0
+detailed route                         0 violations          0 violations          0 violations
+antenna (sign-off)                     none over             none over             2 nets over
+slew (sign-off)                        none over             none over             2 pins over
+loops, worst                           +0.399 ns             +0.737 ns             +0.238 ns
+SRAM clock lead                        1.783 ns              1.360 ns              1.818 ns
+power at typical                       39.6 mW               39.2 mW               60.1 mW
+=====================================  ====================  ====================  ====================
+
+The earlier ``tse`` column is ``release-5`` (release 1.0.1). ``tse3`` placed at -0.625 ns, where
+``dual-3`` placed the earlier RTL at -0.215 ns, with the worst path on the stream input's TLAST
+register, which the repair did not touch. Its detailed route reached 0 violations in six
+iterations, and five antenna rounds after it left two nets over the ratio. The ECO stopped at its
+first move:
+
+::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -0.413 | -53.4 | -15.4 | 243 | u_tse.u_regs.response_rdata\[25\]$_DFFE_PP_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco_incremental.tcl, 129 GRT-0703
+
+so the routed database went to fill and GDS as it was (``TSE_ECO_KEEP_ROUTE``), and its misses
+stand in ``signoff/pending``.
