@@ -420,3 +420,73 @@ Findings R5, R6 and R8 of that pass were checked and rejected, and are listed wi
      - About 1,335 um of branch give some 35 ps of wire delay over Metal5, and an early SRAM
        clock helps the address hold and the read.
      - SRAM clock lead and clock-pin slew of ``tse3``, in the clock report.
+
+Fourth round
+------------
+
+Review of the repair of commit ``233a629`` (calibration-write acknowledge and ``RUN``/``HOLD``
+status) and of the timing that the specification and interface description now give, by a reader
+who had only the requirements and the changed plan. The reader traced each case in the RTL and in
+a simulation of its own, which is not part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - R4-1
+     - The access-phase table bounded an access that meets a reset of either domain by 11
+       periods. A master that holds the access phase through ``presetn`` is served only after
+       the release, so ``presetn`` held for its least length gave 17 to 18 periods, and a longer
+       ``presetn`` has no bound.
+     - medium
+     - The bound of 11 is given for ``rst_n`` only; a phase held through ``presetn`` has no bound
+       while ``presetn`` is low and is served after it rises (interface, Ports).
+     - document change; the reader's simulation measured at most 9 periods with ``rst_n`` alone.
+   * - R4-2
+     - An access whose setup falls in the first two ``pclk`` periods after the ``clk`` domain
+       entered reset takes 3 or 4 periods with ``PSLVERR``, not 2, because the running
+       synchronizer has not yet shown the reset.
+     - low
+     - The row reads 2 to 4, and 2 once the APB side has seen the reset.
+     - document change.
+   * - R4-3
+     - "Reads ... complete at L + 13" read as the buffer write, which comes at L + 12.
+     - low
+     - The text gives the decision at L + 13 from which the segment can start.
+     - document change; the reader's run of one segment loads at k + 15 as stated.
+   * - R4-4
+     - A segment without the wait flag does not load at k + 15 when a complete segment with the
+       wait flag is already the head.
+     - low
+     - The k + 15 rule names a ``SILENT`` tone with both buffers empty.
+     - document change.
+   * - R4-5
+     - The Size table and the text below it gave 36,625 and 36,623 logic cells for ``tse``.
+     - low
+     - The text names both counts and their sources.
+     - document change.
+   * - R4-6
+     - When ``presetn`` resets the APB side while a calibration write waits in ``clk``, the write's
+       ``cal_done`` raises ``acknowledge`` while the synchronized request is low, against the
+       rule that the response loads only while the request is high. The repair's two edges widen
+       that window. No wrong completion followed in the reader's runs: a stale acknowledge could
+       only meet a new request after a wait for the write register of about 11 clocks, and the
+       wait is 8 at most.
+     - low
+     - Open. Gating the write's ``cal_done`` with the synchronized request would close it, and
+       needs an RTL change and a new layout.
+     - no bench case.
+   * - R4-7
+     - A write whose access phase the master holds through ``presetn`` was performed twice in 81
+       of 260 of the reader's points, once from the abandoned request and once when the phase
+       was served again. A ``STATUS`` or ``COUNT_t`` write could then clear an event that came
+       between the two.
+     - low
+     - The interface says so (Requests that meet). The slave still serves the held phase again;
+       refusing it needs an RTL change.
+     - no bench case; open.

@@ -311,25 +311,19 @@ stream and ``dac_data`` for the queues).
 What was checked
 ----------------
 
-The block was checked on ``dual-4`` by the whole ``signoff run`` and by the project's own checks
-(``make own-checks``), both run by ``make signoff``. The sign-off report ends with this verdict::
+The block was built in ``dual-4`` and checked by the whole ``signoff run`` and by the project's
+own checks (``make own-checks``) in ``signoff-4``, ``make signoff`` of commit ``ec52d31`` in the
+build folder of ``dual-4``, which rebuilt no stage of the layout. The sign-off report ends with
+this verdict::
 
-  SIGNOFF FAIL tse (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
+  SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-The one failing check, ``rebuilt``, compares the views in ``handoff/`` with the views of the run,
-and in that run ``handoff/`` held the views of the block of ``release-5``. The views now in
-``handoff/`` and the loop report ``handoff/tse_loops.txt`` are byte for byte those of ``dual-4``
-(``cmp``). ``rebuilt`` was not run again on them.
-
-The own checks passed 9 of 10 in that run. The floorplan check failed on the outline alone,
-because it compared the frozen outline with the width that ``flow/outline.py`` derives from the
-netlist (1340.16 um). ``scripts/check_floorplan.py`` reads the frozen outline from
-``flow/tse/config.mk`` alone, and run by hand on the routed database of ``dual-4`` it passes 10 of
-10. The views were checked by ``scripts/liberty_check.py``, ``scripts/check_lef.py``,
-``scripts/sdc_check.py`` and the integration trial (doc/views.rst).
+The own checks passed 10 of 10 (``runs/own_checks.txt``). The views were checked by
+``scripts/liberty_check.py``, ``scripts/check_lef.py``, ``scripts/sdc_check.py`` and the
+integration trial (doc/views.rst).
 
 =========================================  ==========================================================
-Check                                      Result on ``dual-4``
+Check                                      Result on ``signoff-4``
 =========================================  ==========================================================
 DRC and LVS, the kit's rules               clean; the SRAMs' insides are the kit's and not checked
 Antennas inside the block                  none over the ratio of 200
@@ -342,7 +336,7 @@ Hold at the fast corner                    met, +0.044 ns
 Capacitance                                met: 63.0 fF at most, on a queue SRAM output
                                            (``u_tone[1]``, ``A_DOUT[27]``), against 64 fF
 TopMetal2 in the layout                    none
-Floorplan check on the routed block        10 of 10, run by hand (above)
+Floorplan check on the routed block        10 of 10
 Liberty views against the block            within 1.6 ps at every corner
 Hand-off SDC in a plain STA session        every class of both modes at the slow and fast corners
                                            equal to the block's within 1 ps
@@ -351,8 +345,7 @@ Abstract LEF                               passes, with the L and the notch free
                                            TopMetal1
 Integration trial                          155 VDD and 120 VSS crossings joined, 214 of 214 pins
                                            routed, no router violation, no antenna violation
-Views in ``handoff/``                      equal to the views of this run, byte for byte (``cmp``),
-                                           and not yet compared by ``rebuilt``
+Views in ``handoff/``                      equal to the views of this run (``rebuilt``)
 =========================================  ==========================================================
 
 Every note of that sign-off run is listed below with what covers the item instead. A note says

@@ -60,18 +60,20 @@ previous one ends waits for that too. The access phase, counted in ``pclk`` peri
 clock to the edge that samples ``pready`` high, is bounded as follows with ``pclk`` at 50 MHz and
 ``clk`` at 140 MHz. APB4 allows these wait states.
 
-=====================================================  ==================
-Access                                                 ``pclk`` periods
-=====================================================  ==================
-Register, previous handshake idle                      4 to 5
-Calibration write, previous handshake idle             5 to 6
-Calibration read, previous handshake idle              6
-Any of these, started as soon as the previous ends     one or two more, 8 at most
-Calibration write that waits for its tone's write      10 at most
-register (specification, Tone queue)
-Any access while the ``clk`` domain is in reset        2, with ``PSLVERR``
-Access that meets a reset of either domain             11 at most
-=====================================================  ==================
+==============================================================  ==========================================
+Access                                                          ``pclk`` periods
+==============================================================  ==========================================
+Register, previous handshake idle                               4 to 5
+Calibration write, previous handshake idle                      5 to 6
+Calibration read, previous handshake idle                       6
+Any of these, started as soon as the previous ends              one or two more, 8 at most
+Calibration write that waits for its tone's write register      10 at most (specification, Tone queue)
+Any access while the ``clk`` domain is in reset                 2 to 4, with ``PSLVERR`` (2 once the APB
+                                                                side has seen the reset)
+Access that meets ``rst_n``                                     11 at most
+Access phase that the master holds through ``presetn``          no bound while ``presetn`` is low; served
+                                                                after it rises
+==============================================================  ==========================================
 
 A calibration write is acknowledged at the edge at which its SRAM writes, two ``clk`` edges after
 it takes the write register, so a ``clk`` reset that cancels the write also withholds its
@@ -235,5 +237,8 @@ new event of that flag                     that clears it stays set.
                                            end with ``OKAY`` or ``PSLVERR``.
 ``presetn`` during an APB access           The access is abandoned on the APB side. If the request had
                                            reached the ``clk`` side, the access is performed once with the
-                                           held address and data. Otherwise it is not performed.
+                                           held address and data. Otherwise it is not performed. A master
+                                           that holds the access phase through ``presetn`` has it served
+                                           again after the release, so that access can be performed
+                                           twice with the same address and data.
 =========================================  ===================================================================

@@ -1,8 +1,8 @@
 Releases
 ========
 
-A release is named by its commit. Each was signed by ``make signoff`` from a clean checkout with
-an empty ``build/``, and its records are in ``runs/``.
+A release is named by its commit. Each was signed by ``make signoff``, and its records are in
+``runs/``. Releases 1.0 and 1.0.1 were signed from a clean checkout with an empty ``build/``.
 
 .. list-table::
    :header-rows: 1

@@ -149,7 +149,7 @@ register and room in the queue, and is discarded at the edge at which it moves. 
 committed, and becomes visible to the reader, when its word 7 with TLAST is written. Into an empty
 skid buffer and write register with no read pending, word 7 transferred at edge ``k`` is committed
 at ``k`` + 1, and the segment's first read issues at ``k`` + 2. A segment without the wait flag
-that reaches a ``SILENT`` tone with a free buffer therefore loads at ``k`` + 15.
+that reaches a ``SILENT`` tone with both buffers empty therefore loads at ``k`` + 15.
 
 A single error on ``s_axis_tdest`` or ``s_axis_tlast`` is caught by these two checks while the
 sequencer sends the eight words of each segment together. A word that a wrong TDEST sends to no
@@ -243,7 +243,8 @@ and count record the segment when it starts, so a muted segment that never start
 
 With a preloaded queue, back-to-back segments start every ``D'`` clocks, and at least every 8. The
 buffer of a segment is freed at its load edge ``L``, so reads for the segment after next start at
-``L`` + 1 and complete at ``L`` + 13, before that segment can load (at ``L`` + 16 or later). The same
+``L`` + 1, and that segment can start from the decision at ``L`` + 13, before it can load (at
+``L`` + 16 or later). The same
 spacing makes every trigger that would load a segment 8 or more clocks after the previous load
 find its segment complete when the queue was preloaded. A segment committed while its tone runs
 is complete 12 clocks after a buffer is free for it, and a trigger before that is dropped.
@@ -517,8 +518,8 @@ the ``50k`` model. The upsizing that comes with those buffers stays after their 
 ``tse3`` 5.0% of logic area, which widened its outline by 65.28 um (``synth-wl``). This specification
 limits ``tse`` to 64,000 cells and ``tse3`` to 100,000, twice each block's planned size.
 
-As built in ``dual-4``, ``tse`` holds 44,775 cells from synthesis, 36,623 of them logic, and 4,950
-flip-flops. Placement starts at 54.3% of the L (604,660 um2 of cells with scan, and 285,338 um2 of
+As built in ``dual-4``, ``tse`` holds 44,775 cells from synthesis and 4,950 flip-flops. Sign-off
+counts 36,623 logic cells, two fewer than ``flow/outline.py``. Placement starts at 54.3% of the L (604,660 um2 of cells with scan, and 285,338 um2 of
 SRAM), and the tree, repair and ties take the routed block to 61.3% (floorplan check on the
 routed block).
 

@@ -198,10 +198,13 @@ period of ``clk`` and ``pclk``. ``make sdc-check`` runs it with
 
 The shift mode holds both resets released, so it has no recovery or removal check. The check was
 seen to fail on a functional slow file in which ``tests/cases/sdc_check/dac_data_delay.sed``
-raised the output delay of ``dac_data`` from 2.5 to 4.5 ns (``make sdc-check`` runs this
-first)::
+raised the output delay of ``dac_data`` from 2.5 to 6.5 ns (``make sdc-check`` runs this
+first; ``signoff-4``)::
 
-  fail: func slow: output_setup differs by -379.68 ps (dac_data[4] against scan_out[6])
+  fail: func slow: output_setup differs by -2379.68 ps (dac_data[4] against scan_out[6])
+
+On ``tse3`` the same edit gives ``output_setup differs by -1983.15 ps (dac_data[31] against
+s_axis_tready)``.
 
 The table below sets the plain session's figures beside sign-off's own run in ``dual-4``,
 which reports five significant digits. The differences of up to 0.33 ps come from that rounding.

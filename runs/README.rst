@@ -228,6 +228,33 @@ table give cause and fix.
      - clean
      - 725,657 um2
      - tse3_pass.rst
+   * - dual-4 (``tse``)
+     - ``make signoff`` from a clean checkout of ``5a75fe9`` (the RTL of ``233a629``), 135 minutes with ``tse3``: routed, ECO, GDS, views; 28 sign-off checks pass, ``rebuilt`` failed on the earlier views
+     - +0.425 (sign-off)
+     - 0.00
+     - +0.044 (sign-off)
+     - 0
+     - clean
+     - 718,738 um2
+     - rtl_repair.rst
+   * - signoff-4 (``tse``)
+     - ``make signoff`` of ``ec52d31`` in the build folder of ``dual-4``, with its views committed: no layout stage rebuilt; SIGNOFF PASS, 29 passed, own checks 10 of 10, the figures and views of ``dual-4``
+     - +0.425 (sign-off)
+     - 0.00
+     - +0.044 (sign-off)
+     - 0
+     - clean
+     - 718,738 um2
+     - rtl_repair.rst
+   * - ci-7
+     - ``.ci/run`` on a clean clone of ``6a0a6bf`` with an empty HOME, both blocks 4 of 4, 15.5 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl_repair.rst
    * - ci-6
      - ``.ci/run`` on a clean clone of ``f730dae`` with an empty HOME, both blocks 4 of 4, 17.3 minutes
      - 
@@ -277,10 +304,10 @@ table give cause and fix.
 The loop report before routing is in loop_report_cts.rst (all 20 loops positive, estimated
 parasitics, on the database after the tree of ``grt-1``).
 
-The loop report of the closing run (``release-5``) is in ``handoff/tse_loops.txt``, the project's
-own checks on it in ``own_checks.txt`` and its sign-off lines, with every note, in
-``signoff_release-5.txt``. Its routed block is that of ``release-3``, whose sign-off lines are in
-``signoff_release-3.txt`` and whose correlation with the flow is in ``correlation_release-3.txt``.
+The loop report of the signed-off block (``dual-4``) is in ``handoff/tse_loops.txt``, the project's
+own checks on it in ``own_checks.txt`` and the sign-off lines of ``signoff-4``, with every note, in
+``signoff_signoff-4_tse.txt``. The records of the earlier releases keep their own excerpts
+(``signoff_release-5.txt``, ``signoff_release-3.txt``, ``correlation_release-3.txt``).
 
 Three-tone derivative
 ---------------------
@@ -463,3 +490,21 @@ tse3_placement.rst.
      - not run
      - not read
      - tse3_pass.rst
+   * - dual-4 (``tse3``)
+     - ``make signoff`` from a clean checkout of ``5a75fe9``: routed clean, ECO stopped (GRT-0703), GDS, views, the whole sign-off; misses in slack, antenna (2 nets) and slew (2 pins)
+     - -0.625 placed; -0.413 (sign-off), 121 endpoints
+     - -15.6 (sign-off)
+     - -0.020 at the fast corner (sign-off), 3 endpoints
+     - 0
+     - 0 (router); clean (sign-off DRC, LVS); 2 antenna nets
+     - 1,144,890 um2
+     - rtl_repair.rst
+   * - signoff-4 (``tse3``)
+     - ``make signoff`` of ``ec52d31`` in the build folder of ``dual-4``: no layout stage rebuilt; SIGNOFF OPEN, 26 passed, open antenna, slack and electrical under their pending rows, own checks 10 of 10, the figures and views of ``dual-4``
+     - -0.413 (sign-off)
+     - -15.6 (sign-off)
+     - -0.020 (sign-off)
+     - 0
+     - as dual-4
+     - 1,144,890 um2
+     - rtl_repair.rst

@@ -90,7 +90,7 @@ a 2 ns rise, and the bad input now raises the delay by 4 ns (``1e7618f``).
 =====================================  ====================  ====================  ====================
 Figure (slow corner unless named)      ``tse`` earlier       ``tse`` dual-4        ``tse3`` dual-4
 =====================================  ====================  ====================  ====================
-logic cells, flip-flops                36,258, 4,946         36,623, 4,950         58,515, 7,485
+logic cells, flip-flops                36,258, 4,946         36,623, 4,950         58,488, 7,485
 setup, func (sign-off)                 +0.226 ns             +0.425 ns             -0.413 ns, 121 endpts
 setup, shift (sign-off)                +0.479 ns             +0.545 ns             -0.413 ns, 28 endpts
 hold, fast corner (sign-off)           +0.040 ns             +0.044 ns             -0.020 ns, 3 endpts
