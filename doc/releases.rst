@@ -30,3 +30,14 @@ A release is named by its commit. Each was signed by ``make signoff``, and its r
        pin and leaves the supply straps open on TopMetal1, and the netlist keeps the antenna
        diodes. The own checks add the SDC check and an integration trial of the abstract. The
        layout picture names the SRAMs and marks the notch.
+   * - 1.0.2
+     - ``f5074d0``
+     - ``signoff-4``, ``make signoff`` of ``ec52d31`` in the build folder of ``dual-4``, a
+       clean ``make signoff`` of ``5a75fe9`` with an empty ``build/``. The RTL, constraints and layout
+       scripts of the three commits are the same, so ``signoff-4`` rebuilt no stage of the
+       layout. It wrote the views again, ran the own checks and ended SIGNOFF PASS with 29 passed.
+       The release commit differs from ``ec52d31`` only in records and documents.
+     - A calibration write is acknowledged at the edge at which its SRAM writes, so a ``clk``
+       reset that cancels the write also withholds its ``OKAY``. The ``RUN``/``HOLD`` bit of
+       ``STATUS`` follows the state one edge later, so an underrunning tone always shows that bit
+       or ``UNDERRUN``. The block is a new layout at the frozen outline, with new views.
