@@ -62,6 +62,7 @@ module tse_regs #(
   // handshake
   logic request_sync;
   logic cal_read_wait_q;
+  logic [1:0] cal_write_wait_q;
   logic access;
   logic respond;
 
@@ -72,7 +73,7 @@ module tse_regs #(
     .q     (request_sync)
   );
 
-  assign access = request_sync && !acknowledge && (cal_req == '0) && !cal_read_wait_q;
+  assign access = request_sync && !acknowledge && (cal_req == '0) && !cal_read_wait_q && (cal_write_wait_q == '0);
 
   // address decode
   logic [1:0]  page;
@@ -127,11 +128,15 @@ module tse_regs #(
   assign cal_address = word;
   assign cal_wdata = held_wdata;
 
+  // a calibration write is acknowledged only at the edge at which its SRAM writes, two edges after
+  // the take, so that a clk reset that cancels the write also cancels the acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_req <= '0;
       cal_read_wait_q <= 1'b0;
+      cal_write_wait_q <= 2'b00;
     end else begin
+      cal_write_wait_q <= {cal_write_wait_q[0], ((cal_req & cal_take) != '0) && held_write};
       if (access && cal_allowed) begin
         cal_req <= cal_tone;
       end else begin
@@ -246,7 +251,7 @@ module tse_regs #(
   logic cal_done;
 
   assign cal_access = page != 2'd0;
-  assign cal_done = (((cal_req & cal_take) != '0) && held_write) || (cal_read_wait_q && ((cal_rvalid & cal_tone) != '0));
+  assign cal_done = cal_write_wait_q[1] || (cal_read_wait_q && ((cal_rvalid & cal_tone) != '0));
   assign respond = (access && !(cal_access && cal_allowed)) || cal_done;
 
   always_ff @(posedge clk) begin

@@ -246,6 +246,15 @@ module tse_segment #(
     end
   end
 
+  // state_q holds the state decided for the next edge, so the status bit follows it one edge later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= (state_q == RUN) || (state_q == HOLD);
+    end
+  end
+
   assign coef = head[431:0];
   assign clear = head[450];
   assign frame = head[449];
@@ -255,7 +264,6 @@ module tse_segment #(
     assign rot_req = (start && head_frame && !head_mute) ? head[335:304] : 32'd0;
   end
   assign lane_en = play || (drain_q != 4'd0);
-  assign active = (state_q == RUN) || (state_q == HOLD);
   assign complete_count = {1'b0, complete_q[0]} + {1'b0, complete_q[1]};
 
 endmodule
