@@ -79,7 +79,9 @@ Layout
 ------
 
 ``dual-4`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``5a75fe9`` with an
-empty ``build/``, ``tse`` at 6 threads and ``tse3`` at 8. Both outlines stayed frozen, although
+empty ``build/``, ``tse`` at 6 threads and ``tse3`` at 8. Commit ``5a75fe9`` holds the RTL change of
+``233a629``, committed ahead of the tests so that the layout could start, and main keeps it through
+a merge (``ee51e4c``) that changes no file. Both outlines stayed frozen, although
 ``flow/outline.py`` derives W = 1340.16 um (``tse``) and 2110.08 um (``tse3``) from the new
 netlists. The floorplan check compared the die with those widths and failed both blocks
 (``FAIL outline: W x H = 1337.28 x 1632.96 um ... against W x H = 1340.16 x 1632.96``), and now
