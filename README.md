@@ -63,7 +63,7 @@ applicable in a clone outside the project's tree; CI runs it. The sign-off figur
 | SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.360 ns | 1.818 ns (clock report, routed) |
 | clock-pin slew at typical | at most 150 ps | within (sign-off `clocks` passes) | within (sign-off `clocks` passes) |
 | static IR drop per rail | 3% | 0.21% (2.58 mV) on VSS, 0.20% (2.39 mV) on VDD | 0.29% (3.46 mV) on VDD, 0.26% (3.15 mV) on VSS |
-| DRC and LVS | clean | 0 violations, LVS clean | DRC_TSE3, LVS clean, routing check clean |
+| DRC and LVS | clean | 0 violations, LVS clean | 0 DRC violations, LVS clean, routing check clean |
 | power on the workload run | (figure only) | 39.2 mW at the typical corner | 60.1 mW at the typical corner |
 | planned size | about 32,000 cells (tse), about 50,000 (tse3), twice that at most | 36,623 logic cells, 44,775 from synthesis | 58,488 logic cells, 7,485 flops |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
