@@ -1,8 +1,8 @@
 Releases
 ========
 
-A release is named by its commit. Each was signed by ``make signoff``, and its records are in
-``runs/``. Releases 1.0 and 1.0.1 were signed from a clean checkout with an empty ``build/``.
+A release is named by its commit. Each was signed by ``make signoff`` from a clean checkout with
+an empty ``build/``, and its records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,11 +32,13 @@ A release is named by its commit. Each was signed by ``make signoff``, and its r
        layout picture names the SRAMs and marks the notch.
    * - 1.0.2
      - ``f5074d0``
-     - ``signoff-4``, ``make signoff`` of ``ec52d31`` in the build folder of ``dual-4``, a
-       clean ``make signoff`` of ``5a75fe9`` with an empty ``build/``. The RTL, constraints and layout
-       scripts of the three commits are the same, so ``signoff-4`` rebuilt no stage of the
-       layout. It wrote the views again, ran the own checks and ended SIGNOFF PASS with 29 passed.
-       The release commit differs from ``ec52d31`` only in records and documents.
+     - ``release-7``, ``make signoff`` from a clean checkout of ``ec52d31``, which differs from
+       the release commit only in records and documents. SIGNOFF PASS with 29 passed, own checks
+       10 of 10. Its final DEF and netlist are the same bytes as those of ``dual-4`` (a clean
+       ``make signoff`` of ``5a75fe9``, whose RTL, constraints and layout scripts are the same),
+       and sign-off compared the nine views with the committed ones of ``dual-4``.
+       ``signoff-4``, ``make signoff`` of ``ec52d31`` in ``dual-4``'s build folder, gave the same
+       verdict and figures.
      - A calibration write is acknowledged at the edge at which its SRAM writes, so a ``clk``
        reset that cancels the write also withholds its ``OKAY``. The ``RUN``/``HOLD`` bit of
        ``STATUS`` follows the state one edge later, so an underrunning tone always shows that bit

@@ -246,6 +246,24 @@ table give cause and fix.
      - clean
      - 718,738 um2
      - rtl_repair.rst
+   * - release-7 (``tse``)
+     - ``make signoff`` from a clean checkout of ``ec52d31`` (release 1.0.2), with ``tse3`` beside it: SIGNOFF PASS, 29 passed, own checks 10 of 10; final DEF and netlist the same bytes as ``dual-4``'s, and the recorded figures equal
+     - +0.425 (sign-off)
+     - 0.00
+     - +0.044 (sign-off)
+     - 0
+     - clean
+     - 718,738 um2
+     - rtl_repair.rst
+   * - ci-8
+     - ``.ci/run`` on a clean clone of ``9aa6973`` with an empty HOME, both blocks 4 of 4, 16.1 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl_repair.rst
    * - ci-7
      - ``.ci/run`` on a clean clone of ``6a0a6bf`` with an empty HOME, both blocks 4 of 4, 15.5 minutes
      - 

@@ -41,6 +41,10 @@ and `tse3`:
 
     SIGNOFF OPEN tse3 (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: lock, frozen, levels, faults, record
 
+`release-7`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `ec52d31` with an empty
+`build/`, rebuilt both blocks again and signed `tse` (release 1.0.2, doc/releases.rst):
+`SIGNOFF PASS tse: 29 passed`, with the final DEF and netlist of `dual-4` byte for byte.
+
 The figures below are those of `dual-4` and `signoff-4`, which agree. The lock check is not
 applicable in a clone outside the project's tree; CI runs it. The sign-off figures are in
 `runs/signoff.csv`, and the earlier passes of `tse3` in `runs/tse3_pass.rst`.
@@ -125,7 +129,7 @@ the whole sign-off, whose open checks stand in `signoff/pending` with their figu
 | `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
 | `make eco-reroute` | the former ECO (`flow/eco.tcl`): the same repair, then every wire removed and the stock routing stages run again; kept outside the chain and CI, and last run as the chain's ECO at commit `3b759f6` (`route-5`) |
 
-CI covers both blocks in about 20 minutes (15.5 minutes on a clean clone of commit `6a0a6bf` with an empty HOME, both blocks 4 of 4, `ci-7`; 17.3 minutes on `f730dae`, `ci-6`; 18 minutes on `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes (16.1 minutes on a clean clone of commit `9aa6973` with an empty HOME, both blocks 4 of 4, `ci-8`; 15.5 minutes on `6a0a6bf`, `ci-7`; 17.3 minutes on `f730dae`, `ci-6`; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
