@@ -526,3 +526,12 @@ tse3_placement.rst.
      - as dual-4
      - 1,144,890 um2
      - rtl_repair.rst
+   * - release-7 (``tse3``)
+     - ``make signoff`` from a clean checkout of ``ec52d31``, beside ``tse``, 154 minutes: the final DEF of ``dual-4`` byte for byte, ECO stopped (GRT-0703), SIGNOFF OPEN, 26 passed, open antenna, slack and electrical under their pending rows, own checks 10 of 10; recorded figures equal
+     - -0.413 (sign-off)
+     - -15.6 (sign-off)
+     - -0.020 (sign-off)
+     - 0
+     - as dual-4
+     - 1,144,890 um2
+     - rtl_repair.rst

@@ -43,7 +43,8 @@ and `tse3`:
 
 `release-7`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `ec52d31` with an empty
 `build/`, rebuilt both blocks again and signed `tse` (release 1.0.2, doc/releases.rst):
-`SIGNOFF PASS tse: 29 passed`, with the final DEF and netlist of `dual-4` byte for byte.
+`SIGNOFF PASS tse: 29 passed`, with the final DEF and netlist of `dual-4` byte for byte. `tse3`
+ended as in `signoff-4`, with the same final DEF, in 154 minutes in all.
 
 The figures below are those of `dual-4` and `signoff-4`, which agree. The lock check is not
 applicable in a clone outside the project's tree; CI runs it. The sign-off figures are in
