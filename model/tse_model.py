@@ -406,7 +406,7 @@ class Engine:
         for t, tone in enumerate(self.tone):
             if tone.reading is not None and n >= tone.read_start + SEGMENT_WORDS:
                 codes = tone.reading
-                segment, corrected = segment_from_codewords(codes)
+                segment, _ = segment_from_codewords(codes)
                 complete = tone.read_start + SEGMENT_WORDS + READ_PIPELINE
                 tone.buffers.append(Buffer(segment, complete))
                 tone.reading = None
