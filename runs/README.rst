@@ -323,8 +323,9 @@ The loop report before routing is in loop_report_cts.rst (all 20 loops positive,
 parasitics, on the database after the tree of ``grt-1``).
 
 The loop report of the signed-off block (``dual-4``) is in ``handoff/tse_loops.txt``, the project's
-own checks on it in ``own_checks.txt`` and the sign-off lines of ``signoff-4``, with every note, in
-``signoff_signoff-4_tse.txt``. The records of the earlier releases keep their own excerpts
+own checks on it in ``own_checks.txt`` and the sign-off lines of ``signoff-4`` and ``release-7``,
+with every note, in ``signoff_signoff-4_tse.txt`` and ``signoff_release-7_tse.txt`` (``tse3``'s in
+the files of the same names ending ``_tse3``). The records of the earlier releases keep their own excerpts
 (``signoff_release-5.txt``, ``signoff_release-3.txt``, ``correlation_release-3.txt``).
 
 Three-tone derivative
