@@ -169,7 +169,7 @@ SIGNOFF_OUT ?= $(WORK)/signoff
 OWN_OUT ?= $(WORK)/own
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final_slow.spef
-OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check sdc-check own-trial
+OWN_CHECKS = own-loops own-clocks own-gds own-scan own-reset own-floorplan liberty-check lef-check sdc-check own-trial own-antenna
 .PHONY: $(OWN_CHECKS)
 
 # both levels side by side, each in its own build folder and log: tse, released at two tones,
@@ -232,10 +232,26 @@ own-scan:
 own-reset:
 	scripts/reset_xcheck.sh --block $(BLOCK) --out $(OWN_OUT)/reset_x
 
+# the strict antenna check of the final GDS, with the metal and gates inside the SRAMs
+# (scripts/antenna_strict.sh); first seen to fail on its bad case and pass its good one
+ANTENNA_OUT ?= $(OWN_OUT)/antenna
+.PHONY: own-antenna antenna-cases
+antenna-cases:
+	@mkdir -p $(ANTENNA_OUT)
+	$(PYTHON) tests/cases/antenna_strict/make_case.py $(ANTENNA_OUT)/cases
+	@if scripts/antenna_strict.sh --gds $(ANTENNA_OUT)/cases/bad.gds --top antenna_case --out $(ANTENNA_OUT)/bad \
+	  > $(ANTENNA_OUT)/bad.txt 2>&1; then echo "strict antenna check passed tests/cases/antenna_strict bad"; exit 1; fi
+	grep '^FAIL gate at .*: Metal2 ' $(ANTENNA_OUT)/bad.txt
+	scripts/antenna_strict.sh --gds $(ANTENNA_OUT)/cases/good.gds --top antenna_case --out $(ANTENNA_OUT)/good
+
+own-antenna: antenna-cases
+	scripts/antenna_strict.sh --gds $(RESULTS)/6_final.gds --top $(BLOCK) --odb $(FINAL_ODB) \
+	  --out $(ANTENNA_OUT)/layout --threads $(NUM_CORES)
+
 own-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_ODB) $(CI_SETTINGS)
 	@mkdir -p $(OWN_OUT)
-	@for case in sram_output:TSE_SRAM_OUTPUT_NET_MAX:outputs write_mouth:TSE_WRITE_MOUTH_TOLERANCE:mouths; do \
+	@for case in sram_output:TSE_SRAM_OUTPUT_NET_MAX:outputs write_mouth:TSE_WRITE_MOUTH_TOLERANCE:mouths diodes:TSE_DIODE_REACH:diodes; do \
 	  set -- $$(echo $$case | tr : ' '); \
 	  if ! $(PYTHON) scripts/block_config.py $(BLOCK) setting $$2 > /dev/null 2>&1; then \
 	    echo "floorplan_$$1: $(BLOCK) sets no $$2"; continue; fi; \

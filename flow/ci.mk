@@ -7,8 +7,8 @@ CI_OUT ?= $(CI_ROOT)/$(BLOCK)
 CI_PLACED = $(RESULTS)/3_place.odb
 # the outline is frozen in the block's config; outline.mk holds only what the netlist would give
 CI_SETTINGS = --settings flow/$(BLOCK)/config.mk
-CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
-CI_LAYOUT_STEPS = ci-place ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-place ci-early ci-floorplan ci-antenna
+CI_LAYOUT_STEPS = ci-place ci-early ci-floorplan ci-antenna
 
 .PHONY: ci ci-level ci-layout $(CI_STEPS)
 
@@ -49,6 +49,10 @@ ci-signoff:
 
 ci-place: place
 
+# the strict antenna check on its two cases (the layout's own GDS comes only with routing)
+ci-antenna:
+	$(MAKE) --no-print-directory antenna-cases ANTENNA_OUT=$(CI_OUT)/antenna
+
 ci-early:
 	signoff run signoff/$(BLOCK).toml --early $(CI_PLACED) --out $(CI_OUT)/early
 
@@ -61,7 +65,7 @@ ci-floorplan:
 	  > $(CI_OUT)/clk_north_check.log 2>&1; then \
 	  echo "check_floorplan passed with clk on the north edge"; exit 1; fi
 	@grep "FAIL pins" -A1 $(CI_OUT)/clk_north_check.log
-	@for case in sram_output:TSE_SRAM_OUTPUT_NET_MAX:outputs write_mouth:TSE_WRITE_MOUTH_TOLERANCE:mouths; do \
+	@for case in sram_output:TSE_SRAM_OUTPUT_NET_MAX:outputs write_mouth:TSE_WRITE_MOUTH_TOLERANCE:mouths diodes:TSE_DIODE_REACH:diodes; do \
 	  set -- $$(echo $$case | tr : ' '); \
 	  if ! $(PYTHON) scripts/block_config.py $(BLOCK) setting $$2 > /dev/null 2>&1; then \
 	    echo "floorplan_$$1: $(BLOCK) sets no $$2"; continue; fi; \

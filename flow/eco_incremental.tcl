@@ -128,6 +128,10 @@ if {$eco_repair ne "none"} {
   tse_buffer_ports $::env(TSE_PORT_BUFFER)
 }
 source $::env(TSE_FLOW)/notch.tcl
+# diodes for SRAM pins and gates that the repair left without one, legalized below as new cells
+set ::tse_diodes_legalize 0
+set ::tse_diodes_after_tree 1
+source $::env(TSE_FLOW)/diodes.tcl
 
 # Only new and resized cells are legalized: the others are locked meanwhile, so that their
 # nets keep their wires. New cells keep a site free on each side for pin access beside

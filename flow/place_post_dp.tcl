@@ -59,3 +59,6 @@ if {[info exists ::env(TSE_PLACE_REPAIR_MARGIN)]} {
   estimate_parasitics -placement
   report_worst_slack -max -digits 3
 }
+
+# antenna diodes at the SRAMs, once placement and its repair are done
+source $::env(TSE_FLOW)/diodes.tcl

@@ -6,3 +6,7 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# antenna diodes for SRAM pins and gates that repair since placement left without one
+set ::tse_diodes_after_tree 1
+source $::env(TSE_FLOW)/diodes.tcl

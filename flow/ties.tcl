@@ -6,49 +6,8 @@ set unit [$block getDbUnitsPerMicron]
 # The placer spreads several hundred single-pin tie cells across the arm, and their nets
 # then cross the SRAM columns, so each goes into the row at its pin, just outside the halo,
 # and is left to the legalizer from there.
-set halo_dbu [expr {round($::env(TSE_MACRO_HALO) * $unit)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+source $::env(TSE_FLOW)/beside_pin.tcl
 set moved 0
-
-# hooks are sourced inside a procedure, so what tse_beside_pin needs goes into globals
-set ::tse_pin_block $block
-set ::tse_pin_core $core
-set ::tse_pin_halo $halo_dbu
-set ::tse_pin_row_height $row_height
-set ::tse_pin_site_width $site_width
-set ::tse_pin_next_free [dict create]
-
-proc tse_beside_pin {inst pin} {
-  set block $::tse_pin_block
-  set core $::tse_pin_core
-  set halo_dbu $::tse_pin_halo
-  set row_height $::tse_pin_row_height
-  set site_width $::tse_pin_site_width
-  set macro [[$pin getInst] getBBox]
-  set box [$pin getBBox]
-  set east [expr {[$box xMin] > ([$macro xMin] + [$macro xMax]) / 2}]
-  set index [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height}]
-  set y [expr {[$core yMin] + $index * $row_height}]
-  set width [[$inst getMaster] getWidth]
-  set key "[[$pin getInst] getName],$east,$index"
-  if {$east} {
-    set x [expr {int(ceil(double([$macro xMax] + $halo_dbu - [$core xMin]) / $site_width)) * $site_width + [$core xMin]}]
-    if {[dict exists $::tse_pin_next_free $key]} { set x [dict get $::tse_pin_next_free $key] }
-    dict set ::tse_pin_next_free $key [expr {$x + $width}]
-  } else {
-    set x [expr {int(floor(double([$macro xMin] - $halo_dbu - [$core xMin]) / $site_width)) * $site_width + [$core xMin] - $width}]
-    if {[dict exists $::tse_pin_next_free $key]} { set x [dict get $::tse_pin_next_free $key] }
-    dict set ::tse_pin_next_free $key [expr {$x - $width}]
-  }
-  set orient R0
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} { set orient [$row getOrient]; break }
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue

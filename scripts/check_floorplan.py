@@ -398,6 +398,65 @@ if "TSE_SRAM_OUTPUT_NET_MAX" in settings:
     report("outputs", failures, "%d SRAM output nets (A_DOUT), the longest %.1f um of half-perimeter (%s), limit %.0f um" % (
         len(lengths), longest[0], longest[1], limit))
 
+# Antenna diodes at the SRAMs (flow/diodes.tcl): one on the net of each SRAM input, within the
+# reach of its pin, and one beside each gate that an SRAM output drives
+def is_diode(inst):
+    return inst.getMaster().getType() == "CORE_ANTENNACELL"
+
+
+def gap(a, b):
+    dx = max(0.0, a[0] - b[2], b[0] - a[2])
+    dy = max(0.0, a[1] - b[3], b[1] - a[3])
+    return dx + dy
+
+
+if "TSE_DIODE_REACH" in settings:
+    reach = float(setting("TSE_DIODE_REACH"))
+    fanout_limit = int(setting("TSE_DIODE_FANOUT_LIMIT"))
+    failures = []
+    no_room = []
+    inputs = 0
+    gates = 0
+    farthest = (0.0, "none")
+    for inst in macros:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            diodes = [other for other in net.getITerms() if is_diode(other.getInst())]
+            if iterm.isInputSignal():
+                targets = [iterm]
+                inputs += 1
+            elif iterm.isOutputSignal():
+                targets = [other for other in net.getITerms() if other.isInputSignal()
+                           and not is_diode(other.getInst()) and not other.getInst().getMaster().isBlock()]
+                gates += len(targets)
+            else:
+                continue
+            for target in targets:
+                name = "%s/%s" % (target.getInst().getName(), target.getMTerm().getName())
+                box = um(target.getBBox())
+                distances = [gap(box, um(diode.getInst().getBBox())) for diode in diodes]
+                if not distances:
+                    # a net at the fanout limit has no room for a diode (flow/diodes.tcl)
+                    if sum(1 for other in net.getITerms() if other.isInputSignal()) >= fanout_limit:
+                        no_room.append(name)
+                    else:
+                        failures.append("%s: no diode on %s" % (name, net.getName()))
+                    continue
+                nearest = min(distances)
+                farthest = max(farthest, (nearest, name))
+                if nearest > reach:
+                    failures.append("%s: nearest diode %.1f um away" % (name, nearest))
+    if not inputs:
+        failures.append("no SRAM input pin is on a net")
+    report("diodes", failures, "%d SRAM inputs and %d gates that SRAM outputs drive, each with a diode within %.0f um "
+           "but those at the fanout limit; "
+           "the farthest %.1f um (%s); %d on nets at the fanout limit of %d have none%s" % (
+               inputs, gates, reach, farthest[0], farthest[1], len(no_room), fanout_limit,
+               (": " + " ".join(no_room[:8]) + (" ..." if len(no_room) > 8 else "")) if no_room else ""))
+
+
 # Each queue's write register and its muxes stand at their bay's mouth, where the
 # channel between the queue and calibration columns opens north into the bar. Its
 # muxes are the cells that synthesis names after the register and the first logic

@@ -139,6 +139,13 @@ export TSE_ECO_CAP_MARGIN = 10
 # Three rounds left no antenna on route-5's database (runs/eco_incremental.rst).
 export TSE_ECO_ANTENNA_ROUNDS = 3
 
+# antenna diodes (flow/diodes.tcl): each SRAM input, and each gate that an SRAM output drives,
+# has a diode on its net within this distance, after detailed placement, again before global
+# routing and in the ECO
+export TSE_DIODE_REACH = 20
+# the Liberty's default_max_fanout, which sign-off holds with diodes counted
+export TSE_DIODE_FANOUT_LIMIT = 8
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -13,7 +13,8 @@ if {$sram eq "NULL"} { error "no queue SRAM of tone 0" }
 
 set load NULL
 foreach iterm [[[$sram findITerm {A_DOUT[0]}] getNet] getITerms] {
-  if {[$iterm getInst] ne $sram && [$iterm isInputSignal]} { set load [$iterm getInst] }
+  if {[$iterm getInst] ne $sram && [$iterm isInputSignal]
+      && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { set load [$iterm getInst] }
 }
 if {$load eq "NULL"} { error "nothing loads A_DOUT\[0\] of [$sram getName]" }
 
