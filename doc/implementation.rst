@@ -180,6 +180,24 @@ jumpers and diodes before detailed routing. Filler cells (no decap, whose Metal1
 kit's spacing rule) go in after routing, so that the antenna repair after it finds room for its
 diodes.
 
+Antenna diodes at the SRAMs (``flow/diodes.tcl``). A gate's metal counts against the antenna
+rule up to the layer at which a driver or diode joins it. The router's ``check_antennas`` reads
+an SRAM from its LEF and leaves out the SRAM's own metal, and the kit's antenna deck counts any
+diffusion on a net, on whatever layer it joins; neither sees a gate inside an SRAM whose input
+wire reaches its driver only over a higher layer, nor a gate whose wire from an SRAM output does
+so. Each SRAM input pin therefore gets an ``sg13g2_antennanp`` in the row at the pin, just
+outside the halo, and each gate that an SRAM output drives gets one beside it: after detailed
+placement (and the placement repair of ``tse3``), again before global routing for the SRAM
+clock pins, whose branch the tree builds (``flow/cts_pre.tcl``), and for gates that repair added,
+and in the ECO. A net that a diode would take over the Liberty's fanout limit of 8 gets none, and
+the script lists it; sign-off counts a diode as capacitance and not as fanout. The floorplan
+check holds a diode within 20 um of each such pin (``TSE_DIODE_REACH``), and the strict antenna
+check (``scripts/antenna_strict.sh``, doc/verification.rst) reads the GDS with the SRAMs' own
+metal and gates. A diode beside the pin is not enough where the router joins it over Metal3 and
+runs a long Metal2 wire from the pin: in ``d5`` that left one input of ``tse``, tone 0's queue
+``A_ADDR[0]``, with 37.3 um2 of Metal2 on the pin's side and a cumulative ratio of 228.55 in the
+strict check, where ``check_antennas``, without the SRAM's own 8.9 um2, read 182.99 against 200.
+
 The timing ECO (``flow/eco_incremental.tcl``) is a stage of ``make final``. It extracts the
 routed block as sign-off does, in an OpenROAD session of its own, since extracting in the routing
 session rewrites the wires that the router then misreads at off-grid pins (DRT-1010). It reads

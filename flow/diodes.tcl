@@ -40,8 +40,9 @@ proc tse_diode_near {net iterm reach} {
   return 0
 }
 
-# A diode is a load to sign-off's fanout limit, and repair does not count it, so a net that the
-# diode would take over the limit gets none and is listed. Before the tree is built, the SRAM
+# A diode is a load to the Liberty's fanout limit (default_max_fanout), which repair does not
+# count diodes against, so a net that the diode would take over the limit gets none and is
+# listed. Sign-off counts a diode as capacitance and not as fanout. Before the tree is built, the SRAM
 # clock pins wait for their own branch (flow/cts_pre.tcl).
 set fanout_limit $::env(TSE_DIODE_FANOUT_LIMIT)
 set before_tree [expr {![info exists ::tse_diodes_after_tree] || !$::tse_diodes_after_tree}]

@@ -70,11 +70,16 @@ proc extract_apart {stage spef} {
   foreach corner $::env(CORNERS) { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 }
 
+# the SRAMs' own metal in the antenna model (flow/sram_antenna.tcl), for a route that global
+# routing laid without it
+source $::env(TSE_FLOW)/sram_antenna.tcl
+
 set states_before [instance_states]
 set pins_before [net_pins $states_before]
 
-# Nets over the fanout limit lose their antenna diodes. Repair counts no diode as a load,
-# but sign-off does, so a split net kept its old diodes beyond the limit. The antenna
+# Nets over the Liberty's fanout limit lose their antenna diodes. Repair counts no diode as a
+# load, so a split net kept its old diodes beyond the limit. (Sign-off counts a diode as
+# capacitance and not as fanout.) The antenna
 # rounds after routing give the new wires what they need. The diodes go before any
 # parasitics are set: removed after legalization, they crashed repair_antennas (signal 11
 # in RepairAntennas::setDiodeLoc), and after read_spef, repair_design stopped with EST-0104.
@@ -248,7 +253,8 @@ foreach {net rule} $lifted { puts $channel "[$net getName] [$rule getName]" }
 close $channel
 
 # Antennas: jumpers (a hop to a higher layer) in every round but the last, which may also place
-# diodes. A jumper adds no load, where a diode on a net with 8 loads breaks the fanout limit.
+# diodes. A jumper adds no load, where a diode on a net with 8 loads breaks the Liberty's fanout
+# limit.
 # A call of repair_antennas after a round that had placed diodes crashed the tool (signal 11 in
 # grt::RepairAntennas::setDiodeLoc); here only the last call places diodes. On release-2's
 # routed database the jumper rounds placed none, and the diode round's one diode ended clean

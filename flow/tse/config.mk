@@ -143,8 +143,12 @@ export TSE_ECO_ANTENNA_ROUNDS = 3
 # has a diode on its net within this distance, after detailed placement, again before global
 # routing and in the ECO
 export TSE_DIODE_REACH = 20
-# the Liberty's default_max_fanout, which sign-off holds with diodes counted
+# the Liberty's default_max_fanout, with diodes counted as loads
 export TSE_DIODE_FANOUT_LIMIT = 8
+
+# the cumulative antenna ratio of the technology LEF, against which each SRAM input's gate area
+# is lowered for the SRAM's own metal (flow/sram_antenna.tcl)
+export TSE_SRAM_ANTENNA_LIMIT = 200
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
