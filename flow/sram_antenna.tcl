@@ -15,7 +15,7 @@
 set limit $::env(TSE_SRAM_ANTENNA_LIMIT)
 set lowered 0
 set floored {}
-foreach lef [split $::env(ADDITIONAL_LEFS)] {
+foreach lef $::env(ADDITIONAL_LEFS) {
   set channel [open $lef]
   set text [read $channel]
   close $channel
