@@ -196,7 +196,15 @@ check (``scripts/antenna_strict.sh``, doc/verification.rst) reads the GDS with t
 metal and gates. A diode beside the pin is not enough where the router joins it over Metal3 and
 runs a long Metal2 wire from the pin: in ``d5`` that left one input of ``tse``, tone 0's queue
 ``A_ADDR[0]``, with 37.3 um2 of Metal2 on the pin's side and a cumulative ratio of 228.55 in the
-strict check, where ``check_antennas``, without the SRAM's own 8.9 um2, read 182.99 against 200.
+strict check, where ``check_antennas``, without the SRAM's own 8.90 um2, read 182.99 against 200.
+So that the router counts that metal too, ``flow/sram_antenna.tcl`` lowers each SRAM input's
+gate area in the database, before global routing and again in the ECO, to the LEF's gate area
+less the pin's partial metal area over the cumulative ratio of 200; the router's ratio then
+reaches the limit where the routed and the SRAM's own metal together do. ``A_BIST_EN``, whose own
+metal alone is over the limit, keeps a tenth of its gate area. The GDS is not changed. On
+``d5``'s routed ``tse`` the lowered areas made ``check_antennas`` read 235.08 on that net and find
+no other net over; no layout has yet been routed from the start with them
+(runs/antenna_strict.rst).
 
 The timing ECO (``flow/eco_incremental.tcl``) is a stage of ``make final``. It extracts the
 routed block as sign-off does, in an OpenROAD session of its own, since extracting in the routing

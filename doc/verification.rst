@@ -317,8 +317,11 @@ scripts/check_floorplan.py     outline, utilization over the L, empty    ``clk``
                                notch, macros, bays in tone order,        edge, and for ``tse3`` an
                                keep-outs, pin sides, chains, routing     SRAM output's load and a
                                layers, supplies, and where the block's   write register flop moved
-                               settings give them, SRAM output nets      to the bar's corner
-                               and write registers at the bay's mouth    (tests/cases)
+                               settings give them, SRAM output nets      to the bar's corner,
+                               and write registers at the bay's mouth,   and a diode of an SRAM
+                               and a diode within 20 um of each SRAM     input moved there
+                               input and each gate an SRAM output        (tests/cases)
+                               drives
 scripts/loop_report.py         slack, depth and flop spread of every     6 ns of added setup
                                accumulator loop on the routed database,  uncertainty (tests/cases)
                                spreads over the block's limit listed
@@ -339,6 +342,12 @@ scripts/integration_trial.py   the abstract on a chip of its own: strap  the abs
                                crossings, a routed net at every pin,     antenna figures
                                router DRC and the antenna check          (tests/cases/
                                                                          integration_trial)
+scripts/antenna_strict.sh      the final GDS with the SRAMs' own metal   a generated gate whose
+                               and gates, by a run-time copy of the      diffusion joins only over
+                               kit's antenna deck in which a driver or   Metal3, ratio 260.16,
+                               diode protects a gate only from the       which the kit's deck
+                               metal that joins it; over 220 fails       passes (tests/cases/
+                                                                         antenna_strict)
 =============================  ========================================  ==========================
 
 Every script takes the block, so ``make own-floorplan BLOCK=tse3`` runs the floorplan check on
@@ -353,6 +362,12 @@ report gives all 30 loops positive, the worst +0.238 ns, and lists 20 of the 30 
 300 um in one direction, the clock report an SRAM lead of 1.818 ns at the slow corner, and the
 floorplan check 12 of 12.
 doc/views.rst gives the output of the four checks of the views.
+
+The strict antenna check and the floorplan check's diodes came after ``signoff-4``. In ``d5``
+(``make signoff`` of ``dd31c11``, runs/antenna_strict.rst) ``tse``'s own checks passed 10 of 11:
+the floorplan check 11 of 11, and the strict antenna check failed with 2 gates over, on tone 0's
+queue ``A_ADDR[0]`` (Metal2 228.55 against 200), after its bad case had failed and its good case
+passed.
 
 The notes of the sign-off run, and what covers each item that a note leaves out, are listed in
 doc/integration.rst (What was checked). Three of them concern the checks above: equivalence holds

@@ -255,6 +255,33 @@ table give cause and fix.
      - clean
      - 718,738 um2
      - rtl_repair.rst
+   * - d5 (``tse``)
+     - ``make signoff`` from a clean checkout of ``dd31c11``, the SRAMs' antenna diodes added, beside ``tse3``: routed, ECO, GDS, views, own checks 10 of 11 (the strict antenna check failed: 2 gates on tone 0's queue ``A_ADDR[0]``, Metal2 228.55); SIGNOFF FAIL, 27 passed, failed drc (one M2.b) and rebuilt (the committed views are ``dual-4``'s)
+     - +0.325 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router); 1 M2.b (sign-off DRC); LVS clean
+     - 721,442 um2
+     - antenna_strict.rst
+   * - x2 (``tse``)
+     - the ECO, fill and GDS again on ``d5``'s routed database, at ``e41e39f`` (the router's antenna model for the SRAMs' own metal in the ECO): 4 nets found and given diodes, 0 antenna violations left; strict check 0 gates; views, own checks and sign-off not run
+     - +0.325 (ECO report)
+     - 
+     - +0.042 at the fast corner (ECO report)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 
+     - antenna_strict.rst
+   * - ci-9
+     - ``.ci/run`` on a clean clone of ``e41e39f`` with an empty HOME, ``CI_CORES=3`` beside two layout runs, both blocks 5 of 5 (the strict antenna check's cases in), 37.3 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - antenna_strict.rst
    * - ci-8
      - ``.ci/run`` on a clean clone of ``9aa6973`` with an empty HOME, both blocks 4 of 4, 16.1 minutes
      - 

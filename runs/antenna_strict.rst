@@ -1,0 +1,90 @@
+Antennas at the SRAMs: diodes, the strict check and the router's model
+=======================================================================
+
+What was found
+--------------
+
+On a clean build of ``405a913``, the GDS of ``tse3`` broke the kit's antenna rule on one net
+(``u_tse.u_tone[2].u_tone.u_queue.u_queue_ram.u_sram/A_ADDR[4]``, net7873: a cumulative ratio of
+243 on Metal2 against 200; that build was not repeated here). The figure is of the GDS with the metal and gates
+inside the SRAMs, which the router's ``check_antennas`` does not see, read by a copy of the kit's
+antenna deck in which a
+driver or diode protects a gate only from the metal that joins it. The kit's deck passes such a
+net, since it counts any diffusion on the net, on whatever layer it joins. Sign-off's antenna
+check passed both blocks.
+
+What the flow does now
+----------------------
+
+- ``flow/diodes.tcl`` puts an ``sg13g2_antennanp`` in the row at each SRAM input pin, just outside
+  the halo, and one beside each gate that an SRAM output drives: after detailed placement, again
+  before global routing (for the SRAM clock pins, whose branch the tree builds, and for gates that
+  repair added) and in the ECO. A net that the diode would take over the Liberty's fanout limit of
+  8 gets none, and is listed. ``scripts/check_floorplan.py`` holds a diode within 20 um of each
+  such pin (``diodes``), in CI on the placed block and on the routed one, and fails on
+  ``tests/cases/floorplan_diodes.tcl``.
+- ``scripts/antenna_strict.sh`` writes the strict copy of the kit's deck at run time, in the
+  output folder, runs it on the final GDS and judges its report with ``scripts/antenna_strict.py``:
+  a cumulative metal ratio up to 220 may stand and is listed; anything over it, any via, poly or
+  contact ratio over its rule, a diode rule, a deck that stops, or a report line that the script
+  does not read, fails. ``make own-antenna`` first runs it on the two generated cases of
+  ``tests/cases/antenna_strict`` (a gate whose diffusion joins only through Metal3, ratio 260.16:
+  fails, where the kit's deck reports nothing; the same with a diffusion beside the gate: passes),
+  then on the block. CI runs the cases.
+- ``flow/sram_antenna.tcl`` (from ``69edcd0``) lowers each SRAM input's gate area in the database
+  by the pin's own partial metal area over the cumulative ratio of 200, before global routing and
+  again in the ECO, so that the router's ratio reaches the limit where the routed and the SRAM's
+  own metal together do.
+
+Runs
+----
+
+``d5``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``dd31c11`` (the diodes and
+the strict check, without the router's model), with an empty ``build/``, ``tse`` at 6 threads and
+``tse3`` at 8.
+
+- ``tse``: 1,064 diodes at placement (868 at SRAM inputs, 192 at gates that SRAM outputs drive),
+  4 more before global routing at the SRAM clock pins, and 13 in the ECO at gates that repair had
+  added; none left out for the fanout limit. The floorplan check passed 11 of 11; the farthest
+  diode stands 15.4 um from its pin.
+- ``tse`` strict check, 870 s on the final GDS: 2 gates over, both inside tone 0's queue SRAM on
+  one net, ``A_ADDR[0]`` (net15617): Metal2 228.55 against 200 (``antenna_strict_d5_tse.txt``).
+  The pin's diode stands 3.8 um away, but the router joined it over Metal3 and ran 37.3 um2 of
+  Metal2 from the pin; with the SRAM's own 8.90 um2 of Metal2 and a gate of 0.20085 um2 that is
+  the ratio above. ``check_antennas`` read the same net at 182.99, without the SRAM's own metal,
+  and passed it. Read on that database with ``flow/sram_antenna.tcl``'s areas, ``check_antennas``
+  reads 235.08 on this net and finds no other net over.
+- ``tse`` sign-off: every check passed but ``rebuilt``, which compares the committed views with
+  the rebuilt ones and failed because the committed views are ``dual-4``'s. Electrical passed
+  with the note that sign-off counts antenna diodes as capacitance and not as fanout; the ECO's
+  last antenna round left 3 nets with 8 loads and a diode (9 against the Liberty's 8).
+
+``x2``: the ECO and what follows, run again on ``d5``'s routed ``tse`` (the database before the
+ECO) at commit ``e41e39f``, whose ECO reads the router's model (``flow/sram_antenna.tcl``). The
+global and detailed routes are ``d5``'s, which were laid without the model.
+
+- The ECO's lowered gate areas made ``check_antennas`` find 4 nets over after its routing, where
+  ``d5``'s ECO had found 3; the two jumper rounds left all 4 and the last round put a diode on
+  each (4 diodes), with 0 antenna violations left and the router's 0 violations. Timing at the
+  ECO's end was ``d5``'s: setup +0.325 ns, hold +0.204 ns (slow) and +0.042 ns (fast).
+- Strict check, 810 s on the final GDS: no gate reported (``antenna_strict_x2_tse.txt``).
+- Not run on ``x2``: the views, the other own checks and sign-off (stopped with the session), so
+  its DRC is not known; ``d5``'s final layout had one Metal2 spacing miss that the router did not
+  report.
+
+``tse3`` in ``d5``: 1,590 diodes at placement (1,302 at SRAM inputs, 288 at gates that SRAM
+outputs drive), 12 more before global routing and 4 in the ECO. Four SRAM clock pins (tones 1
+and 2) have none: their branch already drives 6 SRAM clock pins and 2 diodes, and a diode more
+would take it over the Liberty's fanout limit of 8; sign-off counts a diode as capacitance and
+not as fanout, so that rule of ``flow/diodes.tcl`` is stricter than sign-off. The ECO came
+through its repair on this route (setup -0.567 ns at its input, 217 new cells), where it had
+stopped at its first move in ``dual-4``; the stage was still in its last antenna round when the
+session's runs were stopped, so ``tse3`` has no GDS, strict check or sign-off from ``d5``.
+
+Open
+----
+
+- A clean run of the flow with the router's model from the start (``e41e39f`` or later), with
+  its strict check and sign-off, on both blocks.
+- ``d5``'s one M2.b miss on ``tse`` after the ECO.
+- ``tse3``: the strict check has not been run on any layout of the diode flow.

@@ -11,7 +11,9 @@ four SRAMs, a 256x64 queue and a 256x32 calibration table for each tone. `tse3`,
 at the planned 3 tones, holds six SRAMs in a wider L. Both outlines are frozen. Only `tse` is
 signed off. `tse3` has been built by a clean `make signoff` to GDS, its views and the whole
 sign-off, with no DRC, LVS or routing miss, and is not signed off: its timing ECO stopped at its
-first move, so setup, hold, two antenna nets and two slew pins remain open (below).
+first move, so setup, hold, two antenna nets and two slew pins remain open (below). The flow at
+this commit also places antenna diodes at the SRAMs and checks the GDS with the SRAMs' own metal;
+no layout of it is signed off yet (Antennas at the SRAMs, below).
 
 ![layout of tse3](runs/layout_tse3.png)
 
@@ -74,14 +76,56 @@ applicable in a clone outside the project's tree; CI runs it. The sign-off figur
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 |
 
+## Antennas at the SRAMs (open)
+
+The layouts above were judged by sign-off's antenna check and the router's `check_antennas`,
+which read an SRAM from its LEF. On the GDS, with the metal and gates inside the SRAMs, a gate
+breaks the kit's rule when its metal reaches its driver or diode only over a higher layer: a
+clean build of `405a913` left one such net in `tse3`, an address input of tone 2's queue SRAM at
+243 on Metal2 against 200 (that build was not repeated here). The kit's antenna deck passes such a net, since it counts any
+diffusion on the net. The flow at this commit:
+
+- puts an antenna diode beside each SRAM input pin and beside each gate that an SRAM output
+  drives, after detailed placement, before global routing and in the ECO (`flow/diodes.tcl`),
+  and the floorplan check holds each within 20 um;
+- lowers each SRAM input's gate area in the router's model for the SRAM's own metal
+  (`flow/sram_antenna.tcl`), so that `check_antennas` and its repair count it;
+- runs the strict antenna check on the final GDS as an own check (`make own-antenna`,
+  `scripts/antenna_strict.sh`): a run-time copy of the kit's deck in which a driver or diode
+  protects a gate only from the metal that joins it; a cumulative ratio up to 220 may stand and is
+  listed, anything over it fails.
+
+Measured (`runs/antenna_strict.rst`):
+
+- `d5`, a clean `make signoff` of `dd31c11` (the diodes and the strict check, without the router's
+  model): `tse` has 2 gates over, inside tone 0's queue SRAM on `A_ADDR[0]`, 228.55 on Metal2.
+  The pin's diode stands 3.8 um away, but the router joined it over Metal3 and left 37.3 um2 of
+  Metal2 on the pin's side, where `check_antennas` read 182.99 without the SRAM's own 8.90 um2.
+  `tse`'s sign-off in `d5` ended `SIGNOFF FAIL tse (not signed off): 27 passed; failed: drc,
+  rebuilt`: one Metal2 spacing miss (M2.b, at 1255.20, 1444.63) that the router did not report,
+  and the committed views, which are `dual-4`'s.
+- `x2`, the ECO and what follows run again on `d5`'s routed `tse` at `e41e39f`, whose ECO reads
+  the lowered gate areas: the router found 4 nets over and put a diode on each, and the strict
+  check reported no gate (810 s). Its routes before the ECO are `d5`'s; its views, other own
+  checks and sign-off were not run.
+- `tse3` in `d5` got its diodes, but for four SRAM clock pins whose branch has no room under the
+  Liberty's fanout limit of 8, and its ECO came through its repair for the first time; the runs
+  were stopped in the ECO's last antenna round, so it has no GDS, strict check or sign-off from
+  this flow.
+
+Release 1.0.2 of `tse` is `dual-4`'s layout, from a flow without the diodes; the strict check was
+not run on it here. No layout of the flow at this commit has been signed off.
+
 ## Status
 
 `tse`, closed: the specification and its review rounds, the bit-exact model, the full RTL with
 the repair of `233a629`, the self-checking bench with the cases that found the two faults,
 coverage and mutants, the constraints of both modes, the L floorplan frozen at 1337.28 x
 1632.96 um (2,183,725 um2), placement, global and detailed routing, the incremental timing ECO,
-GDS, DRC, LVS, antenna and IR drop, the project's own checks, the hand-off views and `make ci`.
-Open: SRAM outputs at 63.0 fF against the 64 fF limit (tone 1's queue SRAM, `A_DOUT[27]`), metal
+GDS, DRC, LVS, sign-off's antenna check and IR drop, the project's own checks, the hand-off views
+and `make ci`.
+Open: the strict antenna check of the GDS and a signed-off layout with the SRAMs' diodes (above);
+SRAM outputs at 63.0 fF against the 64 fF limit (tone 1's queue SRAM, `A_DOUT[27]`), metal
 density not checked by sign-off, the integration trial's short nets (doc/integration.rst lists
 every note of the sign-off run), and two review rows of both blocks with no bench case: an
 acknowledge raised after `presetn` while a calibration write waits, and an access phase held
@@ -124,13 +168,13 @@ the whole sign-off, whose open checks stand in `signoff/pending` with their figu
 |---|---|
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow of `BLOCK` up to that stage; `make eco` repairs the routed block and reroutes only the nets it changed, and `make final` runs it before fill and GDS |
 | `make signoff` | both blocks side by side from an empty `build/`, each to GDS, its views, its own checks and `signoff run signoff/BLOCK.toml` (`LEVELS=tse3` builds one; `LEVEL_CORES_tse` and `LEVEL_CORES_tse3` set the threads, 6 and 8; add `SIGNOFF_ARGS=--record` to record `runs/signoff.csv`); each block's log is `build/signoff_BLOCK.log` |
-| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, the Liberty, LEF and SDC checks of the views, and the integration trial of the abstract |
+| `make own-checks` | loop report, clock report, GDS layer check, scan shift and four-state reset simulations, floorplan check, the Liberty, LEF and SDC checks of the views, the integration trial of the abstract, and the strict antenna check of the GDS (`make own-antenna`, about 15 minutes on `tse`) |
 | `make views`, `make handoff` | Liberty at slow, typical and fast, the abstract LEF with antenna figures, the netlist, SPEF of the slow and fast corners, the resolved SDC of each mode at the slow and fast corners, and GDS in `build/BLOCK/views/`; the committed part in `handoff/` |
 | `make picture` | the layout picture of the routed block, with the SRAMs named and the notch marked |
-| `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check; both blocks side by side (`CI_CORES`, 7 threads each) |
+| `make ci` | the test command: for each block, sign-off of the sources (lock, design, bench, coverage, mutants) beside the flow through placement, `signoff run --early` on the placed database, the floorplan check and the strict antenna check on its two cases; both blocks side by side (`CI_CORES`, 7 threads each) |
 | `make eco-reroute` | the former ECO (`flow/eco.tcl`): the same repair, then every wire removed and the stock routing stages run again; kept outside the chain and CI, and last run as the chain's ECO at commit `3b759f6` (`route-5`) |
 
-CI covers both blocks in about 20 minutes (16.1 minutes on a clean clone of commit `9aa6973` with an empty HOME, both blocks 4 of 4, `ci-8`; 15.5 minutes on `6a0a6bf`, `ci-7`; 17.3 minutes on `f730dae`, `ci-6`; 18 minutes on `71a26de`, runs/ci_placement.rst).
+CI covers both blocks in about 20 minutes on an idle machine (37.3 minutes on a clean clone of commit `e41e39f` with an empty HOME at 3 threads a block beside two layout runs, both blocks 5 of 5, `ci-9`; 16.1 minutes on a clean clone of commit `9aa6973` with an empty HOME, both blocks 4 of 4, `ci-8`; 15.5 minutes on `6a0a6bf`, `ci-7`; 17.3 minutes on `f730dae`, `ci-6`; 18 minutes on `71a26de`, runs/ci_placement.rst).
 It leaves out what follows placement: the clock tree, routing, the ECO, GDS, the views, the own
 checks that need the routed block and the whole sign-off, which `make signoff` runs.
 
