@@ -78,8 +78,12 @@ and 2) have none: their branch already drives 6 SRAM clock pins and 2 diodes, an
 would take it over the Liberty's fanout limit of 8; sign-off counts a diode as capacitance and
 not as fanout, so that rule of ``flow/diodes.tcl`` is stricter than sign-off. The ECO came
 through its repair on this route (setup -0.567 ns at its input, 217 new cells), where it had
-stopped at its first move in ``dual-4``; the stage was still in its last antenna round when the
-session's runs were stopped, so ``tse3`` has no GDS, strict check or sign-off from ``d5``.
+stopped at its first move in ``dual-4``. It then stopped in its last antenna round, the one that
+may place diodes, with signal 11 in ``grt::RepairAntennas::setDiodeLoc``, after it had removed 80
+diodes from nets over the fanout limit (the crash that ``flow/eco_incremental.tcl`` notes for
+diodes removed late), so the routed database went on to fill and GDS as it was
+(``TSE_ECO_KEEP_ROUTE``). The runs were stopped during fill, so ``tse3`` has no GDS, strict check
+or sign-off from ``d5``.
 
 Open
 ----

@@ -109,9 +109,9 @@ Measured (`runs/antenna_strict.rst`):
   check reported no gate (810 s). Its routes before the ECO are `d5`'s; its views, other own
   checks and sign-off were not run.
 - `tse3` in `d5` got its diodes, but for four SRAM clock pins whose branch has no room under the
-  Liberty's fanout limit of 8, and its ECO came through its repair for the first time; the runs
-  were stopped in the ECO's last antenna round, so it has no GDS, strict check or sign-off from
-  this flow.
+  Liberty's fanout limit of 8. Its ECO came through its repair for the first time, then stopped
+  in its last antenna round (signal 11 in `grt::RepairAntennas::setDiodeLoc`), and the runs were
+  stopped during fill, so it has no GDS, strict check or sign-off from this flow.
 
 Release 1.0.2 of `tse` is `dual-4`'s layout, from a flow without the diodes; the strict check was
 not run on it here. No layout of the flow at this commit has been signed off.
