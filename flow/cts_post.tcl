@@ -39,6 +39,34 @@ for {set step 1} {$step <= $steps} {incr step} {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [[$sample getNet] getName] -load_pins $::tse_sram_clock_pins \
     -location [list $at_x $at_y] -buffer_name sram_clock_$step -net_name sram_clock_$step
 }
+
+# Each SRAM clock pin gets a diode before global routing (flow/diodes.tcl), a load to the
+# Liberty's fanout limit. Where the pins are more than TSE_SRAM_CLOCK_GROUP, they split, in order
+# of x, into groups of at most that many, each behind a buffer of its own at its pins' mean.
+set group $::env(TSE_SRAM_CLOCK_GROUP)
+if {$count > $group} {
+  set placed {}
+  foreach name $::tse_sram_clock_pins {
+    lappend placed [list $name [[[$block findITerm $name] getBBox] xMin]]
+  }
+  set ordered [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
+  set groups [expr {int(ceil(double($count) / $group))}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set pins [lrange $ordered [expr {$index * $count / $groups}] [expr {($index + 1) * $count / $groups - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $pins {
+      set box [[$block findITerm $name] getBBox]
+      set sum_x [expr {$sum_x + [$box xMin] / $unit}]
+      set sum_y [expr {$sum_y + [$box yMin] / $unit}]
+    }
+    set net [[[$block findITerm [lindex $pins 0]] getNet] getName]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+      -buffer_name sram_clock_group_$index -net_name sram_clock_group_$index
+  }
+  puts "clock tree: $count SRAM clock pins in $groups groups of at most $group"
+}
 estimate_parasitics -placement
 
 # constraints again, now with the tree

@@ -74,6 +74,18 @@ proc extract_apart {stage spef} {
 # routing laid without it
 source $::env(TSE_FLOW)/sram_antenna.tcl
 
+# repair_antennas names its diodes ANTENNA_<n>, counting on from the first free n without
+# skipping a name that is taken, and stops (signal 11 in RepairAntennas::setDiodeLoc) at the
+# first taken one. The diodes that the stock stages placed therefore take names of their own
+# before the edit is counted, so that the removal below leaves no gap among ANTENNA_ names.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} continue
+  if {![$inst rename "tse_route_diode_$number"]} { error "eco diodes: [$inst getName] not renamed" }
+  incr renamed
+}
+puts "eco diodes: $renamed diodes of the stock stages renamed tse_route_diode_*"
+
 set states_before [instance_states]
 set pins_before [net_pins $states_before]
 
@@ -81,8 +93,7 @@ set pins_before [net_pins $states_before]
 # load, so a split net kept its old diodes beyond the limit. (Sign-off counts a diode as
 # capacitance and not as fanout.) The antenna
 # rounds after routing give the new wires what they need. The diodes go before any
-# parasitics are set: removed after legalization, they crashed repair_antennas (signal 11
-# in RepairAntennas::setDiodeLoc), and after read_spef, repair_design stopped with EST-0104.
+# parasitics are set: after read_spef, repair_design stopped with EST-0104.
 set diodes {}
 set file $::env(REPORTS_DIR)/5_route_eco_fanout.rpt
 report_check_types -max_fanout -violators > $file
@@ -253,16 +264,11 @@ foreach {net rule} $lifted { puts $channel "[$net getName] [$rule getName]" }
 close $channel
 
 # Antennas: jumpers (a hop to a higher layer) in every round but the last, which may also place
-# diodes. A jumper adds no load, where a diode on a net with 8 loads breaks the Liberty's fanout
-# limit.
-# A call of repair_antennas after a round that had placed diodes crashed the tool (signal 11 in
-# grt::RepairAntennas::setDiodeLoc); here only the last call places diodes. On release-2's
-# routed database the jumper rounds placed none, and the diode round's one diode ended clean
-# (runs/eco_incremental.rst).
+# diodes. A jumper adds no load, where a diode on a net with 8 loads goes over the Liberty's
+# fanout limit in the router's count (sign-off counts a diode as capacitance).
 set rounds $::env(TSE_ECO_ANTENNA_ROUNDS)
 set iteration 0
-# TSE_ECO_ANTENNA_JUMPERS = 1 keeps the last round to jumpers too: on tse3's bounded route the
-# first call that could place diodes crashed the tool in the same place (pass3-2).
+# TSE_ECO_ANTENNA_JUMPERS = 1 keeps the last round to jumpers too.
 set jumpers_only [expr {[info exists ::env(TSE_ECO_ANTENNA_JUMPERS)] && $::env(TSE_ECO_ANTENNA_JUMPERS)}]
 while {[check_antennas] && $iteration < $rounds} {
   if {$iteration < $rounds - 1 || $jumpers_only} {

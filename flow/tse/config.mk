@@ -126,6 +126,9 @@ export POST_CTS_TCL = $(TSE_FLOW)/cts_post.tcl
 export TSE_SRAM_LEAD = 1.0
 export TSE_SRAM_LEAD_MARGIN = 0.1
 export TSE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+# SRAM clock pins behind one buffer of the SRAM branch (flow/cts_post.tcl): four pins and their
+# four diodes are the Liberty's fanout limit of 8
+export TSE_SRAM_CLOCK_GROUP = 4
 export HOLD_SLACK_MARGIN = 0.05
 # The ECO on the routed block times with sign-off's own parasitics, so its margins cover
 # only the wires that the routing after it changes. A full reroute took one path of release-1

@@ -55,6 +55,11 @@ export TSE_CAPTURE_AT_PINS = 1
 # starts from paths that only the clock still moves.
 export TSE_PLACE_REPAIR_MARGIN = 0.1
 
+# clock tree
+# Six SRAM clock pins with their diodes would be 12 loads on the SRAM branch's last net, over the
+# Liberty's fanout limit of 8: each tone's two SRAMs take a buffer of their own (flow/cts_post.tcl).
+export TSE_SRAM_CLOCK_GROUP = 2
+
 # routing
 # The incremental global routes after the repair at global route stopped with GRT-0232 at the
 # register box (overflow 1 on some 20 gcells) where the first route had none (dual-1), so tse3
