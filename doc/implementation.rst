@@ -153,9 +153,13 @@ Clock tree
 ----------
 
 The ``clk`` tree starts at the inner corner. Leaves drive at most 8 sinks (``CTS_CLUSTER_SIZE``),
-the library's fanout limit. The SRAM clock pins are taken from the root, and the register tree
-is delayed behind them by delay cells at its root, so that the SRAM clocks lead the register tree
-by at least 1.0 ns at the slow corner (``TSE_SRAM_LEAD``). After the tree the SDC is read again
+the library's fanout limit. The SRAM clock pins are taken from the root onto a branch of their
+own (``flow/cts_post.tcl``): a buffer at the clock port, repeaters at most 300 um apart toward the
+SRAMs, and, where the SRAMs are more than ``TSE_SRAM_CLOCK_GROUP`` (4 in ``tse``, 2 in ``tse3``),
+a buffer for each group of that many pins in order of x, so that each pin and its antenna diode
+stay under the fanout limit. The register tree is delayed behind the branch by delay cells at its
+root, so that the SRAM clocks lead the register tree by at least 1.0 ns at the slow corner
+(``TSE_SRAM_LEAD``). After the tree the SDC is read again
 with ``::clock_tree_built`` set, so port budgets follow the tree, and timing is repaired.
 
 Parasitics

@@ -263,23 +263,32 @@ set channel [open $::env(RESULTS_DIR)/5_route_eco_lifted.txt w]
 foreach {net rule} $lifted { puts $channel "[$net getName] [$rule getName]" }
 close $channel
 
-# Antennas: jumpers (a hop to a higher layer) in every round but the last, which may also place
-# diodes. A jumper adds no load, where a diode on a net with 8 loads goes over the Liberty's
-# fanout limit in the router's count (sign-off counts a diode as capacitance).
+# Antennas: jumpers (a hop to a higher layer) while they help, then rounds that may also place
+# diodes; the last round may always place them. A jumper adds no load, where a diode on a net
+# with 8 loads goes over the Liberty's fanout limit in the router's count (sign-off counts a
+# diode as capacitance). A jumper round that leaves as many nets over as it found ends the
+# jumper rounds.
 set rounds $::env(TSE_ECO_ANTENNA_ROUNDS)
 set iteration 0
-# TSE_ECO_ANTENNA_JUMPERS = 1 keeps the last round to jumpers too.
+# TSE_ECO_ANTENNA_JUMPERS = 1 keeps every round to jumpers.
 set jumpers_only [expr {[info exists ::env(TSE_ECO_ANTENNA_JUMPERS)] && $::env(TSE_ECO_ANTENNA_JUMPERS)}]
-while {[check_antennas] && $iteration < $rounds} {
-  if {$iteration < $rounds - 1 || $jumpers_only} {
-    puts "eco antenna round $iteration: jumpers only"
+set jumpers 1
+set over [check_antennas]
+while {$over && $iteration < $rounds} {
+  if {$jumpers_only || ($jumpers && $iteration < $rounds - 1)} {
+    puts "eco antenna round $iteration: jumpers only, $over nets over"
     repair_antennas -jumper_only
+    set jumper_round 1
   } else {
-    puts "eco antenna round $iteration: jumpers and diodes"
+    puts "eco antenna round $iteration: jumpers and diodes, $over nets over"
     repair_antennas
+    set jumper_round 0
   }
   detailed_route {*}$route_args
   incr iteration
+  set left [check_antennas]
+  if {$jumper_round && $left >= $over} { set jumpers 0 }
+  set over $left
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log]
 if {![design_is_routed]} { error "ECO leaves unrouted nets" }
