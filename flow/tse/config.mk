@@ -138,8 +138,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export TSE_ECO_SETUP_MARGIN = 0.4
 export TSE_ECO_SLEW_MARGIN = 10
 export TSE_ECO_CAP_MARGIN = 10
-# Antenna rounds after the ECO's routing: jumpers only, then the last with diodes as well.
-# Three rounds left no antenna on route-5's database (runs/eco_incremental.rst).
+# Antenna rounds after the ECO's routing (flow/eco_incremental.tcl): jumpers while they lower the
+# count of nets over, then diodes as well. Three rounds left no antenna on route-5's database
+# (runs/eco_incremental.rst).
 export TSE_ECO_ANTENNA_ROUNDS = 3
 
 # antenna diodes (flow/diodes.tcl): each SRAM input, and each gate that an SRAM output drives,
