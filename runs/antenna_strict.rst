@@ -74,16 +74,34 @@ global and detailed routes are ``d5``'s, which were laid without the model.
 
 ``tse3`` in ``d5``: 1,590 diodes at placement (1,302 at SRAM inputs, 288 at gates that SRAM
 outputs drive), 12 more before global routing and 4 in the ECO. Four SRAM clock pins (tones 1
-and 2) have none: their branch already drives 6 SRAM clock pins and 2 diodes, and a diode more
-would take it over the Liberty's fanout limit of 8; sign-off counts a diode as capacitance and
-not as fanout, so that rule of ``flow/diodes.tcl`` is stricter than sign-off. The ECO came
-through its repair on this route (setup -0.567 ns at its input, 217 new cells), where it had
-stopped at its first move in ``dual-4``. It then stopped in its last antenna round, the one that
-may place diodes, with signal 11 in ``grt::RepairAntennas::setDiodeLoc``, after it had removed 80
-diodes from nets over the fanout limit (the crash that ``flow/eco_incremental.tcl`` notes for
-diodes removed late), so the routed database went on to fill and GDS as it was
-(``TSE_ECO_KEEP_ROUTE``). The runs were stopped during fill, so ``tse3`` has no GDS, strict check
-or sign-off from ``d5``.
+and 2) have none: their branch drove all 6 SRAM clock pins and 2 diodes from one buffer, and a
+diode more would have taken it over the Liberty's fanout limit of 8. The ECO came through its
+repair on this route (setup -0.567 ns at its input, 217 new cells), where it had stopped at its
+first move in ``dual-4``. It then stopped in its last antenna round, the one that may place
+diodes, with signal 11 in ``grt::RepairAntennas::setDiodeLoc``, so the routed database before
+the ECO went on to fill and GDS as it was (``TSE_ECO_KEEP_ROUTE``).
+
+- The floorplan check on that final layout failed ``diodes``: the four SRAM clock pins (nearest
+  diode 345.9 to 704.6 um away) and four pins whose diode the later legalizations had moved
+  20.0 to 26.7 um away. The own checks were stopped during ``liberty-check``, and sign-off was
+  not run.
+- Strict check, 1,615 s on that GDS (``antenna_strict_d5_tse3.txt``): no gate at an SRAM, the
+  four SRAM clock pins without a diode among them. 2 gates over, both in ``_209231_``
+  (sg13g2_a22oi_1, on ``u_tse.u_stream_in.data_q[0][16]``), Metal3 259.45 against 200: a net
+  that the router's ``check_antennas`` also reports and the ECO's antenna rounds would have
+  taken. 2 gates stand at 200.98 on Metal4, within 220, in a clock gate of tone 2.
+
+The crash: ``repair_antennas`` numbers its diodes ``ANTENNA_<n>`` on from the first free ``n``
+and does not skip a taken name. The ECO had removed 80 diodes from nets over the fanout limit,
+leaving gaps among the names (290 diodes up to ``ANTENNA_370``, the first gap at 3), so a new
+diode soon took a taken name, no instance was made and the tool stopped. On that database
+``repair_antennas`` crashed in a fresh session too; with the stock stages' diodes renamed first,
+as ``flow/eco_incremental.tcl`` now does (``7cf87e4``), it placed 22 diodes on the 8 nets over
+and returned. The ECO's antenna rounds, run so on the same database at 4 threads: the two jumper
+rounds left all 8 nets as they were, and the diode round left 1 (``net5421``, 413.81), with the
+router's 0 violations; since ``4802754`` a jumper round that leaves as many nets as it found ends
+the jumper rounds. ``7cf87e4`` also splits the SRAM clock branch's last net into a buffer a tone
+in ``tse3`` (``TSE_SRAM_CLOCK_GROUP``), so that each SRAM clock pin has room for its diode.
 
 Open
 ----
