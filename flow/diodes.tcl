@@ -90,11 +90,24 @@ foreach sram [$block getInsts] {
     }
   }
 }
+# TSE_DIODE_FIXED = 1 holds the diodes that stand where a legalization left them (FIRM), so
+# that no later legalization (the tree's, the antenna repair's, the ECO's) pushes one away from
+# its pin; the new ones are fixed once the legalizer has placed them.
+set fixed [expr {[info exists ::env(TSE_DIODE_FIXED)] && $::env(TSE_DIODE_FIXED)}]
 # the ECO legalizes its new cells itself, with the others locked (flow/eco_incremental.tcl)
 global_connect
 if {![info exists ::tse_diodes_legalize] || $::tse_diodes_legalize} {
   detailed_placement
   check_placement
+  if {$fixed} {
+    set held 0
+    foreach inst [$block getInsts] {
+      if {![string match tse_diode_* [$inst getName]]} continue
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+    puts "diodes: $held held where they stand (TSE_DIODE_FIXED)"
+  }
 }
 
 # distance from each diode to the nearest other pin of its net, after legalization

@@ -149,6 +149,8 @@ export TSE_ECO_ANTENNA_ROUNDS = 3
 export TSE_DIODE_REACH = 20
 # the Liberty's default_max_fanout, with diodes counted as loads
 export TSE_DIODE_FANOUT_LIMIT = 8
+# Diodes stay movable in tse: after its ECO the farthest stood 15.4 um from its pin (d6).
+export TSE_DIODE_FIXED = 0
 
 # the cumulative antenna ratio of the technology LEF, against which each SRAM input's gate area
 # is lowered for the SRAM's own metal (flow/sram_antenna.tcl)

@@ -59,6 +59,10 @@ export TSE_PLACE_REPAIR_MARGIN = 0.1
 # Six SRAM clock pins with their diodes would be 12 loads on the SRAM branch's last net, over the
 # Liberty's fanout limit of 8: each tone's two SRAMs take a buffer of their own (flow/cts_post.tcl).
 export TSE_SRAM_CLOCK_GROUP = 2
+# In d6 the tree's and the antenna repair's legalizations moved four diodes 20.0 to 26.7 um from
+# their pins, past TSE_DIODE_REACH: tse3 holds its diodes where each pass of flow/diodes.tcl has
+# legalized them.
+export TSE_DIODE_FIXED = 1
 
 # routing
 # The incremental global routes after the repair at global route stopped with GRT-0232 at the
