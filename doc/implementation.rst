@@ -195,7 +195,10 @@ placement (and the placement repair of ``tse3``), again before global routing fo
 clock pins, whose branch the tree builds (``flow/cts_pre.tcl``), and for gates that repair added,
 and in the ECO. A net that a diode would take over the Liberty's fanout limit of 8 gets none, and
 the script lists it; sign-off counts a diode as capacitance and not as fanout. The floorplan
-check holds a diode within 20 um of each such pin (``TSE_DIODE_REACH``), and the strict antenna
+check holds a diode within 20 um of each such pin (``TSE_DIODE_REACH``). In ``tse3`` the tree's
+and the antenna repair's legalizations pushed four diodes 20.0 to 26.7 um from their pins
+(``d6``), so ``tse3`` holds each diode where its pass has legalized it (``TSE_DIODE_FIXED``; the
+farthest then stood 17.6 um away after global routing, ``g1``). The strict antenna
 check (``scripts/antenna_strict.sh``, doc/verification.rst) reads the GDS with the SRAMs' own
 metal and gates. A diode beside the pin is not enough where the router joins it over Metal3 and
 runs a long Metal2 wire from the pin: in ``d5`` that left one input of ``tse``, tone 0's queue
@@ -207,8 +210,8 @@ less the pin's partial metal area over the cumulative ratio of 200; the router's
 reaches the limit where the routed and the SRAM's own metal together do. ``A_BIST_EN``, whose own
 metal alone is over the limit, keeps a tenth of its gate area. The GDS is not changed. On
 ``d5``'s routed ``tse`` the lowered areas made ``check_antennas`` read 235.08 on that net and find
-no other net over; no layout has yet been routed from the start with them
-(runs/antenna_strict.rst).
+no other net over. ``tse`` routed from the start with them in ``d6`` left no gate over in the
+strict check, and ``tse3`` no gate at an SRAM (runs/antenna_strict.rst).
 
 The timing ECO (``flow/eco_incremental.tcl``) is a stage of ``make final``. It extracts the
 routed block as sign-off does, in an OpenROAD session of its own, since extracting in the routing
@@ -221,15 +224,19 @@ routing after the repair changes: in release-1 a full reroute took one path from
 locked while the new and resized ones are legalized, the wires of every net whose pins changed or
 moved are removed, and global and detailed routing run incrementally on those nets. The tree's
 non-default rule is lifted from kept wires while the router runs, since their pin vias, read back,
-break its doubled spacing. Antenna repair then takes up to three rounds: jumpers only, and diodes
-as well in the last. The routed database before the ECO is kept as ``5_route_pre_eco``, and a
+break its doubled spacing. Antenna repair then takes up to three rounds: jumpers only while
+they lower the count of nets over, then diodes as well. ``repair_antennas`` names its diodes
+``ANTENNA_<n>`` from the first free ``n`` and stops (signal 11) at a taken name, so the ECO first
+renames the stock stages' diodes, before it removes those on nets over the fanout limit. The routed database before the ECO is kept as ``5_route_pre_eco``, and a
 checksum of the database that the ECO wrote marks it as done, so the ECO runs once for each new
 route. The record is ``runs/eco_incremental.rst``.
 
 ``tse3`` keeps 0.1 ns of setup in the ECO and bounds its repair to 4,000 iterations. Its global
 route repairs nothing (``SKIP_INCREMENTAL_REPAIR``), and its detailed route runs to its end with
 the stock antenna rounds after it. On ``tse3``'s routed block the ECO has not yet come through.
-In ``dual-4`` its first repair move stopped with GRT-0703 (the incremental global route finds no
+In ``d6`` its repair stopped with RSZ-0074 (no tree from the global routes for ``net5182``, a
+route to 1 of 4 pins); in ``d5`` it came through its repair and stopped in its diode round, at the
+taken diode name above. In ``dual-4`` its first repair move stopped with GRT-0703 (the incremental global route finds no
 segment at a pin). In ``dual-3`` it crashed the tool (signal 11 in ``rsz::Resizer::stitchTrees``,
 reached from the buffer-removal move), and in copies of that route the other modes stopped too
 (``runs/tse3_pass.rst``). ``TSE_ECO_KEEP_ROUTE = 1`` lets a stopped ECO leave the routed database

@@ -367,7 +367,13 @@ The strict antenna check and the floorplan check's diodes came after ``signoff-4
 (``make signoff`` of ``dd31c11``, runs/antenna_strict.rst) ``tse``'s own checks passed 10 of 11:
 the floorplan check 11 of 11, and the strict antenna check failed with 2 gates over, on tone 0's
 queue ``A_ADDR[0]`` (Metal2 228.55 against 200), after its bad case had failed and its good case
-passed.
+passed. In ``d6`` (``make signoff`` of ``7cf87e4`` with the ECO of ``4802754``) ``tse``'s own
+checks passed 11 of 11, the strict antenna check with no gate reported (999 s). ``tse3``'s passed
+9 of 11: the floorplan check failed ``diodes`` (four diodes 20.0 to 26.7 um from their pins,
+which ``TSE_DIODE_FIXED`` now holds), and the strict antenna check failed on 6 gates of three
+``sg13g2_a22oi_1`` on stream input nets, Metal3 222.33 to 277.38, the three nets that the
+router's ``check_antennas`` also reports and that the ECO, which stopped, would have repaired; no
+gate at an SRAM was reported.
 
 The notes of the sign-off run, and what covers each item that a note leaves out, are listed in
 doc/integration.rst (What was checked). Three of them concern the checks above: equivalence holds

@@ -22,7 +22,11 @@ What the flow does now
   repair added) and in the ECO. A net that the diode would take over the Liberty's fanout limit of
   8 gets none, and is listed. ``scripts/check_floorplan.py`` holds a diode within 20 um of each
   such pin (``diodes``), in CI on the placed block and on the routed one, and fails on
-  ``tests/cases/floorplan_diodes.tcl``.
+  ``tests/cases/floorplan_diodes.tcl``. In ``tse3`` each pass then holds the diodes where its
+  legalization placed them (``TSE_DIODE_FIXED``, from ``887f8ec``).
+- The SRAM clock branch (``flow/cts_post.tcl``) ends in a buffer for each group of at most
+  ``TSE_SRAM_CLOCK_GROUP`` SRAM clock pins (from ``7cf87e4``): 4 in ``tse``, one net as before,
+  and 2 in ``tse3``, a buffer a tone, so that each SRAM clock pin has room for its diode.
 - ``scripts/antenna_strict.sh`` writes the strict copy of the kit's deck at run time, in the
   output folder, runs it on the final GDS and judges its report with ``scripts/antenna_strict.py``:
   a cumulative metal ratio up to 220 may stand and is listed; anything over it, any via, poly or
@@ -35,6 +39,10 @@ What the flow does now
   by the pin's own partial metal area over the cumulative ratio of 200, before global routing and
   again in the ECO, so that the router's ratio reaches the limit where the routed and the SRAM's
   own metal together do.
+- The ECO (``flow/eco_incremental.tcl``) renames the stock stages' diodes before it removes any
+  (from ``7cf87e4``), since ``repair_antennas`` stops at a taken ``ANTENNA_<n>`` name, and its
+  antenna rounds place jumpers only while they lower the count of nets over, then diodes as well
+  (from ``4802754``).
 
 Runs
 ----
@@ -102,6 +110,58 @@ rounds left all 8 nets as they were, and the diode round left 1 (``net5421``, 41
 router's 0 violations; since ``4802754`` a jumper round that leaves as many nets as it found ends
 the jumper rounds. ``7cf87e4`` also splits the SRAM clock branch's last net into a buffer a tone
 in ``tse3`` (``TSE_SRAM_CLOCK_GROUP``), so that each SRAM clock pin has room for its diode.
+
+``d6``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``7cf87e4`` with an empty
+``build/``, ``tse`` at 6 threads and ``tse3`` at 8; ``flow/eco_incremental.tcl`` of ``4802754``
+was put into the checkout before either ECO began (the two commits differ in no other flow
+file). The router's model for the SRAMs' own metal ran from global routing on.
+
+- ``tse``: 1,060 diodes at placement (868 at SRAM inputs, 192 at gates that SRAM outputs drive),
+  4 before global routing at the SRAM clock pins and 13 in the ECO; none left out for the fanout
+  limit. Global routing lowered 436 SRAM input gate areas (``A_BIST_EN`` of the 256x64 SRAM held
+  at a tenth), and its antenna repair put in 54 diodes and left 0 nets over.
+- ``tse`` ECO: 115 stock diodes renamed, 22 removed from nets over the fanout limit; setup +0.030
+  ns at its input and +0.380 ns at its output (slow), hold +0.004 and +0.036 ns (fast); 218 cells
+  added and 6 resized. Its jumper round left 3 nets over as they were, the two diode rounds put in
+  10 and 1 diodes and left none; the router's 0 violations.
+- ``tse`` strict check, 999 s on the final GDS: no gate reported (``antenna_strict_d6_tse.txt``).
+  Own checks 11 of 11; the floorplan check's farthest diode 15.4 um from its pin.
+- ``tse`` sign-off in ``d6``: ``SIGNOFF FAIL``, 27 passed; failed ``drc``, only because nothing
+  failed any more under the pending row ``tse:drc`` (the deck found no fault, 2,662 s), and
+  ``rebuilt``, on the committed views of ``dual-4``. With the row removed and ``d6``'s views
+  committed (``9c8d4e7``), ``s6`` is ``signoff run signoff/tse.toml --record`` in ``d6``'s checkout
+  and build folder with those two: ``SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen,
+  levels, faults, record``, in 41 minutes. Setup +0.380 ns (func) and +0.554 ns (shift) at the
+  slow corner, hold +0.036 ns at the fast corner, SRAM outputs at most 55.69 fF against 64, fanout
+  at most 8 with the diodes counted as capacitance, IR drop 0.21% (VDD) and 0.20% (VSS), 39.01 mW,
+  DRC and LVS clean, antenna passed.
+- ``tse3``: 1,590 diodes at placement, 15 at SRAM inputs before global routing (the six SRAM clock
+  pins among them, each pair now behind a buffer of its own) and 1 at a gate; none left out for
+  the fanout limit. Global routing's antenna repair put in 225 diodes and left 0 nets over; the
+  stock antenna rounds after detailed routing left 3 (``net9230``,
+  ``u_tse.u_stream_in.data_q[0][0]`` and ``[0][13]``, each into an ``sg13g2_a22oi_1``).
+- ``tse3`` ECO: 404 stock diodes renamed and 76 removed; setup -0.549 ns (slow) and hold -0.042 ns
+  (fast) at its input. Its repair stopped with RSZ-0074 (no tree from the global routes for
+  ``net5182``, driven by ``fanout5183``: a route to 1 of 4 pins), before any antenna round, so the
+  routed database before the ECO went on to fill and GDS (``TSE_ECO_KEEP_ROUTE``).
+- ``tse3`` floorplan check on the routed block: 12 of 13, ``diodes`` failed: four pins whose diode
+  stood 20.0 to 26.7 um away (tone 1's queue ``A_BM[61]`` and ``A_BIST_BM[62]``, tone 2's queue
+  ``A_BIST_BM[62]``, tone 2's ``capture_q[63]``). Read on ``d6``'s databases, the tree's
+  legalization had moved diodes up to 29.5 um away (``4_cts``), and the four stood so after global
+  routing (``5_1_grt``), where ``flow/diodes.tcl`` had left each within 20 um.
+- ``tse3`` strict check, 1,553 s on the final GDS (``antenna_strict_d6_tse3.txt``): 6 gates over,
+  in the three ``sg13g2_a22oi_1`` of those nets, Metal3 222.33, 269.57 and 277.38 against 200;
+  2 gates stand at 200.98 on Metal4 in a clock gate of tone 2, within 220. No gate at an SRAM was
+  reported. Own checks 9 of 11 (the floorplan and strict antenna checks).
+
+``g1``: ``make grt BLOCK=tse3 NUM_CORES=4`` from a clean checkout of ``887f8ec``, which holds
+``tse3``'s diodes where each pass of ``flow/diodes.tcl`` legalized them (``TSE_DIODE_FIXED``).
+Before global routing only the six SRAM clock pins took diodes, and the farthest diode stayed
+17.17 um from its pin. The floorplan check on ``5_1_grt.odb``: ``diodes`` passed, the farthest
+17.6 um; ``supplies`` failed on the stock antenna repair's new diodes, which are not yet joined
+to the supply nets at that stage (as on ``d6``'s ``5_1_grt.odb``; they are by the routed block).
+Global routing's antenna repair put in 207 diodes and left 0 nets over. Not run past global
+routing.
 
 Open
 ----
