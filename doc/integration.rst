@@ -10,9 +10,12 @@ doc/views.rst.
 
 The figures below come from ``dual-4``, the block built by ``make signoff`` from a clean
 checkout of commit ``5a75fe9``, and from the script named with each. Figures marked *views* come
-from the views that ``flow/views.tcl`` wrote in that run, which are the views committed in
-``handoff/``. The routed block of ``dual-4`` is a new layout of the RTL of commit ``233a629``, whose
-RTL, constraints and flow ``5a75fe9`` shares, on the frozen outline of 1337.28 x 1632.96 um.
+from the views that ``flow/views.tcl`` wrote in that run. The routed block of ``dual-4`` is a new
+layout of the RTL of commit ``233a629``, whose RTL, constraints and flow ``5a75fe9`` shares, on the
+frozen outline of 1337.28 x 1632.96 um. The views now committed in ``handoff/`` are those of
+``d6``, the same RTL laid out again with the SRAMs' antenna diodes on the same outline and pins
+(runs/antenna_strict.rst); sign-off's view checks passed on them (``s6``), but the figures of
+this document were not measured again on them, except where ``d6`` is named.
 
 Outline
 -------

@@ -273,6 +273,24 @@ table give cause and fix.
      - 0 (router); sign-off DRC not run
      - 
      - antenna_strict.rst
+   * - d6 (``tse``)
+     - ``make signoff`` from a clean checkout of ``7cf87e4`` with the ECO script of ``4802754``, beside ``tse3``: diodes and the router's model from the start, routed, ECO (3 antenna nets taken), GDS, views, own checks 11 of 11 (strict antenna check: no gate); SIGNOFF FAIL, 27 passed, failed drc (nothing failed under the pending row ``tse:drc``) and rebuilt (the committed views were ``dual-4``'s)
+     - +0.380 (sign-off)
+     - 0.00
+     - +0.036 (sign-off)
+     - 0
+     - 0 (router); clean (sign-off DRC, LVS)
+     - 721,550 um2
+     - antenna_strict.rst
+   * - s6 (``tse``)
+     - ``signoff run signoff/tse.toml --record`` in ``d6``'s checkout and build folder, with ``d6``'s views and without the row ``tse:drc`` (``9c8d4e7``), 41 minutes: SIGNOFF PASS, 29 passed
+     - +0.380 (sign-off)
+     - 0.00
+     - +0.036 (sign-off)
+     - 0
+     - clean (862 rules), LVS clean
+     - 721,550 um2
+     - antenna_strict.rst
    * - ci-9
      - ``.ci/run`` on a clean clone of ``e41e39f`` with an empty HOME, ``CI_CORES=3`` beside two layout runs, both blocks 5 of 5 (the strict antenna check's cases in), 37.3 minutes
      - 

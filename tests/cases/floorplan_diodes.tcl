@@ -15,6 +15,8 @@ set moved 0
 set die [$block getDieArea]
 foreach iterm [[[$sram findITerm {A_ADDR[4]}] getNet] getITerms] {
   if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  # a block that holds its diodes (TSE_DIODE_FIXED) has them FIRM, which odb does not move
+  [$iterm getInst] setPlacementStatus PLACED
   [$iterm getInst] setLocation [expr {[$die xMax] - 50 * $unit}] [expr {[$die yMax] - 50 * $unit}]
   incr moved
 }

@@ -6,21 +6,36 @@ converts two phases a clock into samples through a quarter-wave table and a cali
 and sums the tones into two saturated 16-bit samples a clock (280 MS/s) for the DAC interface. It
 is a flat IHP SG13G2 block at 140 MHz with an L-shaped outline around the DAC interface macro.
 
-One RTL tree and one flow build two configurations. `tse`, released as 1.0.2, holds 2 tones and
-four SRAMs, a 256x64 queue and a 256x32 calibration table for each tone. `tse3`, the derivative
-at the planned 3 tones, holds six SRAMs in a wider L. Both outlines are frozen. Only `tse` is
-signed off. `tse3` has been built by a clean `make signoff` to GDS, its views and the whole
-sign-off, with no DRC, LVS or routing miss, and is not signed off: its timing ECO stopped at its
-first move, so setup, hold, two antenna nets and two slew pins remain open (below). The flow at
-this commit also places antenna diodes at the SRAMs and checks the GDS with the SRAMs' own metal;
-no layout of it is signed off yet (Antennas at the SRAMs, below).
+One RTL tree and one flow build two configurations. `tse` holds 2 tones and four SRAMs, a 256x64
+queue and a 256x32 calibration table for each tone. `tse3`, the derivative at the planned 3
+tones, holds six SRAMs in a wider L. Both outlines are frozen. `tse` is signed off on its layout
+with the SRAMs' antenna diodes (run `d6`, signed by `s6`: SIGNOFF PASS, 29 passed), which the
+strict antenna check of the GDS, with the SRAMs' own metal and gates, passes with no gate
+reported. Release 1.0.2 is the earlier layout of `dual-4`, without those diodes, on which the
+strict check was not run. `tse3` has been built by a clean `make signoff` to GDS, its views and
+the whole sign-off, and is not signed off: its timing ECO stopped in its repair, so setup, hold
+and three antenna nets remain open (below); the strict check reports no gate at an SRAM of it.
 
 ![layout of tse3](runs/layout_tse3.png)
 
-The picture is `tse3` as routed in `dual-4`, with its six SRAMs named and the notch marked;
-`tse`'s is `runs/layout.png`.
+The picture is `tse3` as routed in `d6`, with its six SRAMs named and the notch marked; `tse`'s
+is `runs/layout.png`, also of `d6`.
 
 ## Targets and results
+
+The run `d6` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `7cf87e4`,
+with `flow/eco_incremental.tcl` of `4802754` put in before either ECO began (the two commits
+differ in no other flow file), an empty `build/`, `tse` at 6 threads and `tse3` at 8 side by side.
+It laid out both blocks with the SRAMs' antenna diodes and the router's model of the SRAMs' own
+metal (Antennas at the SRAMs, below). `tse`'s sign-off in `d6` failed only `drc`, because nothing
+failed any more under its pending row of `d5`'s Metal2 spacing miss, and `rebuilt`, on the views
+of `dual-4`. With that row removed and `d6`'s views committed (`9c8d4e7`), `s6`, `signoff run
+signoff/tse.toml --record` in `d6`'s checkout and build folder with those files, ended:
+
+    SIGNOFF PASS tse: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The `tse` column below is `d6` and `s6`. What follows is the history of `dual-4`, whose figures
+the `tse3` column still gives.
 
 Commit `233a629` repaired two faults of the one RTL tree, each found by a bench case that now
 stands in the `clk_reset` and `underrun` runs: a calibration write is acknowledged at the edge at
@@ -52,14 +67,14 @@ The figures below are those of `dual-4` and `signoff-4`, which agree. The lock c
 applicable in a clone outside the project's tree; CI runs it. The sign-off figures are in
 `runs/signoff.csv`, and the earlier passes of `tse3` in `runs/tse3_pass.rst`.
 
-| target (specification) | limit | `tse` (`dual-4`) | `tse3` (`dual-4`) |
+| target (specification) | limit | `tse` (`d6`, `s6`) | `tse3` (`dual-4`) |
 |---|---|---|---|
-| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.425 ns in func, +0.545 ns in shift | -0.413 ns (sign-off) in func, 121 endpoints, and in shift, 28 endpoints: the APB address into the read response |
+| sample clock, slow corner, 5% OCV | 7.142 ns, setup slack >= 0 | +0.380 ns in func, +0.554 ns in shift | -0.413 ns (sign-off) in func, 121 endpoints, and in shift, 28 endpoints: the APB address into the read response |
 | placed timing before the tree (`tse3`) | WNS within 5% of the period, -0.357 ns | not a limit of `tse` | -0.625 ns, missed (88 endpoints, the stream input's TLAST register) |
-| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.044 ns | -0.020 ns (sign-off), 3 endpoints, scan shift paths into tone 0's phase accumulator; no ECO hold repair |
-| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 63.0 fF against 64 fF | 2 pins over the slew limit at the slow corner, 2.538 ns against 2.507 ns |
-| antenna ratio | at most 200 | none over | 2 nets over: 337.77 on Metal2, 203.46 on Metal3 (five antenna rounds after routing) |
-| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.737 ns | all 30 positive, worst +0.238 ns; 20 of 30 spread over 300 um in one direction, up to 642.6 um (`handoff/tse3_loops.txt`) |
+| hold, fast corner | slack >= 0 with 50 ps uncertainty | +0.036 ns | -0.020 ns (sign-off), 3 endpoints, scan shift paths into tone 0's phase accumulator; no ECO hold repair |
+| slew, capacitance and fanout limits | none over | none over; SRAM outputs at most 55.69 fF against 64 fF; fanout at most 8, diodes counted as capacitance | 2 pins over the slew limit at the slow corner, 2.538 ns against 2.507 ns |
+| antenna ratio | at most 200 | none over; the strict check of the GDS reports no gate | 2 nets over: 337.77 on Metal2, 203.46 on Metal3 (five antenna rounds after routing) |
+| accumulator loops in one cycle | positive slack at sign-off's slow-corner parasitics | all 20 positive, worst +0.721 ns | all 30 positive, worst +0.238 ns; 20 of 30 spread over 300 um in one direction, up to 642.6 um (`handoff/tse3_loops.txt`) |
 | trigger to first sample | at most 14 clocks, equal for every tone | 11 clocks, spread 0 | 11 clocks, spread 0 (bench; gate-level runs on the final netlist pass) |
 | segment interval, preloaded queue | at most 8 clocks | 8 clocks | 8 clocks (bench) |
 | outline | frozen at RTL freeze, never grows; a goal of the limits | 1337.28 x 1632.96 um, 2,183,725 um2 (goal at most 2,183,725 um2) | 2116.80 x 1632.96 um, 3,456,649.728 um2 (goal at most 3,456,650 um2), frozen with the RTL at `8db98b8` |
@@ -67,29 +82,33 @@ applicable in a clone outside the project's tree; CI runs it. The sign-off figur
 | SRAM output nets (`tse3`) | at most 100 um | not a limit of `tse` | at most 46.1 um (floorplan check on the routed block) |
 | queue write register at its bay's mouth (`tse3`) | within 100 um | not a limit of `tse` | within, at most 75.1 um (floorplan check on the routed block) |
 | global route | no overflow | 0 | 0 |
-| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.360 ns | 1.818 ns (clock report, routed) |
+| SRAM clock lead over the registers, slow corner | at least 1.0 ns | 1.364 ns | 1.818 ns (clock report, routed) |
 | clock-pin slew at typical | at most 150 ps | within (sign-off `clocks` passes) | within (sign-off `clocks` passes) |
-| static IR drop per rail | 3% | 0.21% (2.58 mV) on VSS, 0.20% (2.39 mV) on VDD | 0.29% (3.46 mV) on VDD, 0.26% (3.15 mV) on VSS |
-| DRC and LVS | clean | 0 violations, LVS clean | 0 DRC violations, LVS clean, routing check clean |
-| power on the workload run | (figure only) | 39.2 mW at the typical corner | 60.1 mW at the typical corner |
+| static IR drop per rail | 3% | 0.21% (2.56 mV) on VDD, 0.20% (2.45 mV) on VSS | 0.29% (3.46 mV) on VDD, 0.26% (3.15 mV) on VSS |
+| DRC and LVS | clean | 0 violations (862 rules), LVS clean | 0 DRC violations, LVS clean, routing check clean |
+| power on the workload run | (figure only) | 39.0 mW at the typical corner | 60.1 mW at the typical corner |
 | planned size | about 32,000 cells (tse), about 50,000 (tse3), twice that at most | 36,623 logic cells, 44,775 from synthesis | 58,488 logic cells, 7,485 flops |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | mutants caught | 85% of all, 70% of control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 |
 
-## Antennas at the SRAMs (open)
+## Antennas at the SRAMs
 
-The layouts above were judged by sign-off's antenna check and the router's `check_antennas`,
-which read an SRAM from its LEF. On the GDS, with the metal and gates inside the SRAMs, a gate
-breaks the kit's rule when its metal reaches its driver or diode only over a higher layer: a
-clean build of `405a913` left one such net in `tse3`, an address input of tone 2's queue SRAM at
-243 on Metal2 against 200 (that build was not repeated here). The kit's antenna deck passes such a net, since it counts any
-diffusion on the net. The flow at this commit:
+Sign-off's antenna check and the router's `check_antennas` read an SRAM from its LEF. On the GDS,
+with the metal and gates inside the SRAMs, a gate breaks the kit's rule when its metal reaches
+its driver or diode only over a higher layer: a clean build of `405a913` left one such net in
+`tse3`, an address input of tone 2's queue SRAM at 243 on Metal2 against 200 (that build was not
+repeated here). The kit's antenna deck passes such a net, since it counts any diffusion on the
+net. The flow:
 
 - puts an antenna diode beside each SRAM input pin and beside each gate that an SRAM output
   drives, after detailed placement, before global routing and in the ECO (`flow/diodes.tcl`),
-  and the floorplan check holds each within 20 um;
+  and the floorplan check holds each within 20 um; `tse3` holds each diode where its pass placed
+  it (`TSE_DIODE_FIXED`), and its SRAM clock branch ends in a buffer a tone, so that every SRAM
+  clock pin has room for its diode under the fanout limit of 8 (`TSE_SRAM_CLOCK_GROUP`);
 - lowers each SRAM input's gate area in the router's model for the SRAM's own metal
   (`flow/sram_antenna.tcl`), so that `check_antennas` and its repair count it;
+- in the ECO, renames the stock stages' diodes before removing any, since `repair_antennas`
+  stops (signal 11) at a taken `ANTENNA_<n>` name, and places diodes once jumpers stop helping;
 - runs the strict antenna check on the final GDS as an own check (`make own-antenna`,
   `scripts/antenna_strict.sh`): a run-time copy of the kit's deck in which a driver or diode
   protects a gate only from the metal that joins it; a cumulative ratio up to 220 may stand and is
@@ -97,24 +116,22 @@ diffusion on the net. The flow at this commit:
 
 Measured (`runs/antenna_strict.rst`):
 
-- `d5`, a clean `make signoff` of `dd31c11` (the diodes and the strict check, without the router's
-  model): `tse` has 2 gates over, inside tone 0's queue SRAM on `A_ADDR[0]`, 228.55 on Metal2.
-  The pin's diode stands 3.8 um away, but the router joined it over Metal3 and left 37.3 um2 of
-  Metal2 on the pin's side, where `check_antennas` read 182.99 without the SRAM's own 8.90 um2.
-  `tse`'s sign-off in `d5` ended `SIGNOFF FAIL tse (not signed off): 27 passed; failed: drc,
-  rebuilt`: one Metal2 spacing miss (M2.b, at 1255.20, 1444.63) that the router did not report,
-  and the committed views, which are `dual-4`'s.
-- `x2`, the ECO and what follows run again on `d5`'s routed `tse` at `e41e39f`, whose ECO reads
-  the lowered gate areas: the router found 4 nets over and put a diode on each, and the strict
-  check reported no gate (810 s). Its routes before the ECO are `d5`'s; its views, other own
-  checks and sign-off were not run.
-- `tse3` in `d5` got its diodes, but for four SRAM clock pins whose branch has no room under the
-  Liberty's fanout limit of 8. Its ECO came through its repair for the first time, then stopped
-  in its last antenna round (signal 11 in `grt::RepairAntennas::setDiodeLoc`), and the runs were
-  stopped during fill, so it has no GDS, strict check or sign-off from this flow.
+- `d6`, `tse`: the strict check reports no gate (999 s); own checks 11 of 11; signed off in
+  `s6`.
+- `d6`, `tse3`: the strict check reports no gate at an SRAM. 6 gates are over, in three
+  `sg13g2_a22oi_1` on the stream input's data nets, Metal3 222.33, 269.57 and 277.38 against 200:
+  the three nets that `check_antennas` reports after the stock antenna rounds of detailed
+  routing, which the ECO would have taken, had its repair not stopped (RSZ-0074). 2 gates of a
+  clock gate stand at 200.98 on Metal4, within 220. The floorplan check failed `diodes`: the
+  tree's and the antenna repair's legalizations had moved four diodes 20.0 to 26.7 um from their
+  pins. `g1`, `tse3` to global routing at `887f8ec`, with the diodes held, kept the farthest at
+  17.6 um; no layout of that commit has been routed further.
+- `d5` (`dd31c11`, without the router's model): `tse` 2 gates over inside tone 0's queue SRAM on
+  `A_ADDR[0]`, 228.55 on Metal2; `tse3` (its route before the ECO, four SRAM clock pins without a
+  diode) 2 gates over on one stream input net, none at an SRAM.
 
 Release 1.0.2 of `tse` is `dual-4`'s layout, from a flow without the diodes; the strict check was
-not run on it here. No layout of the flow at this commit has been signed off.
+not run on it here.
 
 ## Status
 
@@ -122,11 +139,10 @@ not run on it here. No layout of the flow at this commit has been signed off.
 the repair of `233a629`, the self-checking bench with the cases that found the two faults,
 coverage and mutants, the constraints of both modes, the L floorplan frozen at 1337.28 x
 1632.96 um (2,183,725 um2), placement, global and detailed routing, the incremental timing ECO,
-GDS, DRC, LVS, sign-off's antenna check and IR drop, the project's own checks, the hand-off views
-and `make ci`.
-Open: the strict antenna check of the GDS and a signed-off layout with the SRAMs' diodes (above);
-SRAM outputs at 63.0 fF against the 64 fF limit (tone 1's queue SRAM, `A_DOUT[27]`), metal
-density not checked by sign-off, the integration trial's short nets (doc/integration.rst lists
+GDS, DRC, LVS, sign-off's antenna check and IR drop, the SRAMs' antenna diodes with the strict
+antenna check of the GDS (`d6`, `s6`), the project's own checks, the hand-off views and `make ci`.
+Open: release 1.0.2 (`dual-4`) has no diodes and was not strict-checked; no release has been cut
+of `d6`'s layout. Metal density not checked by sign-off, the integration trial's short nets (doc/integration.rst lists
 every note of the sign-off run), and two review rows of both blocks with no bench case: an
 acknowledge raised after `presetn` while a calibration write waits, and an access phase held
 through `presetn` performed twice (doc/design_review.rst, R4-6 and R4-7).
